@@ -1,0 +1,456 @@
+.. ============================================================================
+.. interface.rst   Manaus-SF ports, fields, registers and resets
+.. ============================================================================
+
+==========================
+Manaus-SF interface
+==========================
+
+1 Overview
+==========
+
+Manaus-SF is one slice of the snoop filter. It tracks 4,096 lines of the
+cores' private L2 caches in 16 ways of 256 sets and answers the home agent's
+lookup, allocate and release requests in request order. It back-invalidates
+lines that it evicts or that lie in a way it retires, through a credit-based
+link to the mesh stop. An AXI4-Lite port gives access to thresholds, way
+status and the error log.
+
+Everything in this document is seen at the ports and can be checked there.
+Times are counted in rising edges of ``clk`` unless stated otherwise.
+
+2 Ports
+=======
+
+The block has the following ports.
+
+============== ===== ===== ====== =========================================
+Port           Dir   Width Edge   Function
+============== ===== ===== ====== =========================================
+clk            in    1     south  core clock, 0.937 ns
+axi_clk        in    1     south  AXI clock, 1.874 ns, rising edge on every
+                                  other rising edge of ``clk``
+rst_n          in    1     south  core reset, active low, asynchronous
+axi_rst_n      in    1     south  AXI reset, active low, asynchronous
+req_valid      in    1     west   request valid
+req_ready      out   1     west   request ready
+req_data       in    72    west   request (section 3.1)
+resp_valid     out   1     west   response valid, one cycle a response
+resp_data      out   40    west   response (section 3.2)
+binv_valid     out   1     north  back-invalidate valid
+binv_data      out   72    north  back-invalidate (section 3.3)
+binv_credit    in    1     north  one credit returned in each cycle it is 1
+bcmp_valid     in    1     north  completion valid
+bcmp_data      in    12    north  completion (section 3.4)
+s_axi_aw*      in    14    south  AWVALID, AWADDR[11:0]; AWREADY out
+s_axi_w*       in    37    south  WVALID, WDATA[31:0], WSTRB[3:0]; WREADY out
+s_axi_b*       out   3     south  BVALID, BRESP[1:0]; BREADY in
+s_axi_ar*      in    13    south  ARVALID, ARADDR[11:0]; ARREADY out
+s_axi_r*       out   35    south  RVALID, RDATA[31:0], RRESP[1:0]; RREADY in
+scan_en        in    1     south  scan shift enable, 0 in functional mode
+scan_in        in    16    south  scan chain inputs
+scan_out       out   16    south  scan chain outputs
+============== ===== ===== ====== =========================================
+
+Every port except the resets is synchronous. The request, response,
+back-invalidate and completion ports are on ``clk``, the ``s_axi_*`` ports
+on ``axi_clk``. The two clocks come from one source and are timed together.
+
+3 Field maps
+============
+
+3.1 Request
+-----------
+
+A request is transferred on a rising edge of ``clk`` at which ``req_valid``
+and ``req_ready`` are both 1. ``req_ready`` is a register output and does not
+depend on ``req_valid`` in the same cycle. The request has these fields.
+
+========= ======== =======================================================
+Bits      Field    Meaning
+========= ======== =======================================================
+1:0       opcode   0 lookup, 1 allocate, 2 release, 3 reserved (handled
+                   as a lookup)
+9:2       set      set index, bits 7:0 of the line address
+47:10     tag      38-bit tag, bits 45:8 of the line address
+51:48     cluster  four-core cluster that allocates or releases
+53:52     state    state to record on an allocate (0 is recorded as 1)
+65:54     txn_id   transaction ID, returned in the response
+71:66     reserved ignored
+========= ======== =======================================================
+
+A release states that no L2 cache of the cluster holds the line any longer.
+The home agent sends it only then, never when one of the four cores of the
+cluster has dropped its copy while another still holds it.
+
+3.2 Response
+------------
+
+Every accepted request gets exactly one response, in request order.
+``resp_valid`` is 1 for one cycle a response and has no ready. The response
+has these fields.
+
+========= ============ ==================================================
+Bits      Field        Meaning
+========= ============ ==================================================
+11:0      txn_id       the request's transaction ID
+13:12     opcode       the request's opcode
+14        hit          the line is held in a way that can hit
+18:15     way          the hit way; on an allocate miss the way written;
+                       otherwise 0
+20:19     state        the hit entry's state before the request; 0 on a miss
+36:21     presence     the hit entry's presence vector before the request,
+                       ORed with the vector of every outstanding
+                       back-invalidate of the line; all ones with ``error``
+37        pending      a back-invalidate of the line is outstanding
+38        error        the set is poisoned, or a way of the set that is not
+                       retired holds an uncorrectable entry
+39        alloc_failed an allocate found no way to write; the set is
+                       poisoned
+========= ============ ==================================================
+
+A back-invalidate is outstanding from the cycle its tracker entry is filled
+(section 5.4) until its completion is received.
+
+3.3 Back-invalidate
+-------------------
+
+A back-invalidate is sent in one cycle with ``binv_valid`` = 1 and costs one
+credit. It has these fields.
+
+========= ============ ==================================================
+Bits      Field        Meaning
+========= ============ ==================================================
+7:0       set          set index of the line
+45:8      tag          tag of the line
+61:46     presence     clusters to invalidate
+65:62     tracker      tracker entry, returned in the completion
+66        reason       0 victim of an allocate, 1 way retirement
+71:67     reserved     0
+========= ============ ==================================================
+
+3.4 Completion
+--------------
+
+A completion (``bcmp_valid`` = 1) tells that every cluster named in a
+back-invalidate has dropped the line. Bits 3:0 of ``bcmp_data`` give the
+tracker entry; bits 11:4 are ignored. A completion frees its entry. A
+completion for an entry that has no back-invalidate outstanding is dropped
+and logged in LINK_LOG.
+
+3.5 Credits
+-----------
+
+The mesh stop accepts back-invalidates into a buffer of eight entries. The
+credit count is 8 when ``rst_n`` is released. Sending a back-invalidate
+takes one credit, and each cycle with ``binv_credit`` = 1 returns one. The
+count never exceeds 8: a credit returned at 8 is dropped and logged in
+LINK_LOG. Credits and completions are independent.
+
+4 Tag array and entries
+=======================
+
+Each of the 16 ways holds one 64-bit codeword for each of its 256 sets.
+
+========= ============ ==================================================
+Bits      Field        Meaning
+========= ============ ==================================================
+37:0      tag          tag of the line
+39:38     state        0 invalid, otherwise the state given on allocate
+55:40     presence     one bit for each four-core cluster
+63:56     check        check bits of the SEC-DED code
+========= ============ ==================================================
+
+The code is a (64,56) Hsiao code. Data bit i (entry bits 55:0) has the H
+column h(i), the i-th 8-bit value with exactly three ones in increasing
+order (h(0) = 0x07, h(1) = 0x0B, h(2) = 0x0D, h(3) = 0x0E, h(4) = 0x13, and
+h(55) = 0xE0). Check bit j is the XOR of every data bit i whose h(i) has bit
+j set. On a read the syndrome is the stored check bits XOR those computed
+from the data read.
+
+=============================== ==========================================
+Syndrome                        Outcome
+=============================== ==========================================
+0                               clean
+one bit set                     correctable, a check bit is wrong
+equal to h(i)                   correctable, data bit i is flipped
+any other value                 uncorrectable
+=============================== ==========================================
+
+The all-zero word is the invalid codeword. Initialization and the repair of
+an uncorrectable entry write it.
+
+5 Operation
+===========
+
+5.1 Lookup, allocate and release
+--------------------------------
+
+A way can hit unless it is retired, or it is retiring and the walk has
+already read the request's set in it. An entry hits when it is valid,
+correctable and its tag equals the request's.
+
+A lookup changes no entry. A hit marks the way most recently used in the
+set's replacement tree.
+
+An allocate that hits sets the cluster's presence bit and records the
+request's state. An allocate that misses writes the line into a victim way
+with only the cluster's presence bit set. If the victim entry was valid, a
+back-invalidate with reason 0 is sent for it with its own presence vector.
+The written or updated way becomes most recently used.
+
+A release that hits clears the cluster's presence bit, and the entry becomes
+invalid when no bit is left. A release that misses changes nothing. A
+release does not change the replacement tree.
+
+5.2 Victim choice
+-----------------
+
+The candidates of an allocate are the ways that are neither retired nor
+retiring and whose entry in the set is not uncorrectable. The victim is the
+lowest-numbered invalid candidate. If every candidate is valid, the victim
+is found by the set's tree pseudo-LRU, descending from the root towards the
+side that its node bit names, and to the other side where the named one
+holds no candidate.
+
+The tree has 15 node bits. Node 0 is the root and node n has children
+2n+1 and 2n+2. Nodes 7 to 14 choose between ways 2(n-7) and 2(n-7)+1. A node
+bit of 0 names the lower-numbered side. Marking way w most recently used
+sets every node on its path to name the side away from w. The trees start
+at zero.
+
+An allocate that misses and finds no candidate writes nothing, answers
+``alloc_failed`` and poisons its set.
+
+5.3 Pipeline and latency
+------------------------
+
+The request is accepted at edge E0. Without contention its response is
+sampled with ``resp_valid`` = 1 at edge E6, a latency of 6 cycles (at most
+7 is required). The queue holds REQ_QUEUE_DEPTH requests (section 9) and
+``req_ready`` is 1 while it has room and the block is out of reset and
+initialization.
+
+The block issues at most one operation to the tag array a cycle, in this
+order of priority.
+
+1. The write of an allocate, release or scrub, four cycles after its issue.
+2. A walk read, when one is due and its reservations are free.
+3. The scrub, when the scrub register holds an entry.
+4. The request at the queue head.
+
+Lookups are answered at one a cycle. An allocate or release takes one more
+slot, for its write. Requests issue in order, and nothing stalls after
+issue. A request issues only when its set is free and, for an allocate, a
+tracker entry and a credit are reserved for it. An allocate that does not
+need them returns them when its response is formed.
+
+5.4 Collisions
+--------------
+
+The table gives the outcome wherever operations meet on one set, line or
+resource.
+
+============================== ==========================================
+Case                           Outcome
+============================== ==========================================
+Request to a set with an       Waits until that write is sampled. The
+allocate, release or scrub in  request then sees the written entry, and
+flight                         an evicted line's back-invalidate is
+                               outstanding.
+Two requests to one line       Applied one at a time in request order,
+                               the replacement tree too.
+Lookup of a line with an       Answered with ``pending`` and the OR of
+outstanding back-invalidate    the hit entry's vector and every matching
+                               back-invalidate's vector (the line may be
+                               held again in another way).
+Request to the set that the    Waits until the walk has read that set in
+walk is reading                every retiring way and filled their
+                               tracker entries.
+Allocate and walk need the     A walk read that is due gets the next free
+same free tracker entry or     entry and credit first.
+credit
+Allocate with no free tracker  Waits at the queue head; requests behind
+entry or credit                it wait too.
+Error found while the scrub    Not counted and not scrubbed now; a later
+register is busy               read finds it again.
+Two ways cross the threshold   Accepted in way order while at least one
+in one cycle                   way would stay neither retired nor
+                               retiring; the rest are refused.
+Completion and credit in one   Both are taken.
+cycle
+Back-invalidates of one line   Each is sent; their completions can come
+                               in any order.
+AXI write and read pending     The write is done first.
+together
+============================== ==========================================
+
+6 Errors and way retirement
+===========================
+
+6.1 Detection, scrub and poison
+-------------------------------
+
+Every read of the tag array (lookup, allocate, release, walk and scrub)
+decodes all the ways it reads. Errors in retired ways are ignored.
+
+An uncorrectable entry in a way that is not retired poisons its set. A
+lookup of a poisoned set, or of a set in which such an entry is found, is
+answered with ``error`` and every presence bit set, on a hit as on a miss.
+Software clears poison bits through the POISON registers.
+
+The scrub register holds one entry. When a read finds an error (correctable
+or uncorrectable) and the register is free, the register takes the set and
+way and the error is counted once. The scrub then issues as a
+read-modify-write of its set, holding the set like an allocate. If the way
+still reads correctable, the corrected word is written back. If it reads
+uncorrectable, the invalid codeword is written, so the line is given up and
+the poison bit of the set keeps it covered. If it reads clean, nothing is
+written. A soft error is therefore counted once; a hard fault is found and
+counted again after each scrub.
+
+6.2 Leaky buckets
+-----------------
+
+Each way has an 8-bit bucket that saturates at 255. A counted correctable
+error adds 1 and a counted uncorrectable error adds 8. Every DRAIN_INTERVAL
+cycles each bucket that is not zero loses 1. A DRAIN_INTERVAL of 0 stops the
+drain.
+
+6.3 Retirement
+--------------
+
+A way whose bucket is at or above THRESHOLD, and that is neither retired nor
+retiring, asks for retirement. A THRESHOLD of 0 turns retirement off. A
+request is accepted, in way order, only while at least one way would stay
+neither retired nor retiring. A refused way stays in service and its bit in
+RETIRE_REFUSED is set. An accepted way is retiring. It leaves victim choice
+at once and joins the walk.
+
+One walk serves every retiring way. While a way is retiring, one walk read
+issues at most every 16 cycles. A walk read reads the walk pointer's set in
+the retiring ways that have not yet been read there, as many as it can
+reserve a tracker entry and a credit for (at least one). A back-invalidate
+with reason 1 is sent for every valid correctable entry found; an
+uncorrectable one poisons the set. The pointer moves to the next set, modulo
+256, when every way that was retiring when the set's first read issued has
+been read there. A way's start set is the first set whose walk read includes
+it. The way is retired, and leaves hit selection, when the pointer has come
+back to its start set. The pointer is 0 after reset and is not reset by the
+end of a walk.
+
+From the crossing to retired, a walk takes at most 5,000 cycles under full
+lookup load when the link returns credits and completions without delay.
+
+7 Registers
+===========
+
+The AXI4-Lite port is a 32-bit slave with a 12-bit address. It handles one
+transfer at a time. AWVALID and WVALID may come in either order. Byte lanes
+with WSTRB 0 are not written. Writes to read-only bits are ignored. An
+address with bits 1:0 not zero answers SLVERR (2), an address that the map
+does not hold answers DECERR (3), and every other access OKAY (0). The
+registers have the following offsets and reset values.
+
+====== ================ ====== =========== ===============================
+Offset Name             Access Reset       Contents
+====== ================ ====== =========== ===============================
+0x000  ID               RO     0x53460100  block identifier and version
+0x004  CONFIG           RO     see text    7:0 REQ_QUEUE_DEPTH, 15:8
+                                           tracker entries (16), 23:16
+                                           credits (8), 31:24 ways (16)
+0x008  STATUS           RO     0x00000000  0 initialization done, 1 walk
+                                           active, 15:8 walk pointer
+0x00C  THRESHOLD        RW     0x00000040  7:0 retirement threshold
+0x010  DRAIN_INTERVAL   RW     0x00001000  23:0 drain interval in cycles
+0x014  WAY_RETIRED      RO     0x00000000  15:0 retired ways
+0x018  WAY_RETIRING     RO     0x00000000  15:0 retiring ways
+0x01C  RETIRE_REFUSED   W1C    0x00000000  15:0 refused crossings
+0x020  BUCKET0          RO     0x00000000  bucket of way 4k+j in bits
+0x024  BUCKET1                             8j+7:8j of BUCKETk
+0x028  BUCKET2
+0x02C  BUCKET3
+0x030  ERR_LOG          W1C    0x00000000  7:0 set, 11:8 way, 12
+                                           uncorrectable, 30 overflow, 31
+                                           valid
+0x034  CE_COUNT         RO     0x00000000  15:0 counted correctable errors
+0x038  UE_COUNT         RO     0x00000000  15:0 counted uncorrectable
+                                           errors
+0x03C  ALLOC_FAIL       RO     0x00000000  15:0 failed allocates
+0x040  LINK_LOG         W1C    0x00000000  3:0 last stray completion's
+                                           entry, 8 stray completion, 9
+                                           stray credit
+0x044  LINK_STATUS      RO     0x00100008  3:0 free credits, 20:16 free
+                                           tracker entries
+0x048  UE_CAPTURE       RO     0x00000000  reserved, reads 0
+0x080  POISON0 to       W1C    0x00000000  bit b of POISONk is set 32k+b
+0x09C  POISON7
+====== ================ ====== =========== ===============================
+
+The counters saturate at 0xFFFF. ERR_LOG takes the set, way and kind of the
+first counted error while bit 31 is 0, and sets bit 30 for every later one.
+Writing 1 to bit 31 clears bits 31 and 30. Writing 1 to bit 8 or 9 of
+LINK_LOG clears it. A W1C bit that is set again in the cycle it is cleared
+stays set.
+
+A write takes effect in the core before its B response is sent. A read
+returns a value that the register held between the acceptance of AR and
+RVALID.
+
+8 Resets and initialization
+===========================
+
+Each reset is asserted asynchronously and released synchronously, through a
+two-flop synchronizer followed by two plain flops. All logic except the
+synchronizers uses that last output synchronously, so assertion too takes
+effect on a clock edge, in the same cycle for every flop of the domain.
+
+``rst_n`` must be held low for at least 16 ``clk`` cycles and ``axi_rst_n``
+for at least 8 ``axi_clk`` cycles, with both clocks running. Both may be
+asserted together, in any order and at any phase.
+
+============ ============================================================
+Reset        What it does
+============ ============================================================
+rst_n alone  The core domain returns to its reset state. Queued and
+             in-flight requests are dropped with no response, the tracker
+             is emptied, the credit count is 8 again, every way is in
+             service, buckets, counters, logs and poison bits are 0, and
+             the registers take their reset values. ``req_ready``,
+             ``resp_valid`` and ``binv_valid`` are 0 from the first edge of
+             the reset. The mesh stop is reset by the same ``rst_n``, so no
+             credit or completion from before the reset arrives after it.
+             The AXI slave accepts no new transfer while the core domain is
+             in reset; a transfer already accepted is answered SLVERR.
+axi_rst_n    The AXI slave returns to idle with every valid and ready
+alone        output 0, and a transfer in progress is dropped. A register
+             write is done in full or not at all. The core domain and its
+             registers are not disturbed.
+============ ============================================================
+
+After ``rst_n`` is released, an initialization writes the invalid codeword
+into all 256 sets of every way and zero into the whole replacement store.
+``req_ready`` stays 0 until it ends, 260 cycles at most after release.
+STATUS bit 0 is then set. The registers can be accessed during
+initialization.
+
+9 Parameters
+============
+
+The block has one parameter.
+
+================ ======= ======= ==========================================
+Name             Default Range   Use
+================ ======= ======= ==========================================
+REQ_QUEUE_DEPTH  16      8 to 24 request queue entries
+================ ======= ======= ==========================================
+
+10 Scan
+=======
+
+In shift mode (``scan_en`` = 1) ``clk`` and ``axi_clk`` are both driven at
+10 ns by the tester. Every functional flop except the reset synchronizers'
+is on one of 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
+14 are clocked by ``clk`` and chain 15 by ``axi_clk``. The clock gates pass
+the clock while ``scan_en`` is 1. In functional mode ``scan_out`` is driven
+by the last flop of each chain, and its value has no meaning.
