@@ -1,0 +1,316 @@
+.. ============================================================================
+.. plan.rst   Manaus-SF specification, floorplan and clocking
+.. ============================================================================
+
+==============================
+Manaus-SF block specification
+==============================
+
+1 Design
+========
+
+Manaus-SF is one slice of a server processor's snoop filter. The processor
+carries 64 slices, one at each mesh stop beside a last-level-cache home
+agent. A slice tracks 4,096 lines of the cores' private L2 caches in 16 ways
+of 256 sets and answers the home agent's lookups at one a core cycle. It
+isolates failing ways. A way whose error rate crosses a programmed threshold
+is walked, every valid entry in it is back-invalidated, and the way is then
+removed from hit and victim selection while lookups continue.
+
+The block is implemented flat in ASAP7 with 17 SRAM macros and about 48,000
+standard cells. The top module and the sign-off level are both named
+``manaus_sf``. Ports, field maps, registers, ordering and resets are
+specified in the interface document (*Manaus-SF interface*), which this
+document does not repeat.
+
+2 Targets
+=========
+
+The block is signed off against the following targets, at the slow corner
+(SS, 0.63 V, 100 C) for setup and at the slow and fast (FF) corners for hold.
+
+============================= ==========================================
+Target                        Value
+============================= ==========================================
+Core clock ``clk``            1.067 GHz (0.937 ns)
+AXI clock ``axi_clk``         533 MHz, divided from ``clk``, synchronous
+Scan shift                    100 MHz on both clock pins
+Clock uncertainty             28 ps setup, 8 ps hold
+Request input delay           375 ps, west edge
+Response output delay         420 ps, west edge
+Back-invalidate and           470 ps, north edge
+completion delay
+AXI4-Lite delay               900 ps, south edge
+Lookup rate                   1 a cycle, 1.067 G lookups/s
+Lookup latency                at most 7 cycles
+Retirement walk               at most 5,000 cycles under full load
+SLVT share                    at most 25% of cells
+Static IR drop                at most 2% per rail
+Outline                       2:1, wider than tall, 52% starting
+                              utilization
+============================= ==========================================
+
+3 Memories
+==========
+
+Each way is one macro, so a lookup reads all 16 ways in one cycle. The
+memories are listed below.
+
+=================== ===================== =========== =========================
+Instance            Macro                 Size (um)   Content
+=================== ===================== =========== =========================
+gen_way[0..15]      fakeram_256x64,       16.72 x     one 64-bit codeword a
+.u_way.u_ram        single port           42.00       set
+u_plru.u_ram        fakeregfile_64x64,    8.36 x      15-bit tree PLRU, four
+                    1R1W, bit write mask  28.00       sets a word
+=================== ===================== =========== =========================
+
+Both macros have only a typical Liberty view. Their timing carries a 10%
+derate on top of the 5% of every cell, and every SRAM timing figure in this
+document and in the run records is an estimate. All macro pins lie on the
+left edge on M4, so the macros are placed N or mirrored about the vertical
+axis (FN), never rotated.
+
+4 Pipeline
+==========
+
+4.1 Stages
+----------
+
+A request is accepted at edge E0. Each stage ends at the edge given in the
+table, and its logic is placed as shown.
+
+===== ===== ================================================ ==================
+Stage Ends  Work                                             Placed
+===== ===== ================================================ ==================
+A     E0    request written into the queue                   west edge
+I     E1    queue head, set hazard check, slot choice,       west zone
+            address, enables and write data at the macro
+            pins
+R     E2    SRAM read (240 ps with derate), syndrome and     channel beside
+            correction for each way                          each macro
+M     E3    tag compare, state, retired and walked masks     channels; tracker
+            for each way, tracker match                      in the west zone
+S     E4    one-hot hit select, victim choice, bucket        west end of the
+            updates, response fields                         spine
+O     E5    response register; the victim's or walked        west edge,
+            entry's tag returned to the tracker              tracker
+===== ===== ================================================ ==================
+
+The home agent samples the response at E6, so the lookup latency is 6
+cycles against the bound of 7, which leaves one stage in reserve for the
+read side. Correction and compare are done beside each macro, so only
+16 x 21 bits (hit, state, presence, error flags) converge on the select
+logic. The 38-bit tag of a victim or walked entry comes back one cycle
+later on a shared tag return path, selected in its channel by the one-hot
+way sent east at E4. A walk read of several ways keeps each walked entry in
+its way's channel and returns the tags one a cycle in return cycles reserved
+at issue.
+
+4.2 Rules
+---------
+
+The pipeline follows these rules.
+
+1. Issue is in order, and nothing stalls after issue. A request issues only
+   when every resource that it can need is reserved, such as a tracker entry
+   and a back-invalidate credit for an allocate that may evict a valid line.
+2. A read-modify-write (allocate, release, scrub) holds its set from its
+   read to its write, four cycles later. A request or walk read to that set
+   waits until the write is sampled.
+3. A walk read holds its set until every retiring way has been read there
+   and their tags are in the tracker.
+4. An allocate's victim is the one that applying the requests one at a time
+   in order would give. Updates of the replacement tree still in flight are
+   forwarded to a later request to the same set.
+5. A lookup that matches an outstanding back-invalidate is answered with the
+   pending flag and the OR of the array hit's presence vector and the vector
+   of every matching tracker entry.
+6. A lookup is answered with the error flag and every cluster present, on a
+   hit as on a miss, when a way of its set that is not retired holds an
+   uncorrectable entry or when the set is poisoned. An uncorrectable entry
+   is never chosen as victim.
+7. An error found by any read is taken into the one-entry scrub register if
+   it is free, and counted then. The scrub takes the next free issue slot as
+   a read-modify-write of its set under rule 2. It writes back the corrected
+   word, or the invalid codeword for an uncorrectable entry.
+
+4.3 Issue slots
+---------------
+
+One operation issues to the tag array a cycle, in this order of priority:
+the write of an earlier read-modify-write, a due walk read, the scrub, and
+the request at the queue head. With back-to-back lookups and no hazard one
+lookup issues every cycle, which is the required rate of 1.067 G lookups/s.
+An allocate or release takes a second slot for its write, taken from the
+requests behind it.
+
+5 Error isolation
+=================
+
+Each way has a saturating 8-bit leaky bucket. A counted correctable error
+adds 1, a counted uncorrectable error adds 8, and one drain counter removes
+1 from every bucket that is not empty at each programmed interval. An error
+is counted when the scrub register takes it. Until the scrub has written the
+entry the register is busy, and a read that finds the same entry again is
+not counted, so the bucket measures the error rate and not the read rate. A
+hard fault comes back after its scrub and keeps counting.
+
+A bucket at or above the threshold asks for retirement of its way. The
+requests are accepted in way order while at least one way would stay
+neither retired nor retiring; the others are logged and stay in service. An
+accepted way leaves victim selection at once.
+
+One walk serves every retiring way. A walk read issues at most once every
+16 cycles and reads the pointer's set in the retiring ways, as many as it
+can reserve a tracker entry and a credit for. A back-invalidate with reason
+retirement is sent for every valid entry found. A way accepted during a walk
+starts at the first set whose walk read includes it, its walked sets are
+masked from hits, and it is marked retired when the pointer returns to its
+start set.
+
+An uncorrectable entry cannot be addressed, so any read that finds one sets
+the set's poison bit (256 bits in flops), and the scrub overwrites the entry
+with the invalid codeword. Software clears poison bits.
+
+6 Sizes and margins
+===================
+
+6.1 Walk
+--------
+
+A full pass reads 256 sets at one walk read every 16 cycles, 4,096 cycles,
+plus about 20 cycles of pipeline. Against the bound of 5,000 cycles this
+leaves about 880 cycles, so at most 55 walk reads may be delayed a full
+interval by credit or tracker waits. The measured figure is
+``retire_walk_cycles`` of the workload run.
+
+6.2 Latency and port budgets
+----------------------------
+
+The port budgets below are counted from the mean clock arrival at the
+registers, with 28 ps of setup uncertainty.
+
+================== ========== ======================= ===================
+Interface          Budget     Left inside the block   Registers at port
+================== ========== ======================= ===================
+Request in         375 ps     534 ps to the queue     queue entries
+Response out       420 ps     489 ps from the         response register
+                              response register
+Back-invalidate    470 ps     439 ps                  binv output register
+and completion
+AXI4-Lite          900 ps     946 ps (on 1.874 ns)    AXI slave
+================== ========== ======================= ===================
+
+6.3 Outline
+-----------
+
+The outline is sized for 52% utilization, counted as standard cells and
+macros over the core area. The macros take 16 x 702.24 + 234.08 =
+11,470 um2. At 48,000 cells of about 0.15 um2 the logic takes about
+7,200 um2, so the core is (11,470 + 7,200) / 0.52 = 35,900 um2, or near
+268 x 134 um for a 2:1 rectangle. The outline is re-derived from the first
+synthesis and fixed at RTL freeze.
+
+7 Floorplan
+===========
+
+The floorplan follows the data flow from west to east.
+
+- The 16 ways stand in two rows of eight along the north and south core
+  edges in the east part, flush with those edges. Ways are paired across a
+  shared logic channel of at least 18 um, pins facing it, which leaves room
+  for each way's logic and its hold buffers. Backs of neighbouring pairs
+  abut.
+- The process and voltage monitor's keep-out, 25 x 25 um centred at 55% of
+  the width and 45% of the height, blocks placement and M1 to M7. The rows
+  are shifted so that two macro backs meet under its centre, and no channel
+  mouth lies within 4 um of it. A strip at the east edge is left for spare
+  cells and hold buffers.
+- The middle band is the spine. It carries address, tag and write data east
+  and the per-way results west, passing above the keep-out on M5 to M7
+  where it does not fit below.
+- The west zone holds the request queue and response register on the west
+  edge, issue and select at the spine's west end, and the replacement store
+  beside the select logic. The tracker and back-invalidate port sit against
+  the north edge, the AXI slave, control registers and error isolation
+  logic against the south edge.
+
+Stage I, from the queue head to the farthest macro's enable pin, is the
+longest reach and is expected to need LVT cells. SLVT is kept for the paths
+that still fail after that.
+
+8 Clocks, resets and modes
+==========================
+
+The clocks are listed below.
+
+========== ============= =========== ===================================
+Clock      Port          Period      Notes
+========== ============= =========== ===================================
+clk        ``clk``       0.937 ns    core
+axi_clk    ``axi_clk``   1.874 ns    divided by two outside the block,
+                                     rising on every other ``clk`` edge
+shift      both pins     10 ns       driven by the tester in shift mode
+========== ============= =========== ===================================
+
+The two functional clocks are timed together, so the transfer between the
+AXI slave and the core registers is a synchronous two-to-one transfer. The
+``axi_clk`` tree is balanced to the ``clk`` tree's mean insertion delay. The
+clock tree's root lies near the west end of the spine. Clock gates sit on
+the queue entries, the way registers, the tracker entries and the control
+registers. The SRAM clock pins hang on the register tree, and the registers
+on port paths stay within 30 ps of the mean arrival.
+
+Each domain has its own active-low reset, asserted asynchronously into a
+two-flop synchronizer whose output passes two more plain flops. Every other
+flop uses that output synchronously, because no ASAP7 scan flop has an
+asynchronous reset, and so that assertion reaches all flops of a domain on
+one edge. The modes are ``func`` (``scan_en`` = 0) and ``shift``
+(``scan_en`` = 1, 10 ns on both clock pins).
+
+9 Power
+=======
+
+VDD and VSS follow the cell rows on M1 and M2. The grid straps are on M8
+and M9 only, with via stacks down to the rails and to the macros' M4 pins,
+so M1 to M7 stay free for signals and the keep-out gets M8 and M9 alone.
+The macros take 16 x 2.5 + 1.5 = 41.5 mW and the logic an estimated 20 to
+30 mW, near 2 W/mm2 over the core. The block is fed through pins on its M9
+straps. The drop limit is 2% per rail.
+
+10 Test
+=======
+
+Every functional flop is a scan flop. There are 16 chains, 15 on ``clk``
+and 1 on ``axi_clk``, stitched by location after placement, with the clock
+gates' test enable on ``scan_en``. Only the reset synchronizers stay out of
+the chains.
+
+11 Late change provisions
+=========================
+
+The late change makes one uncorrectable error retire its way at once and
+captures the failing set and way in a new register. The error isolation
+logic and the control registers are kept in one placement region with at
+least 30% free area, spare cells are placed there and in the channels after
+global placement, and the register map reserves the capture register's
+offset (UE_CAPTURE), which reads zero until the change.
+
+12 Verification
+===============
+
+The specification is checked by a Python reference model and two Murphi
+models (the message protocol and the pipeline), described in *Manaus-SF
+model checking*. The self-checking testbench is written from the
+specification and injects bit errors through its own macro models. Its
+workload run prints the figures below.
+
+======================== ================================================
+Figure                   Goal
+======================== ================================================
+lookups_per_kcycle       at least 1000 accepted lookups in 1000 cycles
+lookup_latency_cycles    at most 7
+retire_walk_cycles       at most 5000, the larger of two ways crossing
+                         together under full lookup load
+======================== ================================================
