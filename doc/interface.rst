@@ -301,7 +301,9 @@ Software clears poison bits through the POISON registers.
 
 The scrub register holds one entry. When a read finds an error (correctable
 or uncorrectable) and the register is free, the register takes the set and
-way and the error is counted once. The scrub then issues as a
+way and the error is counted once. When one read finds errors in several
+ways, the register takes the lowest-numbered of them, and later reads find
+the others. The scrub then issues as a
 read-modify-write of its set, holding the set like an allocate. If the way
 still reads correctable, the corrected word is written back. If it reads
 uncorrectable, the invalid codeword is written, so the line is given up and
@@ -349,7 +351,8 @@ The AXI4-Lite port is a 32-bit slave with a 12-bit address. It handles one
 transfer at a time. AWVALID and WVALID may come in either order. Byte lanes
 with WSTRB 0 are not written. Writes to read-only bits are ignored. An
 address with bits 1:0 not zero answers SLVERR (2), an address that the map
-does not hold answers DECERR (3), and every other access OKAY (0). The
+does not hold answers DECERR (3), and every other access OKAY (0). A read
+answered SLVERR or DECERR returns 0. The
 registers have the following offsets and reset values.
 
 ====== ================ ====== =========== ===============================
