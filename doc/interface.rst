@@ -419,9 +419,11 @@ rst_n alone  The core domain returns to its reset state. Queued and
              in-flight requests are dropped with no response, the tracker
              is emptied, the credit count is 8 again, every way is in
              service, buckets, counters, logs and poison bits are 0, and
-             the registers take their reset values. ``req_ready``,
-             ``resp_valid`` and ``binv_valid`` are 0 from the first edge of
-             the reset. The mesh stop is reset by the same ``rst_n``, so no
+             the registers take their reset values. The reset reaches the
+             domain on the third ``clk`` edge after ``rst_n`` falls.
+             ``req_ready``, ``resp_valid`` and ``binv_valid`` are 0 from
+             then on, and a request accepted before is dropped with the
+             rest. The mesh stop is reset by the same ``rst_n``, so no
              credit or completion from before the reset arrives after it.
              The AXI slave accepts no new transfer while the core domain is
              in reset; a transfer already accepted is answered SLVERR.
