@@ -1,0 +1,96 @@
+# ==============================================================================
+#  config.mk -- ORFS settings for manaus_sf on asap7
+# ==============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
+
+export DESIGN_NAME     = manaus_sf
+export DESIGN_NICKNAME = manaus_sf
+export PLATFORM        = asap7
+export NUM_CORES       = 8
+
+# ------------------------------------------------------------------------------
+#  Sources and constraints
+# ------------------------------------------------------------------------------
+
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+export VERILOG_FILES      = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_ROOT)/constraints/manaus_sf_flow.sdc
+
+# Kit macros
+MACRO_DIR = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS  = $(MACRO_DIR)/lef/fakeram_256x64.lef \
+                          $(MACRO_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS  = $(MACRO_DIR)/lib/NLDM/fakeram_256x64.lib \
+                          $(MACRO_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# The regfile has no GDS in the kit, so the merge must accept its empty cell.
+export GDS_ALLOW_EMPTY  = fake.*
+
+# ------------------------------------------------------------------------------
+#  Corners
+# ------------------------------------------------------------------------------
+
+# Setup repair at SS and hold repair at FF in one session. The macros have
+# only a typical view, which serves both corners under a 10% derate.
+export CORNER        = WC
+export CORNERS       = SS FF
+export SS_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FF_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+#  Synthesis
+# ------------------------------------------------------------------------------
+
+# LVT gives the flops and clock buffers. SLVT is added only for paths that
+# still fail, under the 25% cap.
+export ASAP7_USE_VT           = LVT RVT
+export ABC_CLOCK_PERIOD_IN_PS = 937
+
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at this size.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 1
+
+# DONT_USE_CELLS is set on make's command line by flow.mk, because the
+# platform overwrites it here. DFFHQx4 has no scan twin, so it is barred.
+ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# ------------------------------------------------------------------------------
+#  Floorplan
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
+-include $(FLOORPLAN_DIR)/outline.mk
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export MACRO_ROWS_HALO_X     = 1.08
+export MACRO_ROWS_HALO_Y     = 1.08
+
+export POST_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL   = $(PROJECT_ROOT)/flow/macro_place.tcl
+export PDN_TCL               = $(PROJECT_ROOT)/flow/pdn.tcl
+export MANAUS_SF_FLOORPLAN   = $(FLOORPLAN_DIR)
+
+# Supply straps on M8 and M9 (um), read by pdn.tcl and floorplan.py
+export STRAP_WIDTH    = 1.6
+export STRAP_SPACING  = 1.6
+export STRAP_PITCH    = 12.96
+export STRAP_OFFSET   = 4.32
+
+# ------------------------------------------------------------------------------
+#  Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY                   = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL   = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL            = $(PROJECT_ROOT)/flow/io_place.tcl
+export POST_DETAIL_PLACE_TCL           = $(PROJECT_ROOT)/flow/global_connect.tcl
+export HOLD_SLACK_MARGIN               = 15
+export TNS_END_PERCENT                 = 100

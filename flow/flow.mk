@@ -1,0 +1,123 @@
+# ==============================================================================
+#  flow.mk -- synthesis, floorplan and placement through ORFS
+# ==============================================================================
+#  Run from the project root: make -f flow/flow.mk place
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_BUILD   ?= $(abspath build/flow)
+FLOW_VARIANT ?= base
+RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
+PYTHON       ?= python3
+
+# Settings shared with config.mk, read from it rather than included, so that
+# its exports stay out of the recipes of an including Makefile
+flow_setting = $(shell sed -n 's/^\(export \)\?$(1) *= *//p' flow/config.mk)
+
+ASAP7_DONT_USE = $(call flow_setting,ASAP7_DONT_USE)
+STRAP          = $(foreach name,WIDTH SPACING PITCH OFFSET,$(call flow_setting,STRAP_$(name)))
+MACRO_DIR      = $(FLOW_HOME)/platforms/asap7
+FLOORPLAN_DIR  = $(FLOW_BUILD)/floorplan
+
+RESULTS    = $(FLOW_BUILD)/results/asap7/manaus_sf/$(FLOW_VARIANT)
+REPORTS    = $(FLOW_BUILD)/reports/asap7/manaus_sf/$(FLOW_VARIANT)
+STAMPS     = $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
+PLACED_ODB = $(RESULTS)/3_place.odb
+PLACED_DEF = $(RESULTS)/3_place.def
+
+ORFS_SETTINGS = DESIGN_CONFIG=$(abspath flow/config.mk) \
+                FLOW_VARIANT=$(FLOW_VARIANT) \
+                WORK_HOME=$(FLOW_BUILD) \
+                FLOW_BUILD=$(FLOW_BUILD) \
+                RTL_FILES="$(abspath $(RTL_FILES))" \
+                DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
+
+.PHONY: synth floorplan place check-floorplan FORCE
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(STAMPS)/place.checked
+check-floorplan: $(STAMPS)/floorplan.checked
+
+# ------------------------------------------------------------------------------
+#  Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds a hash of its stage's input files and settings and is
+# rewritten only when that hash changes, so a stage reruns on new content and
+# never on a new date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(ORFS_SETTINGS) $(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk \
+                   constraints/manaus_sf_flow.sdc constraints/manaus_sf_func.sdc \
+                   constraints/manaus_sf_common.sdc
+FLOORPLAN_INPUTS = $(STAMPS)/synth.key flow/floorplan.py flow/macro_place.tcl \
+                   flow/scan_swap.tcl flow/pdn.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/io_place.tcl \
+                   flow/global_connect.tcl
+CHECK_INPUTS     = constraints/manaus_sf_shift.sdc flow/check_place.tcl
+
+$(STAMPS)/synth.key: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS))
+
+$(STAMPS)/floorplan.key: FORCE | $(STAMPS)/synth.key
+	$(call content_stamp,$(FLOORPLAN_INPUTS),OUTLINE=$(OUTLINE))
+
+$(STAMPS)/place.key: FORCE | $(STAMPS)/floorplan.key
+	$(call content_stamp,$(PLACE_INPUTS))
+
+$(STAMPS)/check.key: FORCE | $(STAMPS)/place.key
+	$(call content_stamp,$(STAMPS)/place.key $(CHECK_INPUTS))
+
+# ------------------------------------------------------------------------------
+#  Stages
+# ------------------------------------------------------------------------------
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.key
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key | $(RESULTS)/1_synth.odb
+	$(PYTHON) flow/floorplan.py \
+	    --stat $(REPORTS)/synth_stat.txt \
+	    --macro-lef $(MACRO_DIR)/lef/fakeram_256x64.lef \
+	    --macro-lef $(MACRO_DIR)/lef/fakeregfile_64x64.lef \
+	    --strap "$(STRAP)" \
+	    $(if $(OUTLINE),--outline "$(OUTLINE)") \
+	    --out $(FLOORPLAN_DIR)
+	$(ORFS) do-floorplan
+
+$(PLACED_ODB): $(STAMPS)/place.key | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+# ------------------------------------------------------------------------------
+#  Checks
+# ------------------------------------------------------------------------------
+
+# Each SDC is read afresh against the placed netlist, where a name that
+# matches nothing fails. The flow SDC, which times both modes, is also held
+# to constrained endpoints, legal macros and connected supplies.
+$(STAMPS)/place.checked: $(STAMPS)/check.key $(PLACED_ODB)
+	@rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_check_flow \
+	    CHECK_SDC=constraints/manaus_sf_flow.sdc CHECK_FULL=1 CHECK_DEF=$(PLACED_DEF)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_check_func \
+	    CHECK_SDC=constraints/manaus_sf_func.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_check_shift \
+	    CHECK_SDC=constraints/manaus_sf_shift.sdc
+	@touch $@
+
+$(STAMPS)/floorplan.checked: $(STAMPS)/place.checked scripts/check_floorplan.py
+	@rm -f $@
+	$(PYTHON) scripts/check_floorplan.py \
+	    --def $(PLACED_DEF) \
+	    --stat $(REPORTS)/synth_stat.txt \
+	    --config flow/config.mk \
+	    --macro-lef $(MACRO_DIR)/lef/fakeram_256x64.lef \
+	    --macro-lef $(MACRO_DIR)/lef/fakeregfile_64x64.lef
+	@touch $@
+
+FORCE:
