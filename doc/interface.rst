@@ -447,7 +447,7 @@ The block has one parameter.
 ================ ======= ======= ==========================================
 Name             Default Range   Use
 ================ ======= ======= ==========================================
-REQ_QUEUE_DEPTH  16      8 to 24 request queue entries
+REQ_QUEUE_DEPTH  24      8 to 24 request queue entries
 ================ ======= ======= ==========================================
 
 10 Scan

@@ -383,7 +383,7 @@ class SnoopFilter:
     change a bucket, the threshold or the way status.
     """
 
-    def __init__(self, queue_depth=16, initialize=True):
+    def __init__(self, queue_depth=24, initialize=True):
         self.queue_depth = queue_depth
         self.storage = [[INVALID_CODEWORD] * SETS for _ in range(WAYS)]
         self.stuck = {}

@@ -627,7 +627,7 @@ def test_acceptance_keeps_one_way():
 
 RESET_VALUES = {
     "ID": 0x53460100,
-    "CONFIG": 0x10081010,
+    "CONFIG": 0x10081018,
     "STATUS": 0x00000000,
     "THRESHOLD": 0x00000040,
     "DRAIN_INTERVAL": 0x00001000,

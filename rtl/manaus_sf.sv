@@ -3,7 +3,7 @@
 // ============================================================================
 
 module manaus_sf #(
-  parameter int REQ_QUEUE_DEPTH = 16
+  parameter int REQ_QUEUE_DEPTH = 24
 ) (
   input  logic        clk,
   input  logic        axi_clk,

@@ -81,8 +81,14 @@ module sf_plru (
     write_data    = 64'd0;
     write_mask    = {64{init_active}};
     if (!init_active) begin
-      write_data[16*set_e4[1:0] +: 15] = touch_bits(touch_way_e4);
-      write_mask[16*set_e4[1:0] +: 15] = touch_mask(touch_way_e4[3:1]);
+      // Constant slices: a variable part-select here becomes a shift by a
+      // negative amount that Verilator misreads in Yosys-written Verilog.
+      for (int s = 0; s < 4; s++) begin
+        if (set_e4[1:0] == s[1:0]) begin
+          write_data[16*s +: 15] = touch_bits(touch_way_e4);
+          write_mask[16*s +: 15] = touch_mask(touch_way_e4[3:1]);
+        end
+      end
     end
   end
 
