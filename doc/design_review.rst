@@ -35,55 +35,55 @@ The first review found the following faults.
      - A back-invalidate of line X to cluster 1 is outstanding. Cluster 2 allocates X into another way, and a lookup of X is answered with the tracker's vector alone, so cluster 2 is reported absent.
      - Answer pending with the OR of the hit's vector and every matching tracker entry's vector (rule 5).
      - bench run pending, victim and walk paths; inclusion in the message model
-     - open
+     - bench passes (be8b8db); message model open
    * - R2
      - serious
      - A double-bit upset corrupts the entry of line Z held by cluster 3. The way retires, the walk cannot address the entry, and Z is reported absent.
      - Never choose an uncorrectable entry as victim, poison its set, and answer error with every cluster present (rule 6).
      - bench run errors; pipeline model
-     - open
+     - bench passes (be8b8db); pipeline model open
    * - R3
      - serious
      - One flipped bit in a long-held entry is corrected on every read and never written back, so every lookup adds 1 and a healthy way retires after about 8,200 cycles.
      - Scrub through a one-entry register and count an error when the register takes it (rule 7).
      - bench run errors, a transient error read many times and a stuck bit
-     - open
+     - closed, bench errors (be8b8db)
    * - R4
      - serious
      - Two ways cross in one cycle and are walked one after the other; the second retires about 8,200 cycles after its crossing.
      - One shared walk serves every retiring way.
      - bench run workload, retire_walk_cycles with two ways crossing together
-     - open
+     - closed, 4,116 cycles in bench workload (be8b8db)
    * - R5
      - serious
      - With 14 ways retired, ways 14 and 15 cross together and both leave victim selection; an allocate that misses has no victim.
      - Accept crossings in way order while one way stays in service; an allocate with no candidate answers allocate-failed and poisons the set.
      - bench run retire
-     - open
+     - closed, bench retire (be8b8db)
    * - R6
      - serious
      - rst_n alone clears the tracker and credit counter with ten back-invalidates outstanding; credits and completions that arrive later overrun the counter or free reused entries.
      - The mesh stop is reset by rst_n; the credit count starts at 8 and saturates; a completion for a free entry is dropped and logged.
      - bench run reset_core, with a stray completion and a stray credit
-     - open
+     - closed, bench reset_core (be8b8db)
    * - R7
      - minor
      - A back-invalidate needs the victim's 38-bit tag, which never reaches the tracker.
      - Shared tag return path, selected one-hot at E4 and registered at E5.
      - bench checks the line address of every back-invalidate
-     - open
+     - closed, bench basic (be8b8db)
    * - R8
      - minor
      - On a 262 x 131 um core a channel mouth lies under the keep-out, and 14 um channels fill to 66% before hold buffers.
      - Channels of at least 18 um; macro backs meet under the keep-out; an east strip for spares and hold buffers.
      - floorplan check in CI; channel density in the placement run record
-     - open
+     - closed, 20.9 um channels, check 9 of 9 (run P3)
    * - R9
      - minor
      - The core was sized for 43,500 cells and gives 54% utilization at 48,000.
      - Size the core from 48,000 cells and re-derive it from the first synthesis.
      - utilization at the first floorplan
-     - open
+     - closed, 52.0% (run P3)
 
 3 Second review
 ===============
@@ -106,34 +106,34 @@ the interface specification before the RTL was written.
      - Way 9 is accepted while the walk read of set 40 for way 3 alone is in flight. Set 40 of way 9 counts as walked but was never read, and its line is never back-invalidated.
      - A way's start set is the first set whose walk read includes it; the set's pending ways are latched when its first walk read issues.
      - bench run walk_join; pipeline model
-     - open
+     - bench passes (be8b8db); pipeline model open
    * - C2
      - serious
      - Cores 0 and 1 of cluster 0 both hold X. Core 0 evicts X and the release clears the cluster's bit while core 1 keeps X.
      - A release states that no L2 of the cluster holds the line, and is sent only then (interface 3.1).
      - message model with two L2 caches a cluster
-     - open
+     - message model open
    * - C3
      - serious
      - axi_rst_n falls just before an edge. The asynchronous synchronizer output reaches synchronous reset inputs inside their setup window, some flops clear and the write strobe does not, and the core writes a wrong register.
      - Each synchronizer is followed by two plain flops whose output is the only reset used, so assertion reaches the whole domain on one edge.
      - bench runs reset_axi and reset_both
-     - open
+     - closed, bench reset_axi and reset_both (be8b8db)
    * - C4
      - serious
      - A stream of allocates takes every tracker entry freed by a completion, so the walk never gets one; nine retiring ways on eight credits never progress.
      - A due walk read gets freed entries and credits before allocates, and reads only as many ways as it has reservations for.
      - bench run walk_join; pipeline model
-     - open
+     - bench passes (be8b8db); pipeline model open
    * - C5
      - serious
      - An uncorrectable entry is never repaired and nothing marks it as counted, so three lookups of its set retire a healthy way.
      - The scrub writes the invalid codeword over an uncorrectable entry, and every error is counted when the scrub register takes it.
      - bench run errors
-     - open
+     - closed, bench errors (be8b8db)
    * - C6
      - serious
      - A walk read of ways 3 and 9 finds two valid entries, but one tag return path serves one tag a cycle and the next read overwrites both channels.
      - Walked entries are held in their channels and returned one a cycle in return cycles reserved at issue.
      - bench runs walk_join and workload
-     - open
+     - closed, bench walk_join and workload (be8b8db)

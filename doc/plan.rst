@@ -212,6 +212,14 @@ macros over the core area. The macros take 16 x 702.24 + 234.08 =
 268 x 134 um for a 2:1 rectangle. The outline is re-derived from the first
 synthesis and fixed at RTL freeze.
 
+The first synthesis gave 30,135 cells at a queue depth of 16 and 32,836 at
+24, the largest depth, which was taken. The logic then covers about
+4,700 um2, and about 5,200 um2 once the flops are replaced by their scan
+twins, each five sites wider. At 52% this gives a core of
+255.42 x 125.55 um inside a die of 259.74 x 129.87 um, with channels of
+20.9 um and an east strip of 6 um (run P3). The design stays below the
+planned 48,000 cells, and that size is not reached by added logic.
+
 7 Floorplan
 ===========
 
