@@ -23,6 +23,8 @@ P2    b8286c5+  placement +4.4    0.0     +8.1    not run  not   16,968 (53%)
       depth 24                                             run
 P3    be8b8db   placement -24.5   -34.5   +13.5   not run  not   16,968 (53%)
                                                            run
+P4    be8b8db+  placement -24.5   -34.5   +13.5   not run  not   16,968 (53%)
+      regions                                              run
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 The area is that of the placed standard cells, taps and macros, with the
@@ -35,3 +37,4 @@ The runs that decided something have a record each.
 
 - *P1 and P2, first placements* (``p1_p2_first_placement.rst``)
 - *P3, placement of the committed RTL* (``p3_placement.rst``)
+- *P4, inclusive regions for the way registers* (``p4_way_regions.rst``)
