@@ -13,6 +13,7 @@ JOBS    ?= 8
 all: test
 
 include flow/flow.mk
+include model/murphi/model.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

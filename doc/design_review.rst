@@ -35,7 +35,7 @@ The first review found the following faults.
      - A back-invalidate of line X to cluster 1 is outstanding. Cluster 2 allocates X into another way, and a lookup of X is answered with the tracker's vector alone, so cluster 2 is reported absent.
      - Answer pending with the OR of the hit's vector and every matching tracker entry's vector (rule 5).
      - bench run pending, victim and walk paths; inclusion in the message model
-     - bench passes (be8b8db); message model open
+     - closed, bench pending (be8b8db) and message model inclusion
    * - R2
      - serious
      - A double-bit upset corrupts the entry of line Z held by cluster 3. The way retires, the walk cannot address the entry, and Z is reported absent.
@@ -112,7 +112,7 @@ the interface specification before the RTL was written.
      - Cores 0 and 1 of cluster 0 both hold X. Core 0 evicts X and the release clears the cluster's bit while core 1 keeps X.
      - A release states that no L2 of the cluster holds the line, and is sent only then (interface 3.1).
      - message model with two L2 caches a cluster
-     - message model open
+     - closed, message model with two L2 caches a cluster
    * - C3
      - serious
      - axi_rst_n falls just before an edge. The asynchronous synchronizer output reaches synchronous reset inputs inside their setup window, some flops clear and the write strobe does not, and the core writes a wrong register.

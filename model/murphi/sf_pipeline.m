@@ -51,6 +51,7 @@ type
     error_flag : boolean;
     pending  : boolean;
     failed   : boolean;
+    present  : boolean;
     write    : boolean;
     victim   : boolean;
     reserved : 0..WAY_COUNT;
@@ -99,7 +100,6 @@ var
   counted        : array[set_t] of array[way_t] of boolean;
   write_pending  : array[set_t] of boolean;
   invalidated    : array[way_t] of array[set_t] of boolean;
-  error_budget   : 0..1;
 
 -- ============================================================================
 -- Helpers
@@ -132,6 +132,18 @@ begin
   count := 0;
   for w : way_t do
     if !retired[w] & !retiring[w] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function retiring_count() : 0..WAY_COUNT;
+var count : 0..WAY_COUNT;
+begin
+  count := 0;
+  for w : way_t do
+    if retiring[w] then
       count := count + 1;
     end;
   end;
@@ -266,8 +278,13 @@ begin
   return 2;
 end;
 
+-- With fewer than three lines a set, an allocate that misses never finds
+-- two valid candidates, so the tree is not kept.
 procedure mark_used(s : set_t; w : way_t);
 begin
+  if TAG_COUNT < 3 then
+    return;
+  end;
   tree[s][0] := w < 2;
   if w < 2 then
     tree[s][1] := w = 0;
@@ -399,6 +416,7 @@ begin
                                & entry[s][w].fault != uncorrectable;
       end;
       detect_errors(s, stage[a].targets);
+      undefine stage[a].targets;
   end;
 end;
 
@@ -472,6 +490,19 @@ begin
       unreserve(stage[a].reserved - needed);
       stage[a].reserved := needed;
   end;
+
+  -- the response needs only whether the cluster is reported
+  if is_request(stage[a].kind) then
+    stage[a].present := stage[a].hit | stage[a].pending | stage[a].error_flag;
+    undefine stage[a].hit;
+    undefine stage[a].pending;
+    undefine stage[a].error_flag;
+    if stage[a].kind = op_lookup then
+      undefine stage[a].way;
+    elsif !stage[a].write then
+      undefine stage[a].way;
+    end;
+  end;
 end;
 
 -- ============================================================================
@@ -540,6 +571,26 @@ begin
   return 0;
 end;
 
+-- Drop what the later stages do not need
+procedure finish(a : age_t);
+begin
+  switch stage[a].kind
+    case op_lookup, op_allocate, op_release:
+      undefine stage[a].way;
+      undefine stage[a].write;
+      undefine stage[a].victim;
+      undefine stage[a].reserved;
+    case op_scrub:
+      undefine stage[a];
+      stage[a].kind := op_none;
+    case op_walk:
+      if !exists w : way_t do stage[a].returns[w] end then
+        undefine stage[a];
+        stage[a].kind := op_none;
+      end;
+  end;
+end;
+
 -- ============================================================================
 -- Response
 -- ============================================================================
@@ -547,7 +598,6 @@ end;
 procedure respond(a : age_t);
 var s : set_t;
 var x : tag_t;
-var present : boolean;
 begin
   s := stage[a].set;
   x := stage[a].tag;
@@ -564,8 +614,7 @@ begin
     head.order := head.order - 1;
   end;
 
-  present := stage[a].hit | stage[a].pending | stage[a].error_flag;
-  if stage[a].kind != op_release & held[s][x] & !present then
+  if stage[a].kind != op_release & held[s][x] & !stage[a].present then
     error "response omits a cluster that holds the line";
   end;
   if stage[a].kind = op_allocate & !stage[a].failed then
@@ -633,6 +682,7 @@ begin
         retiring[w] := false;
         retired[w] := true;
         undefine start[w];
+        undefine invalidated[w];
       end;
     end;
   end;
@@ -687,7 +737,7 @@ begin
   end;
   if head.kind = op_allocate then
     for a : age_t do
-      if stage[a].kind = op_walk then
+      if a < WAY_COUNT & stage[a].kind = op_walk then
         count := 0;
         for w : way_t do
           if stage[a].targets[w] then
@@ -769,6 +819,7 @@ begin
           if is_modify(stage[4].kind) then
             stage_write(4);
           end;
+          finish(4);
         case 3:
           stage_select(3);
         case 2:
@@ -778,6 +829,21 @@ begin
   end;
   if bus > 1 then
     error "two tags on the tag return bus in one cycle";
+  end;
+
+  -- Nothing reads a retired way once the walk reads are out of the
+  -- pipeline, so its entries are cleared to keep the state count down.
+  if !exists a : age_t do stage[a].kind = op_walk end then
+    for w : way_t do
+      if retired[w] then
+        for other : set_t do
+          entry[other][w].valid := false;
+          undefine entry[other][w].tag;
+          entry[other][w].fault := clean;
+          counted[other][w] := false;
+        end;
+      end;
+    end;
   end;
 
   -- shift
@@ -808,7 +874,9 @@ begin
   end;
 end;
 
--- The home agent releases a line only after the response of its allocate.
+-- Requests meet only on one set, so a second request in flight goes to the
+-- set of the first. The home agent releases a line only after the response
+-- of its allocate.
 function request_allowed(kind : kind_t; s : set_t; x : tag_t) : boolean;
 var leaving : 0..1;
 begin
@@ -816,8 +884,12 @@ begin
   if is_request(stage[LAST_AGE].kind) then
     leaving := 1;
   end;
-  return is_request(kind)
+  return is_request(kind) & in_service_count() + retiring_count() > 1
          & requests_in_flight() - leaving < REQUEST_LIMIT
+         & (head.kind != op_none -> head.set = s)
+         & forall a : age_t do
+             (a < LAST_AGE & is_request(stage[a].kind)) -> stage[a].set = s
+           end
          & (kind = op_release -> held[s][x]
                                  & !request_in_flight(s, x, op_allocate));
 end;
@@ -834,7 +906,6 @@ begin
       undefine entry[s][w].tag;
       entry[s][w].fault := clean;
       counted[s][w] := false;
-      invalidated[w][s] := false;
     end;
     for n : 0..2 do
       tree[s][n] := false;
@@ -857,6 +928,7 @@ begin
   undefine scrub_set;
   undefine scrub_way;
 
+  undefine invalidated;
   for w : way_t do
     retiring[w] := false;
     retired[w] := false;
@@ -876,7 +948,6 @@ begin
   credits := CREDIT_COUNT;
   credit_reserved := 0;
 
-  error_budget := 1;
 end;
 
 -- ============================================================================
@@ -935,11 +1006,12 @@ ruleset t : tracker_t do
 
 end;
 
--- A crossing is accepted only while another way stays in service.
+-- Way 0 never crosses, so a crossing is always accepted. Exploration stops
+-- once ways 1 and 2 are both retired.
 ruleset w : way_t do
 
   rule "bucket crosses the threshold"
-    !retired[w] & !retiring[w] & in_service_count() > 1
+    w > 0 & !retired[w] & !retiring[w] & in_service_count() > 1
   ==>
   begin
     retiring[w] := true;
@@ -950,15 +1022,18 @@ ruleset w : way_t do
 
 end;
 
+-- One error at a time, and none once a set is poisoned
 ruleset s : set_t; w : way_t; kind : fault_t do
 
   rule "bit error in an entry"
-    error_budget > 0 & kind != clean & entry[s][w].valid
-    & entry[s][w].fault = clean
+    kind != clean & entry[s][w].valid & !retired[w]
+    & forall other : set_t do
+        !poisoned[other]
+        & forall v : way_t do entry[other][v].fault = clean end
+      end
   ==>
   begin
     entry[s][w].fault := kind;
-    error_budget := 0;
   end;
 
 end;
