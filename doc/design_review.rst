@@ -41,7 +41,7 @@ The first review found the following faults.
      - A double-bit upset corrupts the entry of line Z held by cluster 3. The way retires, the walk cannot address the entry, and Z is reported absent.
      - Never choose an uncorrectable entry as victim, poison its set, and answer error with every cluster present (rule 6).
      - bench run errors; pipeline model
-     - bench passes (be8b8db); pipeline model open
+     - closed, bench errors (be8b8db) and pipeline model poison check
    * - R3
      - serious
      - One flipped bit in a long-held entry is corrected on every read and never written back, so every lookup adds 1 and a healthy way retires after about 8,200 cycles.
@@ -106,7 +106,7 @@ the interface specification before the RTL was written.
      - Way 9 is accepted while the walk read of set 40 for way 3 alone is in flight. Set 40 of way 9 counts as walked but was never read, and its line is never back-invalidated.
      - A way's start set is the first set whose walk read includes it; the set's pending ways are latched when its first walk read issues.
      - bench run walk_join; pipeline model
-     - bench passes (be8b8db); pipeline model open
+     - bench passes (be8b8db); pipeline model passes but does not reach this case
    * - C2
      - serious
      - Cores 0 and 1 of cluster 0 both hold X. Core 0 evicts X and the release clears the cluster's bit while core 1 keeps X.
@@ -124,7 +124,7 @@ the interface specification before the RTL was written.
      - A stream of allocates takes every tracker entry freed by a completion, so the walk never gets one; nine retiring ways on eight credits never progress.
      - A due walk read gets freed entries and credits before allocates, and reads only as many ways as it has reservations for.
      - bench run walk_join; pipeline model
-     - bench passes (be8b8db); pipeline model open
+     - bench passes (be8b8db); pipeline model passes but does not reach this case
    * - C5
      - serious
      - An uncorrectable entry is never repaired and nothing marks it as counted, so three lookups of its set retire a healthy way.

@@ -9,57 +9,392 @@ Manaus-SF model checking
 1 Models
 ========
 
-Two Murphi models check the rules of the interface specification before
-and beside the RTL. ``make model`` compiles each with rumur, builds the C
-with ``-O2 -mcx16`` and runs it under a five-minute limit. The models are
-not run in CI.
+Two Murphi models check the coherence rules of the slice. The message model
+(``model/murphi/sf_messages.m``) holds the home agent, an abstract slice,
+the mesh stop and the L2 caches of the clusters, and exchanges messages
+between them in every order. The pipeline model
+(``model/murphi/sf_pipeline.m``) steps the lookup pipeline cycle by cycle
+with the tag array, the replacement trees, the scrub register, the walk and
+the tracker. Both are sized at the smallest size at which requests collide,
+and a message or an operation that a state does not expect is an error.
 
-The models hold the following.
+``make model`` compiles each model with rumur, builds the verifier with
+``cc -O2 -mcx16`` and runs it on 4 threads under a limit of 300 s. A model
+fails on an error, a deadlock, an unproven liveness property or the time
+limit. The models are not run in CI. The last run gave the following
+results.
 
-============= ===================================================== ==========
-Model         Size                                                  Status
-============= ===================================================== ==========
-sf_messages   2 clusters of 2 L2 caches, 2 lines, 1 way, 2 tracker  passes
-              entries, 1 credit, a request queue of 2
-sf_pipeline   2 sets, 3 ways, 3 tags, 3 tracker entries, 3          fails,
-              credits, a walk read every 2 cycles                   see 3
-============= ===================================================== ==========
+============ ====================================== ========= ======== ======
+Model        Size                                   States    Run time Result
+============ ====================================== ========= ======== ======
+sf_messages  2 clusters of 2 L2 caches, 2 lines,    1,394,823 50 s     pass
+             1 set of 1 way, 2 tracker entries,
+             1 credit
+sf_pipeline  2 sets, 3 ways, 2 lines a set,         1,408,921 93 s     pass
+             1 tracker entry, 1 credit, a walk read
+             at most every 2 cycles
+============ ====================================== ========= ======== ======
+
+The run times include the liveness proofs, which take about three quarters
+of the pipeline model's time.
 
 2 Message model
 ===============
 
-The message model holds the home agent, the slice, the mesh stop and the
-L2 caches. A core's miss makes the home agent look the line up and allocate
-it for its cluster before the line is granted, and a release is sent only
-when no L2 of the cluster holds the line any longer. A back-invalidate goes
-to every cluster in its vector, each L2 drops the line and acknowledges,
-and the mesh stop completes.
+2.1 Contents
+------------
 
-Every message that a state does not expect is an error, and these
-properties hold in every state:
+A core's miss goes to the home agent, which handles one transaction a line
+at a time. It sends a lookup and then an allocate for the core's cluster,
+and grants the line after the allocate's response. When the last L2 of a
+cluster drops a line, the cluster sends an eviction notice, and the home
+agent sends a release and answers the notice after the release's response.
+The slice answers requests in order from a queue of two. An allocate waits
+at the queue head for a free tracker entry and a credit. An allocate that
+misses while the one way is valid evicts that way's line and sends a
+back-invalidate with the entry's vector. The mesh stop holds one back-invalidate (its credit
+buffer), returns the credit when it forwards it, sends it to every cluster
+in the vector, and completes it when the last cluster has answered. Each
+cluster drops the line in every L2 and answers.
 
-- inclusion: every L2 that holds a line has its cluster present in the
-  slice's entry or in an outstanding back-invalidate of the line, and every
-  lookup response names it;
-- credits are conserved and never exceed the count;
-- a valid entry names at least one cluster;
-- a tracker entry stays busy while its back-invalidate is outstanding and
-  is never reused before its completion;
-- responses come in request order, and nothing deadlocks.
+Inclusion is checked in every state and on every response that the home
+agent receives. Every L2 that holds a line, or has been granted it, has its
+cluster named by the slice's entry or by an outstanding back-invalidate of
+the line, and every response names it. Credits are conserved and stay
+within the count, a tracker entry is busy while its back-invalidate is
+outstanding and is never refilled before its completion, responses come in
+request order, and every miss can still be granted (a liveness property).
+A response that the home agent did not ask for, a completion for a free
+entry, a credit above the count, a second eviction notice and an
+acknowledge that nobody waits for are errors.
 
-The model explored 1,394,823 states and fired 6,709,480 rules in 42 s with
-no error. It leaves out errors, retirement and the pipeline's timing, which
-the pipeline model holds, and it has one way, so victims are forced on
-every second line.
+2.2 Left out
+------------
+
+The model leaves out the following.
+
+- Errors, retirement and the pipeline's timing. A retirement
+  back-invalidate differs from a victim's only in its reason bit.
+- The replacement tree. With one way there is no choice of victim.
+- The state field of an entry, and any ownership beyond presence.
+- More than one line in an L2 at a time, and more than two misses
+  outstanding in the system.
+- Delay of credits and completions on their way to the slice. A delay
+  there only holds a credit or a tracker entry longer.
+
+The two L2 caches of a cluster are interchangeable, so the model keeps the
+number of L2 caches of a cluster in each state of a line rather than each
+L2 by itself.
 
 3 Pipeline model
 ================
 
-The pipeline model steps the queue head, the set holds of read-modify-
-writes, the write slot four cycles after issue, the scrub register, the
-walk reads with their reservations and tag returns, and the replacement
-order, cycle by cycle. It is not finished. Its current version reports a
-deadlock after 386 states, which has not yet been analysed, so it is not
-yet known whether the fault lies in the model or in the rules. The review
-rows that rest on it (R2, C1 and C4) stay open until it passes; their
-testbench runs pass.
+3.1 Contents
+------------
+
+An operation issued in cycle n passes the stages in the following cycles.
+
+======= ======= ===========================================================
+Cycle   Stage   Work in the model
+======= ======= ===========================================================
+n       I       issue, set holds, reservations, retired and walked masks
+n+1     R       tag array read
+n+2     M       compare, tracker match, error detection, scrub capture
+n+3     S       hit select, victim choice, replacement update, reservations
+                returned
+n+4     O       write slot of a read-modify-write, tag return to the
+                tracker, back-invalidate sent
+n+5             response sampled by the home agent
+======= ======= ===========================================================
+
+The issue slot goes, in this order, to the write of a read-modify-write, a
+due walk read, the scrub and the queue head. Allocates, releases and scrubs
+hold their set until their write, and a walk read holds its set until the
+pointer has passed it and its tracker entries are filled. An allocate
+reserves a tracker entry and a credit at issue and leaves the last free
+ones to a due walk read. A walk read reserves one of each for every
+retiring way that it reads, as many as are free, and returns the unneeded
+ones in stage S. The model keeps the walk pointer, each way's start set,
+the ways read at the pointer's set and the ways owed there.
+
+The home agent's side holds the lines that it has granted. A lookup or
+allocate response must name a held line's cluster (hit, pending or error).
+The model also checks that no operation reads a set whose read-modify-write
+has not written yet, that no two tags meet on the tag return bus, that
+every valid entry of a retiring way is back-invalidated exactly once before
+the way retires, that a line of an uncorrectable entry is never given up
+without poison, that an error is counted once until its scrub, that
+responses come in request order, and that the queue head, a due walk read
+and the scrub can always become ready to issue again (liveness
+properties).
+
+3.2 Left out
+------------
+
+The state space grows fast with the sizes, so the model was cut down as
+follows.
+
+- Two lines a set. With three ways an allocate that misses then never finds
+  two valid candidates, so the replacement tree is not kept, and finding
+  P2 needed three lines.
+- One tracker entry and one credit, so a walk read reads one way. Finding
+  P4 needed three of each. With three of each and the fix of P4, the
+  safety properties held in about 8.5 million states, but the liveness
+  proof did not end within the limit.
+- One cluster, so presence is one bit. The pending OR rule is the message
+  model's.
+- Way 0 never crosses, way 2 crosses only after way 1, and exploration
+  stops once both are retired.
+- At most two requests in flight, both to one set, and only one while a way
+  is retiring or an error is present.
+- One error at a time, in set 0, and exploration stops once a poisoned
+  set's entry has been given up. Poison is never cleared, and no fault is
+  stuck.
+- The leaky buckets and thresholds. A crossing is an event of the model.
+- A walk read every 2 cycles at most instead of every 16.
+- The back-invalidate's forward, the clusters' drop, the credit and the
+  completion happen as one event.
+- A joining way whose first walk read comes after the first read of a
+  partly read set. That case needs three retiring ways, and with two the
+  joining way always starts at the next set.
+
+4 Findings
+==========
+
+4.1 Counterexamples
+-------------------
+
+Each counterexample below was found by a run of a model written to the plan
+and the specification alone. The model was then changed to the decision in
+the last column and passes with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 52
+
+   * - ID
+     - Trace in short
+     - Decision
+   * - M1
+     - A core of cluster 1 misses line X, and X is allocated for cluster 1.
+       Before the grant reaches the core, an allocate of line Y for
+       cluster 0 evicts X and sends its back-invalidate to cluster 1. The
+       cluster finds no copy, answers, and the completion frees the tracker
+       entry. The grant then arrives, and the core holds X with no record in
+       the slice.
+     - An L2 that receives a back-invalidate of a line while its own miss
+       of that line is outstanding uses the granted data once and drops the
+       line. A completion therefore also covers a grant in flight.
+   * - M2
+     - Cores 0 and 1 of cluster 1 miss X. Core 0 is granted X and evicts
+       it while core 1's miss is still queued at the home agent, so the
+       cluster sends an eviction notice. The home agent allocates X for
+       core 1, then sends the release, which clears cluster 1's bit while
+       core 1 holds X.
+     - A cluster counts an L2 with an outstanding miss of the line as a
+       holder and sends no eviction notice while one exists.
+   * - M3
+     - A core of cluster 1 evicts X (eviction notice sent) and misses X
+       again. The home agent takes the miss before the notice, allocates X
+       for cluster 1 and grants it, then sends the release, which clears
+       the bit of a line that the core holds.
+     - A cluster sends no miss of a line while its eviction notice of that
+       line is unanswered, so the release reaches the slice before any
+       later allocate of the line for that cluster.
+   * - P1
+     - Line X is valid in set 1 of way 0, which is retiring. A lookup of X
+       issues in cycle n, and the walk read of set 1 issues in cycle n+1
+       and moves the pointer on. At the lookup's compare in cycle n+2 way 0
+       already counts as walked at set 1, but the tracker entry is filled
+       only in cycle n+5, so the lookup misses without pending and X's
+       cluster is reported absent.
+     - A request takes the retired and walked masks at issue and keeps them
+       to its compare.
+   * - P2
+     - Ways 0 and 1 of set 0 hold lines A and B and way 2 is retiring. A
+       lookup of A hits way 0 in cycle n, and an allocate of line C issues
+       in cycle n+1. The replacement store that the allocate read at issue
+       misses the lookup's update, so way 0 is chosen. Requests applied in
+       order choose way 1.
+     - Victim choice takes the tree in stage S with the updates of the up
+       to three operations ahead bypassed into it.
+   * - P3
+     - Line Z is valid in set 0 of way 1, the last set of its walk. The
+       walk read of set 0 issues and retires the way. A double-bit error in
+       Z's entry is found in stage M by that walk read and by a lookup
+       issued just before it, both of which already see the way as retired
+       and ignore the error. Z is given up without a back-invalidate and
+       without poison.
+     - A read treats a way as retired only if it was retired when the read
+       issued, and a walk read always decodes the ways that it reads. An
+       uncorrectable entry found so poisons the set. Errors in ways retired
+       by then are not counted or scrubbed.
+   * - P4
+     - Ways 1 and 2 are retiring, and the walk read of set 0 reads both of
+       them and finds both entries valid. An allocate to set 1 issues in the
+       next cycle and evicts a valid entry. Its victim's tag and the walk's
+       second tag need the tag return bus in the same cycle.
+     - An allocate does not issue in the r-1 cycles that follow a walk read
+       of r ways, because the walk's tags take the bus in the r cycles from
+       its stage O.
+
+4.2 Testbench cases
+-------------------
+
+Each counterexample becomes a testbench case at the ports, listed in the
+following table. Line X is in set s, and clusters are named by their
+presence bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 66
+
+   * - ID
+     - Proposed test
+     - Case and check
+   * - M1
+     - ``binv_before_grant``
+     - Allocate X for cluster 1, then fill the set so that an allocate for
+       cluster 0 evicts X. Look X up before and after the completion. Before
+       it the response has pending and presence 1. After it, and only after
+       it, the response has no pending and presence 0.
+   * - M2
+     - ``release_after_second_allocate``
+     - Allocate X for cluster 1 twice back to back, then release X for
+       cluster 1. The second allocate's response is a hit with presence 1,
+       the release clears the bit and the entry, and a following lookup of
+       X misses with presence 0.
+   * - M3
+     - ``release_then_allocate``
+     - Release X for cluster 1 and allocate X for cluster 1 in the next
+       cycle. The release is applied first, and the allocate's entry keeps
+       presence 1 on a following lookup.
+   * - P1
+     - ``lookup_into_walk_read``
+     - Allocate X, cross the threshold of X's way, and send lookups of X in
+       every cycle while the walk reads set s. Every response names X's
+       cluster, by a hit before the walk read and by pending after it.
+   * - P2
+     - ``lookup_then_allocate_victim``
+     - Fill all 16 ways of set s, look up the line of way w, and allocate a
+       new line of set s in the next cycle. The allocate evicts the way
+       that the tree gives after the lookup has marked way w most recently
+       used, and never way w.
+   * - P3
+     - ``double_error_in_last_walked_set``
+     - Allocate Z, cross the threshold of Z's way when the walk pointer is
+       one set past Z's set, and inject a double-bit error into Z's entry
+       just before the walk reads it. The set becomes poisoned, no
+       back-invalidate names Z, and every later lookup of Z answers error
+       with every presence bit set.
+   * - P4
+     - ``two_way_walk_then_allocate``
+     - Cross two ways whose entries of set s are valid, and queue an
+       allocate of set t (not s) with a valid victim, so that it is at the
+       queue head when the walk reads set s. The allocate issues no earlier
+       than the second cycle after the walk read, and every back-invalidate
+       carries the right line.
+
+4.3 Decisions
+-------------
+
+The following had to be decided to write the models. Those visible at the
+ports are among the specification changes in section 5.
+
+- The home agent handles one transaction a line at a time and looks a
+  missed line up before it allocates it.
+- A release is applied in request order like any other request, so the
+  home agent, not the slice, keeps a release behind an allocate of the
+  same line and cluster.
+- The mesh stop completes a back-invalidate without waiting for any
+  response of the slice. With a cluster that holds its answer until its
+  own miss is granted, the message model deadlocks: the allocate waits for
+  a tracker entry, the entry for the completion and the completion for the
+  grant.
+- The walk pointer moves when the walk read that completes its set issues,
+  and a way retires at that issue. The set stays held until that read has
+  filled its tracker entries.
+- The scrub register stays busy until the scrub's write slot. Freed at
+  issue, it takes the same error again from a read issued just before the
+  scrub, and the error is counted twice. A scrub of a way that has retired
+  is dropped.
+- A read-modify-write whose write has nothing to change still takes its
+  write slot.
+- Poison is never cleared in the models. Clearing a poison bit gives up the
+  only cover of a line lost in that set.
+
+5 Proposed specification changes
+================================
+
+The findings call for the following changes to the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Section
+     - Change
+   * - 3.1
+     - A release states that no L2 cache of the cluster holds the line or
+       has a miss of it outstanding. The home agent sends it before any
+       later allocate of that line for that cluster (M2, M3).
+   * - 3.4
+     - A completion tells that every cluster named has dropped the line,
+       including a copy granted for an allocate that was answered before
+       the back-invalidate was sent. The mesh stop completes a
+       back-invalidate without waiting for any response of the slice (M1).
+   * - 5.1
+     - Whether a way is retired, and whether the walk has read the
+       request's set in it, is decided when the request issues (P1).
+   * - 5.3
+     - An allocate does not issue in the n-1 cycles that follow a walk read
+       of n ways (P4).
+   * - 6.1
+     - Errors in a way that was retired when the read issued are ignored. A
+       walk read decodes every way that it reads, and an uncorrectable
+       entry that it finds poisons the set. The scrub register is free again
+       after the scrub's write slot (P3).
+   * - 7
+     - Software clears a POISON bit only after the lines of its set have
+       been flushed from the clusters.
+
+P2 needs no change, because section 5.4 already applies requests one at a
+time in order, the replacement tree too.
+
+6 Checks seen to fail
+=====================
+
+Each check was seen to fail once on a model with one rule undone. The
+table gives the first error and the states explored up to it.
+
+======================================== ================================== =========
+Change to the model                      First error                        States
+======================================== ================================== =========
+sf_messages, tracker vector alone on a   response omits a cluster that      3,129
+pending lookup                           holds the line
+sf_messages, no drop after a grant (M1)  inclusion                          303
+sf_messages, notice counts valid copies  second eviction notice of one line 227
+only (M2)
+sf_messages, miss while the notice is    inclusion                          1,062
+unanswered (M3)
+sf_messages, allocate without a credit   back-invalidate sent without a     301
+                                         credit
+sf_messages, cluster answers a back-     deadlock                           36,473
+invalidate only after its own grant
+sf_pipeline, masks taken at compare (P1) response omits a cluster that      66,539
+                                         holds the line
+sf_pipeline, status taken at compare     line of an uncorrectable entry     484,979
+(P3)                                     given up without poison
+sf_pipeline, no set hold by a            set read before the write of its   130
+read-modify-write                        read-modify-write
+sf_pipeline, scrub register freed at     error counted twice before its     1,794
+issue                                    scrub
+sf_pipeline, 3 tracker entries and 3     two tags on the tag return bus in  1,546,064
+credits, no allocate stall (P4)          one cycle
+======================================== ================================== =========
+
+An allocate that takes the last free tracker entry ahead of a due walk read
+was not caught. Liveness in rumur asks only that a ready state can be
+reached, which a quiet home agent always allows, so the first-claim rule of
+the walk read rests on its testbench case and not on the model.

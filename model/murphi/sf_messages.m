@@ -189,7 +189,7 @@ begin
 end;
 
 -- ============================================================================
--- Home agent
+-- Home agent messages
 -- ============================================================================
 
 procedure send_request(op : opcode_t; x : line_t; c : cluster_t);
@@ -261,7 +261,7 @@ begin
 end;
 
 -- ============================================================================
--- Slice
+-- Slice messages
 -- ============================================================================
 
 procedure pop_request();
@@ -404,8 +404,10 @@ end;
 
 ruleset c : cluster_t; x : line_t do
 
-  -- A cluster sends no miss of a line while its eviction notice of that
-  -- line is unanswered, because the two messages can pass each other.
+  -- An L2 holds or misses one line at a time, and at most two misses are
+  -- outstanding in the system. A cluster sends no miss of a line while its
+  -- eviction notice of that line is unanswered, because the two messages
+  -- can pass each other.
   rule "core misses"
     busy_cores(c) < CORE_COUNT
     & notice[c][x] = notice_none

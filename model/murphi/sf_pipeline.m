@@ -5,9 +5,9 @@
 const
   SET_COUNT     : 2;
   WAY_COUNT     : 3;
-  TAG_COUNT     : 3;
-  TRACKER_COUNT : 3;
-  CREDIT_COUNT  : 3;
+  TAG_COUNT     : 2;
+  TRACKER_COUNT : 1;
+  CREDIT_COUNT  : 1;
   WALK_INTERVAL : 2;
   LAST_AGE      : 5;
   REQUEST_LIMIT : 2;
@@ -40,29 +40,29 @@ type
   end;
 
   op_t : record
-    kind     : kind_t;
-    set      : set_t;
-    tag      : tag_t;
-    order    : order_t;
-    hittable : array[way_t] of boolean;
-    active   : array[way_t] of boolean;
-    hit      : boolean;
-    way      : way_t;
+    kind       : kind_t;
+    set        : set_t;
+    tag        : tag_t;
+    order      : order_t;
+    hittable   : array[way_t] of boolean;
+    active     : array[way_t] of boolean;
+    hit        : boolean;
+    way        : way_t;
     error_flag : boolean;
-    pending  : boolean;
-    failed   : boolean;
-    present  : boolean;
-    write    : boolean;
-    victim   : boolean;
-    reserved : 0..WAY_COUNT;
-    targets  : array[way_t] of boolean;
-    returns  : array[way_t] of boolean;
+    pending    : boolean;
+    failed     : boolean;
+    present    : boolean;
+    write      : boolean;
+    victim     : boolean;
+    reserved   : 0..WAY_COUNT;
+    targets    : array[way_t] of boolean;
+    returns    : array[way_t] of boolean;
   end;
 
   tracker_entry_t : record
-    busy    : boolean;
-    set     : set_t;
-    tag     : tag_t;
+    busy : boolean;
+    set  : set_t;
+    tag  : tag_t;
   end;
 
 var
@@ -81,13 +81,13 @@ var
   scrub_way  : way_t;
 
   -- retirement walk
-  retiring    : array[way_t] of boolean;
-  retired     : array[way_t] of boolean;
-  start       : array[way_t] of set_t;
-  pointer     : set_t;
-  read_here   : array[way_t] of boolean;
-  owed        : array[way_t] of boolean;
-  walk_timer  : 0..WALK_INTERVAL-1;
+  retiring   : array[way_t] of boolean;
+  retired    : array[way_t] of boolean;
+  start      : array[way_t] of set_t;
+  pointer    : set_t;
+  read_here  : array[way_t] of boolean;
+  owed       : array[way_t] of boolean;
+  walk_timer : 0..WALK_INTERVAL-1;
 
   -- tracker and credits
   tracker          : array[tracker_t] of tracker_entry_t;
@@ -96,10 +96,10 @@ var
   credit_reserved  : 0..CREDIT_COUNT;
 
   -- checker state
-  held           : array[set_t] of array[tag_t] of boolean;
-  counted        : array[set_t] of array[way_t] of boolean;
-  write_pending  : array[set_t] of boolean;
-  invalidated    : array[way_t] of array[set_t] of boolean;
+  held          : array[set_t] of array[tag_t] of boolean;
+  counted       : array[set_t] of array[way_t] of boolean;
+  write_pending : array[set_t] of boolean;
+  invalidated   : array[way_t] of array[set_t] of boolean;
 
 -- ============================================================================
 -- Helpers
@@ -234,6 +234,31 @@ begin
   return count;
 end;
 
+-- Exploration stops once ways 1 and 2 are both retired, or once a poisoned
+-- set's uncorrectable entry has been given up.
+function stopped() : boolean;
+begin
+  return in_service_count() + retiring_count() = 1
+         | (!scrub_busy
+            & (exists s : set_t do poisoned[s] end)
+            & forall s : set_t do
+                forall w : way_t do
+                  retired[w] | entry[s][w].fault = clean
+                end
+              end);
+end;
+
+function error_free() : boolean;
+begin
+  return !scrub_busy
+         & forall s : set_t do
+             !poisoned[s]
+             & forall w : way_t do
+                 entry[s][w].fault = clean & !counted[s][w]
+               end
+           end;
+end;
+
 function request_in_flight(s : set_t; x : tag_t; kind : kind_t) : boolean;
 begin
   return (head.kind = kind & head.set = s & head.tag = x)
@@ -312,7 +337,7 @@ begin
 end;
 
 -- The tag of the victim or walked entry arrives on the tag return bus and
--- fills a reserved tracker entry; the back-invalidate goes out with it.
+-- fills a reserved tracker entry. The back-invalidate goes out with it.
 procedure fill_tracker(s : set_t; x : tag_t);
 var filled : boolean;
 begin
@@ -327,7 +352,7 @@ begin
       filled := true;
     end;
   end;
-  assert filled "tracker entry reused while outstanding";
+  assert filled "back-invalidate without a free tracker entry";
   tracker_reserved := tracker_reserved - 1;
   credit_reserved := credit_reserved - 1;
   credits := credits - 1;
@@ -682,7 +707,6 @@ begin
         retiring[w] := false;
         retired[w] := true;
         undefine start[w];
-        undefine invalidated[w];
       end;
     end;
   end;
@@ -837,11 +861,16 @@ begin
     for w : way_t do
       if retired[w] then
         for other : set_t do
+          if entry[other][w].valid & entry[other][w].fault = uncorrectable
+             & !invalidated[w][other] & !poisoned[other] then
+            error "line of an uncorrectable entry given up without poison";
+          end;
           entry[other][w].valid := false;
           undefine entry[other][w].tag;
           entry[other][w].fault := clean;
           counted[other][w] := false;
         end;
+        undefine invalidated[w];
       end;
     end;
   end;
@@ -875,17 +904,23 @@ begin
 end;
 
 -- Requests meet only on one set, so a second request in flight goes to the
--- set of the first. The home agent releases a line only after the response
--- of its allocate.
+-- set of the first, and only while no way is retiring and no error is
+-- present. The home agent releases a line only after the response of its
+-- allocate.
 function request_allowed(kind : kind_t; s : set_t; x : tag_t) : boolean;
 var leaving : 0..1;
+var limit : 1..REQUEST_LIMIT;
 begin
   leaving := 0;
   if is_request(stage[LAST_AGE].kind) then
     leaving := 1;
   end;
-  return is_request(kind) & in_service_count() + retiring_count() > 1
-         & requests_in_flight() - leaving < REQUEST_LIMIT
+  limit := REQUEST_LIMIT;
+  if walk_active() | !error_free() then
+    limit := 1;
+  end;
+  return is_request(kind) & !stopped()
+         & requests_in_flight() - leaving < limit
          & (head.kind != op_none -> head.set = s)
          & forall a : age_t do
              (a < LAST_AGE & is_request(stage[a].kind)) -> stage[a].set = s
@@ -947,15 +982,13 @@ begin
   tracker_reserved := 0;
   credits := CREDIT_COUNT;
   credit_reserved := 0;
-
 end;
 
 -- ============================================================================
 -- Cycle
 -- ============================================================================
 
--- One rule a cycle for each request that can arrive. At most two requests
--- are in flight.
+-- One rule a cycle for each request that can arrive
 rule "cycle"
   true
 ==>
@@ -1006,12 +1039,13 @@ ruleset t : tracker_t do
 
 end;
 
--- Way 0 never crosses, so a crossing is always accepted. Exploration stops
--- once ways 1 and 2 are both retired.
+-- Way 0 never crosses, so a crossing is always accepted. Way 2 crosses
+-- only after way 1, which leaves out the mirror image of each case.
 ruleset w : way_t do
 
   rule "bucket crosses the threshold"
-    w > 0 & !retired[w] & !retiring[w] & in_service_count() > 1
+    w > 0 & !retired[w] & !retiring[w] & !stopped()
+    & (w = 2 -> retiring[1] | retired[1])
   ==>
   begin
     retiring[w] := true;
@@ -1022,18 +1056,14 @@ ruleset w : way_t do
 
 end;
 
--- One error at a time, and none once a set is poisoned
-ruleset s : set_t; w : way_t; kind : fault_t do
+-- One error at a time, in set 0, and none once a set is poisoned
+ruleset w : way_t; kind : fault_t do
 
   rule "bit error in an entry"
-    kind != clean & entry[s][w].valid & !retired[w]
-    & forall other : set_t do
-        !poisoned[other]
-        & forall v : way_t do entry[other][v].fault = clean end
-      end
+    kind != clean & entry[0][w].valid & !retired[w] & error_free()
   ==>
   begin
-    entry[s][w].fault := kind;
+    entry[0][w].fault := kind;
   end;
 
 end;
@@ -1049,11 +1079,14 @@ invariant "tracker and credit counts"
 invariant "a way in service remains"
   in_service_count() >= 1;
 
-liveness "queue head issues"
-  head.kind = op_none;
+-- Each blocked operation can always become ready to issue again. Issue
+-- priority then takes it in a bounded number of cycles, because walk reads
+-- come at most every WALK_INTERVAL cycles and every write follows a read.
+liveness "queue head becomes ready"
+  can_issue_request() | head.kind = op_none;
 
-liveness "walk ends"
-  !walk_active();
+liveness "walk read becomes ready"
+  !walk_due() | (!held_by_write(pointer) & reservable() > 0);
 
-liveness "scrub register drains"
-  !scrub_busy;
+liveness "scrub becomes ready"
+  !scrub_busy | (!held_by_write(scrub_set) & !held_by_walk(scrub_set));

@@ -49,8 +49,8 @@ netlist, and no logic was added to reach the planned size.
 | Reference model tests | 40 pass | `python3 -m pytest model` |
 | Early sign-off on the placed database | lock, placement, constrained, exceptions, sdc pass | `signoff run --early` |
 | Floorplan check | 9 of 9 | `scripts/check_floorplan.py` on run P3 |
-| Message protocol model | no error in 1,394,823 states | `make model` |
-| Pipeline model | not finished; reports a deadlock not yet analysed | `make model` |
+| Message protocol model | no error in 1,394,823 states, 54 s | `make model` |
+| Pipeline model | no error in 1,408,921 states, 93 s, at a cut-down size | `make model` |
 
 The one surviving mutant (`rtl/sf_issue.sv`, the guard that delays a scrub
 while the walk holds its set) changes no port behaviour that the
@@ -65,9 +65,11 @@ behind the scrub's write. It is listed here as a known survivor.
 - Stage R (SRAM read and SEC-DED decode) misses by 24.5 ps at placement,
   because the way logic of the eastern ways is placed in the spine and not
   in its channel (run record P3).
-- The Murphi pipeline model is not finished (*Manaus-SF model checking*,
-  section 3), so `make model` fails, and review rows R2, C1 and C4 stay open
-  on it.
+- The Murphi models found seven counterexamples (*Manaus-SF model
+  checking*). Their proposed rules are modelled but not yet written into the
+  interface specification or checked against the RTL and testbench. At the
+  size that runs in five minutes the pipeline model does not reach the
+  start-set case (C1) or the walk starved by an allocate (C4).
 - Scan chains are stitched by the flow but not yet flushed by a shift
   simulation, and the four-state reset simulation is not yet written.
 - Started from a random state (Verilator's `+verilator+rand+reset+2`), the
