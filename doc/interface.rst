@@ -79,9 +79,11 @@ Bits      Field    Meaning
 71:66     reserved ignored
 ========= ======== =======================================================
 
-A release states that no L2 cache of the cluster holds the line any longer.
-The home agent sends it only then, never when one of the four cores of the
-cluster has dropped its copy while another still holds it.
+A release states that no L2 cache of the cluster holds the line and that
+none of them has a miss of it outstanding. The home agent sends it only
+then, and not while another core of the cluster still holds the line or
+waits for it. It sends the release ahead of any later allocate of that line
+for that cluster, and the slice applies the two in that order (section 5.4).
 
 3.2 Response
 ------------
@@ -133,10 +135,16 @@ Bits      Field        Meaning
 --------------
 
 A completion (``bcmp_valid`` = 1) tells that every cluster named in a
-back-invalidate has dropped the line. Bits 3:0 of ``bcmp_data`` give the
-tracker entry; bits 11:4 are ignored. A completion frees its entry. A
-completion for an entry that has no back-invalidate outstanding is dropped
-and logged in LINK_LOG.
+back-invalidate has dropped the line. This includes a copy granted for an
+allocate whose response was sent before the back-invalidate. A cluster that
+receives a back-invalidate of a line while its own miss of that line is
+outstanding uses the granted data once and then drops the line. The mesh
+stop completes a back-invalidate without waiting for any response of the
+slice.
+
+Bits 3:0 of ``bcmp_data`` give the tracker entry; bits 11:4 are ignored. A
+completion frees its entry. A completion for an entry that has no
+back-invalidate outstanding is dropped and logged in LINK_LOG.
 
 3.5 Credits
 -----------
@@ -187,8 +195,10 @@ an uncorrectable entry write it.
 --------------------------------
 
 A way can hit unless it is retired, or it is retiring and the walk has
-already read the request's set in it. An entry hits when it is valid,
-correctable and its tag equals the request's.
+already read the request's set in it. Both are decided when the request
+issues (section 5.3) and kept until its compare, so a walk read that issues
+behind the request does not hide the entry from it. An entry hits when it is
+valid, correctable and its tag equals the request's.
 
 A lookup changes no entry. A hit marks the way most recently used in the
 set's replacement tree.
@@ -245,6 +255,26 @@ issue. A request issues only when its set is free and, for an allocate, a
 tracker entry and a credit are reserved for it. An allocate that does not
 need them returns them when its response is formed.
 
+An operation issues at the edge at which it takes the tag array slot, E1
+for a request without contention. For an operation that issues at edge I,
+its events are sampled at the ports at the following edges.
+
+================================ ===========================================
+Event                            Edge
+================================ ===========================================
+Response of a request            I+5
+Back-invalidate of a victim      I+5
+Back-invalidate of a walked way  I+5+k for the k-th of the r ways that the
+                                 walk read reads (k = 0 to r-1, in
+                                 increasing way order). The edge stays empty
+                                 where the entry is invalid or
+                                 uncorrectable.
+================================ ===========================================
+
+The victim and the walked entries share one tag return path. An allocate
+therefore does not issue in the r-1 cycles that follow a walk read of r
+ways, and issues at I+r at the earliest.
+
 5.4 Collisions
 --------------
 
@@ -292,24 +322,31 @@ together
 -------------------------------
 
 Every read of the tag array (lookup, allocate, release, walk and scrub)
-decodes all the ways it reads. Errors in retired ways are ignored.
+decodes all the ways it reads. A read ignores errors only in the ways that
+were retired when it issued. A way that retires while a read is in flight
+is still decoded and reported by that read. A walk read decodes every way
+that it reads, including the read that completes a way's walk.
 
-An uncorrectable entry in a way that is not retired poisons its set. A
-lookup of a poisoned set, or of a set in which such an entry is found, is
-answered with ``error`` and every presence bit set, on a hit as on a miss.
-Software clears poison bits through the POISON registers.
+An uncorrectable entry found in a way that was not retired at issue poisons
+its set, also when a walk read finds it. A lookup of a poisoned set, or of a
+set in which such an entry is found, is answered with ``error`` and every
+presence bit set, on a hit as on a miss. Software clears poison bits through
+the POISON registers (section 7).
 
 The scrub register holds one entry. When a read finds an error (correctable
 or uncorrectable) and the register is free, the register takes the set and
 way and the error is counted once. When one read finds errors in several
 ways, the register takes the lowest-numbered of them, and later reads find
-the others. The scrub then issues as a
-read-modify-write of its set, holding the set like an allocate. If the way
-still reads correctable, the corrected word is written back. If it reads
-uncorrectable, the invalid codeword is written, so the line is given up and
-the poison bit of the set keeps it covered. If it reads clean, nothing is
-written. A soft error is therefore counted once; a hard fault is found and
-counted again after each scrub.
+the others. The scrub then issues as a read-modify-write of its set,
+holding the set like an allocate. The register stays busy until the scrub's
+write slot and is free again in the next cycle, so the error is not counted
+a second time by the scrub's own read or by a read that issued just before
+the scrub. A scrub whose way has retired by its issue reads and writes
+nothing. If the way still reads correctable, the corrected word is written
+back. If it reads uncorrectable, the invalid codeword is written, so the
+line is given up and the poison bit of the set keeps it covered. If it reads
+clean, nothing is written. A soft error is therefore counted once; a hard
+fault is found and counted again after each scrub.
 
 6.2 Leaky buckets
 -----------------
@@ -395,6 +432,10 @@ first counted error while bit 31 is 0, and sets bit 30 for every later one.
 Writing 1 to bit 31 clears bits 31 and 30. Writing 1 to bit 8 or 9 of
 LINK_LOG clears it. A W1C bit that is set again in the cycle it is cleared
 stays set.
+
+Software must clear a POISON bit only after the lines of its set have been
+flushed from the clusters. The poison bit can be the only record that the
+line of an uncorrectable entry is still held in a cluster.
 
 A write takes effect in the core before its B response is sent. A read
 returns a value that the register held between the acceptance of AR and

@@ -241,59 +241,98 @@ the last column and passes with it.
 4.2 Testbench cases
 -------------------
 
-Each counterexample becomes a testbench case at the ports, listed in the
-following table. Line X is in set s, and clusters are named by their
-presence bit.
+Each counterexample is a named case of the testbench, checked at the ports
+against the interface specification. A case runs inside the bench run given
+in the following table and prints its own PASS or FAIL line, and a failed
+case fails its run. Line X is in set s, and clusters are named by their
+presence bit. Issue edges are found from the ports, five cycles before a
+response or before the first back-invalidate of a walk read.
 
 .. list-table::
    :header-rows: 1
    :widths: 6 28 66
 
    * - ID
-     - Proposed test
+     - Run and case
      - Case and check
    * - M1
-     - ``binv_before_grant``
-     - Allocate X for cluster 1, then fill the set so that an allocate for
-       cluster 0 evicts X. Look X up before and after the completion. Before
-       it the response has pending and presence 1. After it, and only after
-       it, the response has no pending and presence 0.
+     - ``pending``, ``binv_before_grant``
+     - Allocate X for cluster 1, fill the set, and steer the tree to X's way
+       with lookups. An allocate for cluster 0 then evicts X, with the
+       completion held back, and its back-invalidate must carry X's set,
+       tag and presence. Lookups of X before the completion answer pending
+       with presence 1. Of lookups sent in every cycle across the
+       completion, those answered before it have pending, those accepted
+       after it have no pending and presence 0, and none has pending after
+       one without.
    * - M2
-     - ``release_after_second_allocate``
+     - ``pending``, ``release_after_second_allocate``
      - Allocate X for cluster 1 twice back to back, then release X for
-       cluster 1. The second allocate's response is a hit with presence 1,
-       the release clears the bit and the entry, and a following lookup of
-       X misses with presence 0.
+       cluster 1 and look X up. The second allocate hits with presence 1
+       and the first one's state, the release hits, and the lookup misses
+       with presence 0. The next allocate of the set takes X's way, so the
+       entry was left invalid, and no back-invalidate is sent.
    * - M3
-     - ``release_then_allocate``
+     - ``pending``, ``release_then_allocate``
      - Release X for cluster 1 and allocate X for cluster 1 in the next
-       cycle. The release is applied first, and the allocate's entry keeps
-       presence 1 on a following lookup.
+       cycle. The release hits, the allocate misses and writes X's old way,
+       and a following lookup hits with presence 1.
    * - P1
-     - ``lookup_into_walk_read``
-     - Allocate X, cross the threshold of X's way, and send lookups of X in
-       every cycle while the walk reads set s. Every response names X's
-       cluster, by a hit before the walk read and by pending after it.
+     - ``pending``, ``lookup_into_walk_read``
+     - Cross the threshold of X's way, and once the walk has read set s-1
+       send lookups of X in every cycle. Every lookup issued before the walk
+       read of set s hits with X's cluster, one of them in the cycle just
+       before, and every later one misses with pending and X's cluster.
    * - P2
-     - ``lookup_then_allocate_victim``
-     - Fill all 16 ways of set s, look up the line of way w, and allocate a
-       new line of set s in the next cycle. The allocate evicts the way
-       that the tree gives after the lookup has marked way w most recently
-       used, and never way w.
+     - ``basic``, ``lookup_then_allocate_victim``
+     - Fill all 16 ways of set s. Look up the line of the way that the tree
+       names, then allocate a new line of set s in the next cycle, and
+       repeat with two and three lookups ahead, each of the way named after
+       the ones before. The allocate evicts the way that the tree gives
+       after the lookups, never a looked-up way, and its back-invalidate
+       carries the evicted line.
    * - P3
-     - ``double_error_in_last_walked_set``
-     - Allocate Z, cross the threshold of Z's way when the walk pointer is
-       one set past Z's set, and inject a double-bit error into Z's entry
-       just before the walk reads it. The set becomes poisoned, no
-       back-invalidate names Z, and every later lookup of Z answers error
-       with every presence bit set.
+     - ``errors``, ``double_error_in_last_walked_set``
+     - Allocate Z in set 255 and a line in set 254 of the same way, and
+       cross that way's threshold with the walk pointer at 0. Once set 254
+       is walked, inject a double-bit error into Z's entry. After
+       retirement no back-invalidate names Z, POISON7 reads only bit 31,
+       UE_COUNT has risen by one, and every lookup of Z answers error with
+       every presence bit set.
    * - P4
-     - ``two_way_walk_then_allocate``
-     - Cross two ways whose entries of set s are valid, and queue an
-       allocate of set t (not s) with a valid victim, so that it is at the
-       queue head when the walk reads set s. The allocate issues no earlier
-       than the second cycle after the walk read, and every back-invalidate
-       carries the right line.
+     - ``walk_join``, ``two_way_walk_then_allocate``
+     - Ways 0 and 1 hold lines in sets 0 to 31, and sets 128 to 135 are
+       full. Cross both ways and keep allocates of the full sets waiting at
+       the queue head while the walk reads sets 0 to 31. Each walk read
+       must send its two back-invalidates in consecutive cycles in way order
+       with the walked lines, no allocate may issue in the cycle after a
+       walk read, and at least one must issue two cycles after.
+
+Each case was seen to fail once on a copy of the RTL with one fault, run
+alone, with the following first failure. The allocate fault also trips an
+assertion of the RTL, so that copy was built without assertions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault in the copy
+     - First failure
+   * - Completions never free an entry
+     - ``binv_before_grant``, pending without an outstanding
+       back-invalidate
+   * - A release does not hold its set
+     - ``release_after_second_allocate`` and ``release_then_allocate``, a
+       hit where a miss is expected
+   * - Requests do not wait for the walk read of their set
+     - ``lookup_into_walk_read``, lookups issued after the walk read hit
+   * - No bypass of the tree update one operation ahead
+     - ``lookup_then_allocate_victim``, wrong victim way
+   * - Errors in retiring ways ignored at compare
+     - ``double_error_in_last_walked_set``, POISON7 and UE_COUNT unchanged
+   * - Allocates do not wait for the tag return path
+     - ``two_way_walk_then_allocate``, a walk back-invalidate with a line
+       that no retiring way holds
 
 4.3 Decisions
 -------------
@@ -323,10 +362,10 @@ ports are among the specification changes in section 5.
 - Poison is never cleared in the models. Clearing a poison bit gives up the
   only cover of a line lost in that set.
 
-5 Proposed specification changes
-================================
+5 Specification changes
+=======================
 
-The findings call for the following changes to the interface
+The findings led to the following changes, which are now in the interface
 specification.
 
 .. list-table::
@@ -337,29 +376,30 @@ specification.
      - Change
    * - 3.1
      - A release states that no L2 cache of the cluster holds the line or
-       has a miss of it outstanding. The home agent sends it before any
+       has a miss of it outstanding. The home agent sends it ahead of any
        later allocate of that line for that cluster (M2, M3).
    * - 3.4
-     - A completion tells that every cluster named has dropped the line,
-       including a copy granted for an allocate that was answered before
-       the back-invalidate was sent. The mesh stop completes a
+     - A completion covers a copy granted for an allocate that was answered
+       before the back-invalidate was sent. The mesh stop completes a
        back-invalidate without waiting for any response of the slice (M1).
    * - 5.1
      - Whether a way is retired, and whether the walk has read the
        request's set in it, is decided when the request issues (P1).
    * - 5.3
-     - An allocate does not issue in the n-1 cycles that follow a walk read
-       of n ways (P4).
+     - An allocate does not issue in the r-1 cycles that follow a walk read
+       of r ways (P4). The section also gives the edges, counted from the
+       issue, at which responses and back-invalidates are sampled, so that
+       the rule can be checked at the ports.
    * - 6.1
-     - Errors in a way that was retired when the read issued are ignored. A
-       walk read decodes every way that it reads, and an uncorrectable
-       entry that it finds poisons the set. The scrub register is free again
-       after the scrub's write slot (P3).
+     - A read ignores errors only in ways that were retired when it issued.
+       A walk read decodes every way that it reads, and an uncorrectable
+       entry that it finds poisons the set. The scrub register is free
+       again after the scrub's write slot (P3).
    * - 7
      - Software clears a POISON bit only after the lines of its set have
        been flushed from the clusters.
 
-P2 needs no change, because section 5.4 already applies requests one at a
+P2 needed no change, because section 5.4 already applies requests one at a
 time in order, the replacement tree too.
 
 6 Checks seen to fail
