@@ -126,8 +126,10 @@ module sf_select (
     assign hit[w]           = way_result_e3[w][0];
     assign state[w]         = way_result_e3[w][2:1];
     assign presence[w]      = way_result_e3[w][18:3];
-    assign correctable[w]   = way_result_e3[w][19] & ~way_retired[w];
-    assign uncorrectable[w] = way_result_e3[w][20] & ~way_retired[w];
+    // Ways retired at issue were not read. A way that retires later still
+    // reports what this read found in it.
+    assign correctable[w]   = way_result_e3[w][19];
+    assign uncorrectable[w] = way_result_e3[w][20];
   end
 
   // Hit select
