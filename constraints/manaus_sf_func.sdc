@@ -99,8 +99,10 @@ if {[info exists ::manaus_sf_scan_free] && $::manaus_sf_scan_free} {
     # periods stand in for one shift period, so that the flow sizes the
     # scan_en tree for shift and still repairs hold on every scan path.
     set_multicycle_path -setup 10 -from [get_ports {scan_en scan_in[*]}]
-    # Hold stays on the launch edge of the same shift.
-    set_multicycle_path -hold 9 -from [get_ports {scan_en scan_in[*]}]
+    # Hold stays on the launch edge of the same shift. The count is in
+    # periods of the capturing clock, as for setup, because scan_en also
+    # reaches axi_clk registers.
+    set_multicycle_path -hold -end 9 -from [get_ports {scan_en scan_in[*]}]
     # The chain ends are read at the same 10 ns rate.
     set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
     # Hold stays on the launch edge of the same shift.

@@ -40,6 +40,7 @@ export CORNER        = WC
 export CORNERS       = SS FF
 export SS_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FF_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TT_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ------------------------------------------------------------------------------
 #  Synthesis
@@ -94,3 +95,7 @@ export PRE_IO_PLACEMENT_TCL            = $(PROJECT_ROOT)/flow/io_place.tcl
 export POST_DETAIL_PLACE_TCL           = $(PROJECT_ROOT)/flow/global_connect.tcl
 export HOLD_SLACK_MARGIN               = 15
 export TNS_END_PERCENT                 = 100
+
+# Clock tree, routing and final report, kept apart so that a change there
+# reruns the flow from the clock tree only
+include $(PROJECT_ROOT)/flow/config_route.mk

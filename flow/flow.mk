@@ -33,11 +33,16 @@ ORFS_SETTINGS = DESIGN_CONFIG=$(abspath flow/config.mk) \
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
 
-.PHONY: synth floorplan place check-floorplan FORCE
+.PHONY: synth floorplan place check-floorplan cts grt route final gds handoff FORCE
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(STAMPS)/place.checked
 check-floorplan: $(STAMPS)/floorplan.checked
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
 #  Content stamps
@@ -60,6 +65,10 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.key flow/floorplan.py flow/macro_place.tcl \
 PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/io_place.tcl \
                    flow/global_connect.tcl
 CHECK_INPUTS     = constraints/manaus_sf_shift.sdc flow/check_place.tcl
+CTS_INPUTS       = $(STAMPS)/place.key flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl
+GRT_INPUTS       = $(STAMPS)/cts.key
+ROUTE_INPUTS     = $(STAMPS)/grt.key
+FINAL_INPUTS     = $(STAMPS)/route.key flow/final_pre.tcl
 
 $(STAMPS)/synth.key: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS))
@@ -72,6 +81,18 @@ $(STAMPS)/place.key: FORCE | $(STAMPS)/floorplan.key
 
 $(STAMPS)/check.key: FORCE | $(STAMPS)/place.key
 	$(call content_stamp,$(STAMPS)/place.key $(CHECK_INPUTS))
+
+$(STAMPS)/cts.key: FORCE | $(STAMPS)/place.key
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(STAMPS)/grt.key: FORCE | $(STAMPS)/cts.key
+	$(call content_stamp,$(GRT_INPUTS))
+
+$(STAMPS)/route.key: FORCE | $(STAMPS)/grt.key
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(STAMPS)/final.key: FORCE | $(STAMPS)/route.key
+	$(call content_stamp,$(FINAL_INPUTS))
 
 # ------------------------------------------------------------------------------
 #  Stages
@@ -92,6 +113,21 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.key | $(RESULTS)/1_synth.odb
 
 $(PLACED_ODB): $(STAMPS)/place.key | $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.key | $(PLACED_ODB)
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key | $(RESULTS)/4_cts.odb
+	$(ORFS) do-grt
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.key | $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.key | $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # ------------------------------------------------------------------------------
 #  Checks
@@ -121,3 +157,28 @@ $(STAMPS)/floorplan.checked: $(STAMPS)/place.checked scripts/check_floorplan.py
 	@touch $@
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own. With several
+# corners loaded, the fast view takes the slow corner's clock-to-output.
+HANDOFF         = build/handoff
+HANDOFF_CORNERS = SS TT FF
+
+handoff: $(RESULTS)/6_final.gds
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	done
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds  $(HANDOFF)/manaus_sf.gds
+	cp $(RESULTS)/6_final.v    $(HANDOFF)/manaus_sf.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/manaus_sf.spef
+	cp $(RESULTS)/6_final.sdc  $(HANDOFF)/manaus_sf_flow.sdc
+	cp $(RESULTS)/manaus_sf.lef $(HANDOFF)/manaus_sf.lef
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(RESULTS)/manaus_sf_$$corner.lib $(HANDOFF)/ || exit 1; \
+	done
+	cp constraints/manaus_sf_func.sdc constraints/manaus_sf_shift.sdc \
+	   constraints/manaus_sf_common.sdc $(HANDOFF)/

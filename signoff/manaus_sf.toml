@@ -12,9 +12,13 @@ related_clocks = [["clk", "axi_clk"]]
 # Built files
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/flow/results/asap7/manaus_sf/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/manaus_sf/base/6_final.odb"
-gds   = "build/flow/results/asap7/manaus_sf/base/6_final.gds"
+synth = "$flow/results/asap7/manaus_sf/base/1_2_yosys.v"
+odb   = "$flow/results/asap7/manaus_sf/base/6_final.odb"
+gds   = "$flow/results/asap7/manaus_sf/base/6_final.gds"
+
+# The flow's build folder, which a run may name with -D flow=FOLDER
+[vars]
+flow = "build/flow"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,27 @@
+# ==============================================================================
+#  config_route.mk -- ORFS settings from the clock tree on, for manaus_sf
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------------------
+
+# Timing repair runs in cts_post.tcl, after the SRAM clock pins are on the
+# register tree and the SDC has been read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
+export MANAUS_SF_FLOW_SDC     = $(SDC_FILE)
+
+# One strong LVT buffer for every level keeps the insertion delay short and
+# alike in each branch.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+#  Routing and final report
+# ------------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis
+# of the final report.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_pre.tcl
