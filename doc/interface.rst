@@ -281,39 +281,39 @@ ways, and issues at I+r at the earliest.
 The table gives the outcome wherever operations meet on one set, line or
 resource.
 
-============================== ==========================================
-Case                           Outcome
-============================== ==========================================
-Request to a set with an       Waits until that write is sampled. The
-allocate, release or scrub in  request then sees the written entry, and
-flight                         an evicted line's back-invalidate is
-                               outstanding.
-Two requests to one line       Applied one at a time in request order,
-                               the replacement tree too.
-Lookup of a line with an       Answered with ``pending`` and the OR of
-outstanding back-invalidate    the hit entry's vector and every matching
-                               back-invalidate's vector (the line may be
-                               held again in another way).
-Request to the set that the    Waits until the walk has read that set in
-walk is reading                every retiring way and filled their
-                               tracker entries.
-Allocate and walk need the     A walk read that is due gets the next free
-same free tracker entry or     entry and credit first.
-credit
-Allocate with no free tracker  Waits at the queue head; requests behind
-entry or credit                it wait too.
-Error found while the scrub    Not counted and not scrubbed now; a later
-register is busy               read finds it again.
-Two ways cross the threshold   Accepted in way order while at least one
-in one cycle                   way would stay neither retired nor
-                               retiring; the rest are refused.
-Completion and credit in one   Both are taken.
-cycle
-Back-invalidates of one line   Each is sent; their completions can come
-                               in any order.
-AXI write and read pending     The write is done first.
-together
-============================== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - Request to a set with an allocate, release or scrub in flight
+     - Waits until that write is sampled. The request then sees the written
+       entry, and an evicted line's back-invalidate is outstanding.
+   * - Two requests to one line
+     - Applied one at a time in request order, the replacement tree too.
+   * - Lookup of a line with an outstanding back-invalidate
+     - Answered with ``pending`` and the OR of the hit entry's vector and
+       every matching back-invalidate's vector (the line may be held again
+       in another way).
+   * - Request to the set that the walk is reading
+     - Waits until the walk has read that set in every retiring way and
+       filled their tracker entries.
+   * - Allocate and walk need the same free tracker entry or credit
+     - A walk read that is due gets the next free entry and credit first.
+   * - Allocate with no free tracker entry or credit
+     - Waits at the queue head; requests behind it wait too.
+   * - Error found while the scrub register is busy
+     - Not counted and not scrubbed now; a later read finds it again.
+   * - Two ways cross the threshold in one cycle
+     - Accepted in way order while at least one way would stay neither
+       retired nor retiring; the rest are refused.
+   * - Completion and credit in one cycle
+     - Both are taken.
+   * - Back-invalidates of one line
+     - Each is sent; their completions can come in any order.
+   * - AXI write and read pending together
+     - The write is done first.
 
 6 Errors and way retirement
 ===========================
@@ -392,40 +392,109 @@ does not hold answers DECERR (3), and every other access OKAY (0). A read
 answered SLVERR or DECERR returns 0. The
 registers have the following offsets and reset values.
 
-====== ================ ====== =========== ===============================
-Offset Name             Access Reset       Contents
-====== ================ ====== =========== ===============================
-0x000  ID               RO     0x53460100  block identifier and version
-0x004  CONFIG           RO     see text    7:0 REQ_QUEUE_DEPTH, 15:8
-                                           tracker entries (16), 23:16
-                                           credits (8), 31:24 ways (16)
-0x008  STATUS           RO     0x00000000  0 initialization done, 1 walk
-                                           active, 15:8 walk pointer
-0x00C  THRESHOLD        RW     0x00000040  7:0 retirement threshold
-0x010  DRAIN_INTERVAL   RW     0x00001000  23:0 drain interval in cycles
-0x014  WAY_RETIRED      RO     0x00000000  15:0 retired ways
-0x018  WAY_RETIRING     RO     0x00000000  15:0 retiring ways
-0x01C  RETIRE_REFUSED   W1C    0x00000000  15:0 refused crossings
-0x020  BUCKET0          RO     0x00000000  bucket of way 4k+j in bits
-0x024  BUCKET1                             8j+7:8j of BUCKETk
-0x028  BUCKET2
-0x02C  BUCKET3
-0x030  ERR_LOG          W1C    0x00000000  7:0 set, 11:8 way, 12
-                                           uncorrectable, 30 overflow, 31
-                                           valid
-0x034  CE_COUNT         RO     0x00000000  15:0 counted correctable errors
-0x038  UE_COUNT         RO     0x00000000  15:0 counted uncorrectable
-                                           errors
-0x03C  ALLOC_FAIL       RO     0x00000000  15:0 failed allocates
-0x040  LINK_LOG         W1C    0x00000000  3:0 last stray completion's
-                                           entry, 8 stray completion, 9
-                                           stray credit
-0x044  LINK_STATUS      RO     0x00100008  3:0 free credits, 20:16 free
-                                           tracker entries
-0x048  UE_CAPTURE       RO     0x00000000  reserved, reads 0
-0x080  POISON0 to       W1C    0x00000000  bit b of POISONk is set 32k+b
-0x09C  POISON7
-====== ================ ====== =========== ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 8 14 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x53460100
+     - block identifier and version
+   * - 0x004
+     - CONFIG
+     - RO
+     - see text
+     - 7:0 REQ_QUEUE_DEPTH, 15:8 tracker entries (16), 23:16 credits (8),
+       31:24 ways (16)
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x00000000
+     - 0 initialization done, 1 walk active, 15:8 walk pointer
+   * - 0x00C
+     - THRESHOLD
+     - RW
+     - 0x00000040
+     - 7:0 retirement threshold
+   * - 0x010
+     - DRAIN_INTERVAL
+     - RW
+     - 0x00001000
+     - 23:0 drain interval in cycles
+   * - 0x014
+     - WAY_RETIRED
+     - RO
+     - 0x00000000
+     - 15:0 retired ways
+   * - 0x018
+     - WAY_RETIRING
+     - RO
+     - 0x00000000
+     - 15:0 retiring ways
+   * - 0x01C
+     - RETIRE_REFUSED
+     - W1C
+     - 0x00000000
+     - 15:0 refused crossings
+   * - | 0x020
+       | 0x024
+       | 0x028
+       | 0x02C
+     - | BUCKET0
+       | BUCKET1
+       | BUCKET2
+       | BUCKET3
+     - RO
+     - 0x00000000
+     - bucket of way 4k+j in bits 8j+7:8j of BUCKETk
+   * - 0x030
+     - ERR_LOG
+     - W1C
+     - 0x00000000
+     - 7:0 set, 11:8 way, 12 uncorrectable, 30 overflow, 31 valid
+   * - 0x034
+     - CE_COUNT
+     - RO
+     - 0x00000000
+     - 15:0 counted correctable errors
+   * - 0x038
+     - UE_COUNT
+     - RO
+     - 0x00000000
+     - 15:0 counted uncorrectable errors
+   * - 0x03C
+     - ALLOC_FAIL
+     - RO
+     - 0x00000000
+     - 15:0 failed allocates
+   * - 0x040
+     - LINK_LOG
+     - W1C
+     - 0x00000000
+     - 3:0 last stray completion's entry, 8 stray completion, 9 stray credit
+   * - 0x044
+     - LINK_STATUS
+     - RO
+     - 0x00100008
+     - 3:0 free credits, 20:16 free tracker entries
+   * - 0x048
+     - UE_CAPTURE
+     - RO
+     - 0x00000000
+     - reserved, reads 0
+   * - | 0x080
+       | 0x09C
+     - | POISON0 to
+       | POISON7
+     - W1C
+     - 0x00000000
+     - bit b of POISONk is set 32k+b
 
 The counters saturate at 0xFFFF. ERR_LOG takes the set, way and kind of the
 first counted error while bit 31 is 0, and sets bit 30 for every later one.
@@ -453,26 +522,26 @@ effect on a clock edge, in the same cycle for every flop of the domain.
 for at least 8 ``axi_clk`` cycles, with both clocks running. Both may be
 asserted together, in any order and at any phase.
 
-============ ============================================================
-Reset        What it does
-============ ============================================================
-rst_n alone  The core domain returns to its reset state. Queued and
-             in-flight requests are dropped with no response, the tracker
-             is emptied, the credit count is 8 again, every way is in
-             service, buckets, counters, logs and poison bits are 0, and
-             the registers take their reset values. The reset reaches the
-             domain on the third ``clk`` edge after ``rst_n`` falls.
-             ``req_ready``, ``resp_valid`` and ``binv_valid`` are 0 from
-             then on, and a request accepted before is dropped with the
-             rest. The mesh stop is reset by the same ``rst_n``, so no
-             credit or completion from before the reset arrives after it.
-             The AXI slave accepts no new transfer while the core domain is
-             in reset; a transfer already accepted is answered SLVERR.
-axi_rst_n    The AXI slave returns to idle with every valid and ready
-alone        output 0, and a transfer in progress is dropped. A register
-             write is done in full or not at all. The core domain and its
-             registers are not disturbed.
-============ ============================================================
+=============== ============================================================
+Reset           What it does
+=============== ============================================================
+rst_n alone     The core domain returns to its reset state. Queued and
+                in-flight requests are dropped with no response, the tracker
+                is emptied, the credit count is 8 again, every way is in
+                service, buckets, counters, logs and poison bits are 0, and
+                the registers take their reset values. The reset reaches the
+                domain on the third ``clk`` edge after ``rst_n`` falls.
+                ``req_ready``, ``resp_valid`` and ``binv_valid`` are 0 from
+                then on, and a request accepted before is dropped with the
+                rest. The mesh stop is reset by the same ``rst_n``, so no
+                credit or completion from before the reset arrives after it.
+                The AXI slave accepts no new transfer while the core domain is
+                in reset; a transfer already accepted is answered SLVERR.
+axi_rst_n alone The AXI slave returns to idle with every valid and ready
+                output 0, and a transfer in progress is dropped. A register
+                write is done in full or not at all. The core domain and its
+                registers are not disturbed.
+=============== ============================================================
 
 After ``rst_n`` is released, an initialization writes the invalid codeword
 into all 256 sets of every way and zero into the whole replacement store.

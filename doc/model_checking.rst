@@ -408,31 +408,47 @@ time in order, the replacement tree too.
 Each check was seen to fail once on a model with one rule undone. The
 table gives the first error and the states explored up to it.
 
-======================================== ================================== =========
-Change to the model                      First error                        States
-======================================== ================================== =========
-sf_messages, tracker vector alone on a   response omits a cluster that      3,129
-pending lookup                           holds the line
-sf_messages, no drop after a grant (M1)  inclusion                          303
-sf_messages, notice counts valid copies  second eviction notice of one line 227
-only (M2)
-sf_messages, miss while the notice is    inclusion                          1,062
-unanswered (M3)
-sf_messages, allocate without a credit   back-invalidate sent without a     301
-                                         credit
-sf_messages, cluster answers a back-     deadlock                           36,473
-invalidate only after its own grant
-sf_pipeline, masks taken at compare (P1) response omits a cluster that      66,539
-                                         holds the line
-sf_pipeline, status taken at compare     line of an uncorrectable entry     484,979
-(P3)                                     given up without poison
-sf_pipeline, no set hold by a            set read before the write of its   130
-read-modify-write                        read-modify-write
-sf_pipeline, scrub register freed at     error counted twice before its     1,794
-issue                                    scrub
-sf_pipeline, 3 tracker entries and 3     two tags on the tag return bus in  1,546,064
-credits, no allocate stall (P4)          one cycle
-======================================== ================================== =========
+.. list-table::
+   :header-rows: 1
+   :widths: 46 40 14
+
+   * - Change to the model
+     - First error
+     - States
+   * - sf_messages, tracker vector alone on a pending lookup
+     - response omits a cluster that holds the line
+     - 3,129
+   * - sf_messages, no drop after a grant (M1)
+     - inclusion
+     - 303
+   * - sf_messages, notice counts valid copies only (M2)
+     - second eviction notice of one line
+     - 227
+   * - sf_messages, miss while the notice is unanswered (M3)
+     - inclusion
+     - 1,062
+   * - sf_messages, allocate without a credit
+     - back-invalidate sent without a credit
+     - 301
+   * - sf_messages, cluster answers a back-invalidate only after its own
+       grant
+     - deadlock
+     - 36,473
+   * - sf_pipeline, masks taken at compare (P1)
+     - response omits a cluster that holds the line
+     - 66,539
+   * - sf_pipeline, status taken at compare (P3)
+     - line of an uncorrectable entry given up without poison
+     - 484,979
+   * - sf_pipeline, no set hold by a read-modify-write
+     - set read before the write of its read-modify-write
+     - 130
+   * - sf_pipeline, scrub register freed at issue
+     - error counted twice before its scrub
+     - 1,794
+   * - sf_pipeline, 3 tracker entries and 3 credits, no allocate stall (P4)
+     - two tags on the tag return bus in one cycle
+     - 1,546,064
 
 An allocate that takes the last free tracker entry ahead of a due walk read
 was not caught. Liveness in rumur asks only that a ready state can be

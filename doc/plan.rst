@@ -29,26 +29,25 @@ document does not repeat.
 The block is signed off against the following targets, at the slow corner
 (SS, 0.63 V, 100 C) for setup and at the slow and fast (FF) corners for hold.
 
-============================= ==========================================
-Target                        Value
-============================= ==========================================
-Core clock ``clk``            1.067 GHz (0.937 ns)
-AXI clock ``axi_clk``         533 MHz, divided from ``clk``, synchronous
-Scan shift                    100 MHz on both clock pins
-Clock uncertainty             28 ps setup, 8 ps hold
-Request input delay           375 ps, west edge
-Response output delay         420 ps, west edge
-Back-invalidate and           470 ps, north edge
-completion delay
-AXI4-Lite delay               900 ps, south edge
-Lookup rate                   1 a cycle, 1.067 G lookups/s
-Lookup latency                at most 7 cycles
-Retirement walk               at most 5,000 cycles under full load
-SLVT share                    at most 25% of cells
-Static IR drop                at most 2% per rail
-Outline                       2:1, wider than tall, 52% starting
-                              utilization
-============================= ==========================================
+==================================== ==========================================
+Target                               Value
+==================================== ==========================================
+Core clock ``clk``                   1.067 GHz (0.937 ns)
+AXI clock ``axi_clk``                533 MHz, divided from ``clk``, synchronous
+Scan shift                           100 MHz on both clock pins
+Clock uncertainty                    28 ps setup, 8 ps hold
+Request input delay                  375 ps, west edge
+Response output delay                420 ps, west edge
+Back-invalidate and completion delay 470 ps, north edge
+AXI4-Lite delay                      900 ps, south edge
+Lookup rate                          1 a cycle, 1.067 G lookups/s
+Lookup latency                       at most 7 cycles
+Retirement walk                      at most 5,000 cycles under full load
+SLVT share                           at most 25% of cells
+Static IR drop                       at most 2% per rail
+Outline                              2:1, wider than tall, 52% starting
+                                     utilization
+==================================== ==========================================
 
 3 Memories
 ==========
@@ -56,14 +55,22 @@ Outline                       2:1, wider than tall, 52% starting
 Each way is one macro, so a lookup reads all 16 ways in one cycle. The
 memories are listed below.
 
-=================== ===================== =========== =========================
-Instance            Macro                 Size (um)   Content
-=================== ===================== =========== =========================
-gen_way[0..15]      fakeram_256x64,       16.72 x     one 64-bit codeword a
-.u_way.u_ram        single port           42.00       set
-u_plru.u_ram        fakeregfile_64x64,    8.36 x      15-bit tree PLRU, four
-                    1R1W, bit write mask  28.00       sets a word
-=================== ===================== =========== =========================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 14 34
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Content
+   * - gen_way[0..15].u_way.u_ram
+     - fakeram_256x64, single port
+     - 16.72 x 42.00
+     - one 64-bit codeword a set
+   * - u_plru.u_ram
+     - fakeregfile_64x64, 1R1W, bit write mask
+     - 8.36 x 28.00
+     - 15-bit tree PLRU, four sets a word
 
 Both macros have only a typical Liberty view. Their timing carries a 10%
 derate on top of the 5% of every cell, and every SRAM timing figure in this
@@ -191,16 +198,30 @@ interval by credit or tracker waits. The measured figure is
 The port budgets below are counted from the mean clock arrival at the
 registers, with 28 ps of setup uncertainty.
 
-================== ========== ======================= ===================
-Interface          Budget     Left inside the block   Registers at port
-================== ========== ======================= ===================
-Request in         375 ps     534 ps to the queue     queue entries
-Response out       420 ps     489 ps from the         response register
-                              response register
-Back-invalidate    470 ps     439 ps                  binv output register
-and completion
-AXI4-Lite          900 ps     946 ps (on 1.874 ns)    AXI slave
-================== ========== ======================= ===================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 32 28
+
+   * - Interface
+     - Budget
+     - Left inside the block
+     - Registers at port
+   * - Request in
+     - 375 ps
+     - 534 ps to the queue
+     - queue entries
+   * - Response out
+     - 420 ps
+     - 489 ps from the response register
+     - response register
+   * - Back-invalidate and completion
+     - 470 ps
+     - 439 ps
+     - binv output register
+   * - AXI4-Lite
+     - 900 ps
+     - 946 ps (on 1.874 ns)
+     - AXI slave
 
 6.3 Outline
 -----------
