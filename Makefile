@@ -8,17 +8,20 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/manaus_sf.toml
 JOBS    ?= 8
 
-.PHONY: all test test-model test-function test-place test-check-fails test-early picture
+.PHONY: all test test-model test-function test-place test-check-fails test-early test-sim picture \
+        signoff signoff-record project-checks picture-final
 
 all: test
 
 include flow/flow.mk
 include model/murphi/model.mk
+include scripts/checks.mk
+include scripts/clock.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-test: test-model test-function test-place test-check-fails test-early
+test: test-model test-function test-place test-check-fails test-early test-sim
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -44,8 +47,37 @@ test-check-fails: place
 test-early: place
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_ODB) --out build/signoff/ci_early
 
+# Scan shift through every chain of the placed design, the four-state reset
+# simulation, and each of them failing on its bad inputs
+test-sim: place
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(PLACED_ODB)
+	$(MAKE) --no-print-directory reset-sim check-fails-sim
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole level from synthesis to GDS and its hand-off views, then the
+# signoff command and the project's own checks. Every check runs even after
+# an earlier one fails, and the target fails if any did.
+PROJECT_CHECKS = scan-sim reset-sim clock-report vt-share check-fails-sim check-fails-clock
+
+signoff: handoff
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) -D flow=$(FLOW_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k project-checks || status=1; \
+	exit $$status
+
+# Renews runs/signoff.csv, the figures that later runs are held to.
+signoff-record: SIGNOFF_ARGS = --record
+signoff-record: signoff
+
+project-checks: $(PROJECT_CHECKS)
+
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 picture: place
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(PLACED_DEF) -rd out_file=build/place.png
+
+picture-final: $(RESULTS)/6_final.odb
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(RESULTS)/6_final.def -rd out_file=build/final.png
