@@ -14,13 +14,19 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
 export MANAUS_SF_FLOW_SDC     = $(SDC_FILE)
 
 # One strong LVT buffer for every level keeps the insertion delay short and
-# alike in each branch.
+# alike in each branch. Leaf clusters of at most 12 flops within 25 um keep
+# the leaf wires short, because the clock pin slew must stay under 60 ps at
+# the typical corner. With the builder's own clusters a leaf of the way
+# registers carried 46 fF and reached 115 ps at FF after global routing.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
                   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 #  Routing and final report
 # ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_pre.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the grid analysis
 # of the final report.

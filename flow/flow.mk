@@ -66,7 +66,7 @@ PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/io_place.tc
                    flow/global_connect.tcl
 CHECK_INPUTS     = constraints/manaus_sf_shift.sdc flow/check_place.tcl
 CTS_INPUTS       = $(STAMPS)/place.key flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl
-GRT_INPUTS       = $(STAMPS)/cts.key
+GRT_INPUTS       = $(STAMPS)/cts.key flow/grt_pre.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt.key
 FINAL_INPUTS     = $(STAMPS)/route.key flow/final_pre.tcl
 
