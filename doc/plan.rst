@@ -285,11 +285,28 @@ shift      both pins     10 ns       driven by the tester in shift mode
 
 The two functional clocks are timed together, so the transfer between the
 AXI slave and the core registers is a synchronous two-to-one transfer. The
-``axi_clk`` tree is balanced to the ``clk`` tree's mean insertion delay. The
-clock tree's root lies near the west end of the spine. Clock gates sit on
-the queue entries, the way registers, the tracker entries and the control
-registers. The SRAM clock pins hang on the register tree, and the registers
-on port paths stay within 30 ps of the mean arrival.
+clock pins enter at the west end of the south edge (x = 22 um), and the
+``clk`` tree's root buffer lies in the spine at the east edge of the west
+zone (x = 88 um, y = 61 um in runs R2 and R3). Clock gates sit on the queue
+entries, the way registers, the tracker entries and the control registers,
+108 in all, and every way register is behind one of them.
+
+The tree is built in three steps.
+
+1. The tree builder clocks the registers and the clock gates, with leaves
+   of at most 12 flops within 25 um, so that the clock pin slew stays
+   under 60 ps at the typical corner.
+2. Each SRAM clock pin is driven by a chain of one to three buffers from
+   the clock input of the nearest clock gate. The chain is lengthened until
+   the SRAM is clocked about 40 ps ahead of its own way's registers, which
+   gives stage R the time that stage I can spare. Hung on the nearest free
+   leaf instead, the eastern SRAMs were clocked up to 207 ps late, because
+   no ungated register lies near them.
+3. Delay buffers are put ahead of the ``axi_clk`` root until its mean
+   insertion delay is within 15 ps of the ``clk`` tree's at SS.
+
+The registers on port paths stay within 30 ps of their clock's mean
+arrival, against which the port budgets are counted.
 
 Each domain has its own active-low reset, asserted asynchronously into a
 two-flop synchronizer whose output passes two more plain flops. Every other

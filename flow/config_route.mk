@@ -28,6 +28,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_pre.tcl
 
+# M2 and M3 have 46 and 36 ohm/um, M6 and M7 about 12. Without layer
+# assignment by resistance, long nets stayed low (M7 1.5% used) and setup
+# read -240 ps at global routing; with it M7 took 4.6% and -50 ps.
+export ENABLE_RESISTANCE_AWARE = 1
+
 # The platform gives M8 and M9 no resistance, which stops the grid analysis
 # of the final report.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_pre.tcl

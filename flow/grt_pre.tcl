@@ -1,11 +1,8 @@
 # ==============================================================================
-#  grt_pre.tcl -- no timing repair at global routing
+#  grt_pre.tcl -- repair margin at global routing
 # ==============================================================================
 
-# The global routes put 46 fF and a 200 ps slew on clock leaves whose
-# placement estimate was 25 fF, so hold repair at this stage chased clock
-# skew that the detailed routes may not have (160 ps of hold on 1,000
-# endpoints, 20 s an iteration). Timing is repaired after the tree against
-# placement estimates and after detailed routing against extracted
-# parasitics instead.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
+# Hold was repaired after the tree with a 15 ps margin against placement
+# estimates. The global routes are close to the final wires, so 5 ps is
+# kept here.
+set ::env(HOLD_SLACK_MARGIN) 5
