@@ -241,6 +241,24 @@ twins, each five sites wider. At 52% this gives a core of
 20.9 um and an east strip of 6 um (run P3). The design stays below the
 planned 48,000 cells, and that size is not reached by added logic.
 
+6.4 RTL freeze
+--------------
+
+The RTL is frozen at commit d64ed2f, which gives 33,079 synthesized cells.
+The outline is fixed at that freeze and no longer follows synthesis.
+
+============================ =====================
+Item                         Value
+============================ =====================
+Die                          259.74 x 129.87 um
+Die area                     33,732 um2
+Core                         255.42 x 125.55 um
+Starting utilization         52.0%
+============================ =====================
+
+From the freeze on, an RTL change needs a reason from a report, a review
+or a failing test.
+
 7 Floorplan
 ===========
 

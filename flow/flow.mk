@@ -9,6 +9,10 @@ FLOW_VARIANT ?= base
 RTL_FILES    ?= $(sort $(wildcard rtl/*.sv))
 PYTHON       ?= python3
 
+# Die in um, fixed at RTL freeze (commit d64ed2f). Empty sizes it from
+# synthesis at 52% utilization.
+OUTLINE      ?= 259.74 129.87
+
 # Settings shared with config.mk, read from it rather than included, so that
 # its exports stay out of the recipes of an including Makefile
 flow_setting = $(shell sed -n 's/^\(export \)\?$(1) *= *//p' flow/config.mk)
