@@ -71,7 +71,7 @@ PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/io_place.tc
 CHECK_INPUTS     = constraints/manaus_sf_shift.sdc flow/check_place.tcl
 CTS_INPUTS       = $(STAMPS)/place.key flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS       = $(STAMPS)/cts.key flow/grt_pre.tcl
-ROUTE_INPUTS     = $(STAMPS)/grt.key flow/route_repair.tcl
+ROUTE_INPUTS     = $(STAMPS)/grt.key
 FINAL_INPUTS     = $(STAMPS)/route.key flow/final_pre.tcl
 
 $(STAMPS)/synth.key: FORCE
@@ -125,9 +125,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key | $(RESULTS)/4_cts.odb
 	$(ORFS) do-grt
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.key | $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_2_route_repair
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.key | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
