@@ -52,3 +52,36 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# ----------------------------------------------------------------------------
+# Reserved port bits
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[66]", "req_data[67]", "req_data[68]", "req_data[69]", "req_data[70]", "req_data[71]",
+          "bcmp_data[4]", "bcmp_data[5]", "bcmp_data[6]", "bcmp_data[7]", "bcmp_data[8]", "bcmp_data[9]", "bcmp_data[10]", "bcmp_data[11]"]
+reason = "reserved request bits 71:66 and completion bits 11:4 are ignored (Manaus-SF interface, sections 3.1 and 3.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["binv_data[67]", "binv_data[68]", "binv_data[69]", "binv_data[70]", "binv_data[71]"]
+reason = "reserved back-invalidate bits 71:67 are driven 0 (Manaus-SF interface, section 3.3)"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Each reset is asserted asynchronously and released through its two-flop
+# synchronizer (Manaus-SF interface, section 8).
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync_core.sync_stage1", "u_rst_sync_core.sync_stage2"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously, released by the synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+to     = ["u_rst_sync_axi.sync_stage1", "u_rst_sync_axi.sync_stage2"]
+modes  = ["func"]
+reason = "AXI reset, asserted asynchronously, released by the synchronizer"
