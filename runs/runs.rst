@@ -9,10 +9,14 @@ Manaus-SF runs
 1 Runs
 ======
 
-Each run below was made with ``make place`` (ORFS, 8 threads) on the commit
-named. Slack is read at SS in ``func`` with the functional SDC, ideal clocks
-and placement parasitics; hold is read with both corners loaded. Routing
-has not been run yet, so overflow and DRC counts do not exist.
+Runs P1 to P4 were made with ``make place`` (ORFS, 8 threads) on the
+commit named. Their slack is read at SS in ``func`` with the functional
+SDC, ideal clocks and placement parasitics, and hold with both corners
+loaded. Runs R1 to R3 go further, with the flow SDC (``scan_en`` free) and
+propagated clocks. The stage named is the last one reached, and each figure
+is read at that stage's own parasitics, so a global-routing figure is an
+estimate. R3 was run in steps from R2's clock tree, with the settings of
+the commit named.
 
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 Run   Commit    Stage     WNS ps  TNS ps  Hold ps Overflow DRC   Area um2
@@ -25,10 +29,21 @@ P3    be8b8db   placement -24.5   -34.5   +13.5   not run  not   16,968 (53%)
                                                            run
 P4    be8b8db+  placement -24.5   -34.5   +13.5   not run  not   16,968 (53%)
       regions                                              run
+R1    5ff166f   global    -14.5   -11,714 -42.7   0        not   not read
+                route                                      run
+R2    f1b0f8c   global    -239.6  -38,794 not     0        not   not read
+                route                     read             run
+R3    65bd39c   GDS,      -33.0   -598    -6.4    0        1,679 6,405 cells
+                sign-off                                   (V6)  (56.2%)
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
-The area is that of the placed standard cells, taps and macros, with the
-utilization over the core that ORFS reports after placement repair.
+For P1 to P4 the area is that of the placed standard cells, taps and
+macros, with the utilization over the core that ORFS reports after
+placement repair. For R3 the figures are sign-off's: slack at SS and hold
+at FF with extracted parasitics, the router's markers (none) and the
+deck's (1,679 V6 spacing markers in the grid), and the area of the
+standard cells alone, with the utilization of cells, taps and macros over
+the core. R1 and R2 were stopped before they gave an area.
 
 2 Records
 =========
@@ -38,3 +53,6 @@ The runs that decided something have a record each.
 - *P1 and P2, first placements* (``p1_p2_first_placement.rst``)
 - *P3, placement of the committed RTL* (``p3_placement.rst``)
 - *P4, inclusive regions for the way registers* (``p4_way_regions.rst``)
+- *C1, first clock trees and their repair* (``c1_clock_tree.rst``)
+- *R1 to R3, first global and detailed routes* (``r1_r3_first_routes.rst``)
+- *R3, first whole sign-off run* (``r3_signoff.rst``)

@@ -11,46 +11,55 @@ error rate crosses a programmed threshold after back-invalidating every line
 in it. It is written in SystemVerilog and implemented flat in ASAP7 at
 1.067 GHz with 17 SRAM macros, using OpenROAD-flow-scripts.
 
-![Placement of run P3](runs/p3_place.png)
+![Routed layout of run R3](runs/r3_final.png)
 
-The design is **not signed off**. It has been taken through placement; the
-clock tree, routing, GDS and a whole sign-off run have not been made yet.
+The design is **not signed off**. The first whole sign-off run (run R3)
+gave SIGNOFF FAIL with 22 checks passed. Its misses (setup and hold slack,
+three slew pins, static IR drop and one DRC rule in the power grid) stand in
+`signoff/pending` with their figures; the two configuration misses
+(reserved port bits, reset crossings) are mended.
+The RTL is frozen at commit d64ed2f and the outline is fixed.
 
 ## Targets and results
 
-The table gives each target of the specification and the figure measured so
-far, with the run that gave it. Timing figures are from placement with ideal
-clocks and rest on typical-only SRAM views, so they are estimates.
+The table gives each target of the specification and the figure measured,
+with the run that gave it. SRAM timing rests on typical-only views with a
+10% derate, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 0.937 ns (1.067 GHz) | WNS -24.5 ps, TNS -34.5 ps at SS | run P3 (placement) |
-| Hold | at SS and FF, 8 ps uncertainty | +13.5 ps | run P3 (placement) |
-| Lookup rate | 1.067 G lookups/s | 1000 lookups per 1000 cycles | bench `workload`, commit be8b8db |
-| Lookup latency | at most 7 cycles | 6 cycles | bench `workload`, commit be8b8db |
-| Retirement walk | at most 5,000 cycles | 4,116 cycles, two ways together | bench `workload`, commit be8b8db |
-| Outline | 2:1, 52% starting utilization | 259.74 x 129.87 um, 52.0% | run P3 (floorplan) |
-| SLVT share | at most 25% of cells | 0% (no SLVT cell placed) | run P3 (placement) |
-| Port budgets | 375 / 420 / 470 / 900 ps | constrained; met at placement | run P3, `signoff --early` |
-| Static IR drop | at most 2% per rail | not measured | |
-| Size | about 48,000 cells | 32,836 synthesized cells | run P3 (synthesis) |
-
-The synthesized design is smaller than the planned 48,000 cells with the
-queue at its largest depth (24). The outline is sized from the real
-netlist, and no logic was added to reach the planned size.
+| Core clock | 0.937 ns (1.067 GHz) at SS | setup -33.0 ps (39 endpoints), TT +171.4 ps, FF +261.6 ps | run R3, sign-off |
+| Hold | SS and FF, 8 ps uncertainty | SS +20.3 ps, FF -6.4 ps (14 endpoints) | run R3, sign-off |
+| Shift mode | 10 ns on both clocks | setup +457.4 ps, hold -6.4 ps at FF (the same 14 endpoints) | run R3, sign-off |
+| Lookup rate | 1.067 G lookups/s | 1.067 (1000 lookups per 1000 cycles) | run R3, bench `workload` |
+| Lookup latency | at most 7 cycles | 6 cycles | run R3, bench `workload` |
+| Retirement walk | at most 5,000 cycles | 4,116 cycles, two ways together | run R3, bench `workload` |
+| Port budgets | 375 / 420 / 470 / 900 ps | met; port skew 22.9 ps | run R3, sign-off |
+| Port registers | within 30 ps of the mean | func 17.3 ps; shift at SS 39.0 ps (miss) | run R3, `scripts/clock_report.tcl` |
+| axi_clk balance | at clk's mean insertion | 22.1 ps after clk (355.5 ps) at SS | run R3, `scripts/clock_report.tcl` |
+| Outline | 2:1, 52% starting utilization | 259.74 x 129.87 um (33,732 um2), fixed at RTL freeze | run R3 |
+| Keep-out | 25 x 25 um, M1 to M7 blocked | placed and checked | floorplan check, run R3 |
+| Layers | signals M1 to M7, supply M8 and M9 | met | run R3, sign-off routing |
+| SLVT share | at most 25% of cells | 0 of 43,947 | run R3, `scripts/vt_share.py` |
+| Static IR drop | at most 2% per rail | VDD 6.2%, VSS 5.6% at the PLRU store (miss) | run R3, sign-off |
+| DRC and LVS | no error beyond a stock block's | LVS passes; 1,679 V6 spacing markers in the grid (miss) | run R3, sign-off |
+| Size | about 48,000 cells | 33,079 synthesized, 43,947 placed | run R3 |
 
 ## Verification
 
 | Check | Result | Source |
 |---|---|---|
-| Testbench, 12 runs | all pass | `signoff run --only bench`, commit be8b8db |
-| Line and branch coverage | 100% of lines, 99.6% of branches | `signoff run --only coverage` |
-| Mutants | 30 of 30, 19 of 20 in control logic | `signoff run --only mutants` |
+| Testbench, 12 runs, RTL and netlists | all pass | run R3, sign-off bench and gatesim |
+| Line and branch coverage | 100% of lines, 99.6% of branches | run R3, sign-off coverage |
+| Mutants | 30 of 30, 19 of 20 in control logic | run R3, sign-off mutants |
+| Equivalence, RTL to netlists | pass | run R3, sign-off equiv |
+| Clock-domain crossings | pass, with the reset crossings listed | sign-off crossings on run R3 |
+| Scan shift, 16 chains | all pass, 7,244 flops | run R3, `scripts/scan_shift_sim.py` |
+| Four-state reset simulation | no unknown control output | run R3, `scripts/reset_sim.py` on RTL and netlist |
 | Reference model tests | 40 pass | `python3 -m pytest model` |
-| Early sign-off on the placed database | lock, placement, constrained, exceptions, sdc pass | `signoff run --early` |
-| Floorplan check | 9 of 9 | `scripts/check_floorplan.py` on run P3 |
 | Message protocol model | no error in 1,394,823 states, 54 s | `make model` |
 | Pipeline model | no error in 1,408,921 states, 93 s, at a cut-down size | `make model` |
+| Floorplan check | 9 of 9 | `scripts/check_floorplan.py`, in CI |
 
 The one surviving mutant (`rtl/sf_issue.sv`, the guard that delays a scrub
 while the walk holds its set) changes no port behaviour that the
@@ -59,24 +68,22 @@ behind the scrub's write. It is listed here as a known survivor.
 
 ## Open items
 
-- Clock tree, routing, fill, GDS, hand-off views and the whole `signoff run`
-  have not been run, so gate-level simulation, equivalence, crossings,
-  routing, power, IR drop, DRC and LVS are not yet judged.
-- Stage R (SRAM read and SEC-DED decode) misses by 24.5 ps at placement,
-  because the way logic of the eastern ways is placed in the spine and not
-  in its channel (run record P3).
-- The Murphi models found seven counterexamples (*Manaus-SF model
-  checking*). Their proposed rules are modelled but not yet written into the
-  interface specification or checked against the RTL and testbench. At the
-  size that runs in five minutes the pipeline model does not reach the
-  start-set case (C1) or the walk starved by an allocate (C4).
-- Scan chains are stitched by the flow but not yet flushed by a shift
-  simulation, and the four-state reset simulation is not yet written.
-- Started from a random state (Verilator's `+verilator+rand+reset+2`), the
-  RTL's one-hot hit assertion in `sf_select` fires before the reset has
-  acted, and the Yosys-read design shows `req_ready` at 1 on the fourth edge
-  of a core reset. Gate-level simulation from random starts may show the
-  same; neither has been analysed yet.
+- Sign-off misses of run R3 (`signoff/pending`): setup -33.0 ps at SS and
+  hold -6.4 ps at FF, three slew pins over 320 ps, static IR drop of 6.2%
+  at the PLRU store against 2%, and 1,679 V6 spacing markers in the grid's
+  via stacks. They call for a timing repair on the routed database, M8
+  straps or a finer pitch over the west zone, and a wider cut pitch in
+  `flow/pdn.tcl` (record *R3, first whole sign-off run*).
+- In shift mode a chain-end register is clocked 39.0 ps ahead of the mean
+  at SS, against 30 ps (`scripts/clock_report.tcl`).
+- Run R3 was made in steps from run R2's clock tree, not by one `make
+  signoff` from a clean checkout, and the hand-off views have not been
+  written yet. `make signoff` has not been run whole.
+- The late change (one uncorrectable error retires its way at once, and a
+  capture register) has not been started.
+- The specification does not give the cycle in which a way retires, so a
+  read that issued up to three cycles before its way retired cannot be
+  checked at the ports.
 - The M8 straps run over the macros only; the rows are fed from the M9
   straps through via stacks.
 
@@ -88,20 +95,21 @@ behind the scrub's write. It is listed here as a known survivor.
 | `tb/` | the self-checking testbench and its macro models |
 | `model/` | the Python reference model and its tests; `model/murphi/` the protocol models |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | ORFS configuration, floorplan generator, scan, grid and check hooks |
-| `scripts/` | floorplan check, layout picture, tool installation |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | ORFS configuration, floorplan generator, scan, grid, clock tree, routing repair and check hooks |
+| `scripts/` | floorplan check, scan shift and reset simulations, clock report, Vt share, layout picture, tool installation |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, design review, model checking |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and the recorded sign-off figures |
 | `tests/cases/` | the trace that the reference model writes for the testbench |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys
-(with `read_slang`), OpenROAD, Verilator, KLayout and Python 3 with pytest.
-`make model` also needs the Debian package rumur. `scripts/install_tools.sh`
-installs what can be installed and fails on what is missing.
+(with `read_slang`), OpenROAD, Icarus Verilog, Verilator, KLayout and
+Python 3 with pytest. `make model` also needs the Debian package rumur.
+`scripts/install_tools.sh` installs what can be installed and fails on what
+is missing.
 
 ## Commands
 
@@ -111,6 +119,17 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests, `signoff run signoff/manaus_sf.toml --only
 lock,design,bench,coverage,mutants`, synthesis, floorplan and placement with
-their checks, a run of the floorplan check on a bad input that must fail, and
-`signoff run --early` on the placed database. `make model` runs the Murphi
-models, outside CI.
+their checks, a run of the floorplan check on a bad input that must fail,
+`signoff run --early` on the placed database, the scan shift simulation of
+the placed design, the four-state reset simulation, and both simulations on
+bad inputs that must fail.
+
+    make signoff
+
+rebuilds the level from synthesis to GDS and the hand-off views in
+`build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC),
+then runs `signoff run signoff/manaus_sf.toml` and the project's own checks
+(`scan-sim`, `reset-sim`, `clock-report`, `vt-share` and their bad-input
+cases). It takes a few hours and runs outside CI. `make signoff-record`
+does the same and renews `runs/signoff.csv`. `make model` runs the Murphi
+models, also outside CI.
