@@ -100,3 +100,7 @@ of the mean, ``axi_clk`` 22.1 ps after ``clk`` at SS), and missed in
 ``shift`` at SS, where a chain-end register of way 6 is clocked 39.0 ps
 ahead of the mean against 30 ps. Sign-off's clock check passed in both
 modes.
+
+The hand-off views were written from R3 by the steps of ``make handoff``,
+run by hand: the abstract LEF, Liberty at SS, TT and FF (each corner in a
+session of its own), the netlist, SPEF and SDC.

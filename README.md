@@ -77,8 +77,9 @@ behind the scrub's write. It is listed here as a known survivor.
 - In shift mode a chain-end register is clocked 39.0 ps ahead of the mean
   at SS, against 30 ps (`scripts/clock_report.tcl`).
 - Run R3 was made in steps from run R2's clock tree, not by one `make
-  signoff` from a clean checkout, and the hand-off views have not been
-  written yet. `make signoff` has not been run whole.
+  signoff` from a clean checkout. Its hand-off views (GDS, LEF, Liberty at
+  SS, TT and FF, netlist, SPEF, SDC) were written by the steps of `make
+  handoff` run by hand. `make signoff` has not been run whole.
 - The late change (one uncorrectable error retires its way at once, and a
   capture register) has not been started.
 - The specification does not give the cycle in which a way retires, so a
