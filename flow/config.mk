@@ -79,10 +79,10 @@ export MACRO_PLACEMENT_TCL   = $(PROJECT_ROOT)/flow/macro_place.tcl
 export PDN_TCL               = $(PROJECT_ROOT)/flow/pdn.tcl
 export MANAUS_SF_FLOORPLAN   = $(FLOORPLAN_DIR)
 
-# Supply straps on M8 and M9 (um), read by pdn.tcl and floorplan.py
+# Supply straps on M9 (um), read by pdn.tcl and floorplan.py
 export STRAP_WIDTH    = 1.6
 export STRAP_SPACING  = 1.6
-export STRAP_PITCH    = 12.96
+export STRAP_PITCH    = 6.48
 export STRAP_OFFSET   = 4.32
 
 # ------------------------------------------------------------------------------

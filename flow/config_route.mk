@@ -23,6 +23,19 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
+#  Repair margins
+# ------------------------------------------------------------------------------
+
+# Run R3 repaired setup to -0.9 ps at global routing and read -33.0 ps at
+# sign-off after detailed routing and extraction, so repair after the tree
+# and at global routing aims 25 ps above zero (the SDC is in ps).
+export SETUP_SLACK_MARGIN = 25
+
+# Three pins of R3 ended 4 to 32 ps over the 320 ps slew limit at SS after
+# routing; repair_design aims 15% under the limit.
+export SLEW_MARGIN = 15
+
+# ------------------------------------------------------------------------------
 #  Routing and final report
 # ------------------------------------------------------------------------------
 

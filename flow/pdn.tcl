@@ -1,18 +1,28 @@
 # ==============================================================================
-#  pdn.tcl -- rails on M1 and M2, straps on M8 and M9
+#  pdn.tcl -- rails on M1 and M2, straps on M9, macro grids on M5 and M6
 # ==============================================================================
-#  Strap pitch. The block draws about 41.5 mW in its macros and 20 to 30 mW in
-#  logic, near 2 W/mm2, which is 1.5 uA per um of each VDD rail at 0.7 V (a
-#  rail serves 0.54 um of rows). The M2 rail (0.018 um at 0.83 ohm/sq) has
-#  46 ohm/um, so between straps of one net P apart it drops J R P^2 / 8, and
-#  the stack of seven cuts up to M9 (81 ohm, halved by two columns) adds
-#  J P x 40 ohm. Half the 2% limit (7 mV at 0.7 V) is left to the level
-#  above, and the other 7 mV allows P up to 24 um. Every 16.7 um way must be
-#  crossed by a whole strap of each net, which needs P of 15 um at most, so
-#  P is 12.96 um (48 rows): 1.5 mV in the rail and 0.8 mV in the stack.
+#  Strap pitch. Run R3 had a VDD strap every 12.96 um, fed straight down to
+#  the M2 rails by stacks two cuts wide, and the macros' M4 supply pins fed by
+#  single stacks where a strap crossed them. Sign-off read 6.2% of drop at the
+#  PLRU store, whose 7.4 mW came up only nine stacks with one V5 cut each,
+#  2.2% under a cluster of clock buffers between two straps, and 2.1% in the
+#  ways' SRAMs, against the specification's 2%.
+#
+#  The rail drop between straps of one net P apart grows with P squared, and
+#  the number of stacks with 1/P, so P is now 6.48 um (24 rows). Over each
+#  macro, M5 straps cross all of its M4 pins and M6 straps tie them up to the
+#  M9 straps, so that a macro's current has some hundred cuts in parallel.
+#  On run R3's placement and powers this grid read 1.13% on VDD and 0.96% on
+#  VSS, against 6.2% and 5.6% for the grid of R3 (own scratch analysis with
+#  the flow's analyze_power_grid, not a sign-off figure).
+#
+#  Cut pitch. pdngen's arrays put V6 cuts 34 nm apart, and the kit's deck
+#  wants 45 (V6.S.1-2-3, 1,679 markers in run R3); V8 needs a pitch of
+#  0.114 um, or the GDS check of the wires fails. Every stack therefore uses
+#  a cut pitch of 0.114 um.
 #
 #  The PLRU store is only 8.4 um wide, so floorplan.py places it under a pair
-#  of VDD and VSS straps, which the 1.6 um spacing keeps within 4.8 um.
+#  of VDD and VSS straps.
 
 # ------------------------------------------------------------------------------
 #  Supply nets
@@ -45,20 +55,25 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
 # Rails reach M9 by stacks two cuts wide, so that M3 to M7 lose only a few
 # tracks under each strap.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
 #  Macros
 # ------------------------------------------------------------------------------
 
-# Every macro takes its M4 supply stripes straight from the M9 straps above.
-# M8 straps tie the M9 straps together over the macros only. Over the rows
-# they would cut the rails' stacks to M9 beside them, which pdngen reports
-# as channels it cannot repair (PDN-0179). M8 and M9 need a cut pitch of
-# 0.114 um, or the GDS check of the wires fails.
-define_pdn_grid -name macros -macro -voltage_domains CORE \
-    -cells {fakeram_256x64 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_spacing \
-    -pitch $strap_pitch -offset 3.0 -starts_with POWER
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+# Over each macro, M5 straps 1.44 um apart for each net cross every M4 supply
+# pin, and M6 straps 2.88 um apart tie them to the M9 straps above. The count
+# of M5 straps keeps them at least 0.72 um from both edges, so the signal
+# pins at one edge keep their access from M5 in either orientation
+# (fakeram_256x64 is 16.72 um wide, fakeregfile_64x64 8.36 um).
+foreach {cell count} {fakeram_256x64 11 fakeregfile_64x64 5} {
+    define_pdn_grid -name macros_$cell -macro -voltage_domains CORE \
+        -cells $cell -halo {1.08 1.08 1.08 1.08}
+    add_pdn_stripe -grid macros_$cell -layer M5 -width 0.12 -spacing 0.6 \
+        -pitch 1.44 -offset 0.72 -number_of_straps $count -starts_with POWER
+    add_pdn_stripe -grid macros_$cell -layer M6 -width 0.288 -spacing 0.6 \
+        -pitch 2.88 -offset 0.5 -starts_with POWER
+    add_pdn_connect -grid macros_$cell -layers {M4 M5}
+    add_pdn_connect -grid macros_$cell -layers {M5 M6}
+    add_pdn_connect -grid macros_$cell -layers {M6 M9} -cut_pitch 0.114
+}
