@@ -166,9 +166,17 @@ foreach clock $clocks {
 
 # Only constrained paths count, so false paths and inputs held by case
 # analysis drop out. A reset input bounded by set_max_delay has no launching
-# clock and is left out, because its bound ignores clock latency.
+# clock and is left out, because its bound ignores clock latency. In shift
+# mode scan_en is held at 1 by the SDC, but its constant was taken off above
+# for the arrivals, so it is left out here by name: otherwise all 7,137 scan
+# registers on clk counted as port registers through their SE pins (run R3).
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {$mode eq "shift" && [get_name $port] eq "scan_en"} continue
+    lappend inputs $port
+}
 set port_registers {}
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+foreach path [find_timing_paths -from $inputs -path_delay max \
                   -group_path_count 1000000 -endpoint_path_count 1] {
     set launch [get_property $path startpoint_clock]
     set capture [get_property $path endpoint_clock]
