@@ -378,6 +378,14 @@ it. The way is retired, and leaves hit selection, when the pointer has come
 back to its start set. The pointer is 0 after reset and is not reset by the
 end of a walk.
 
+The pointer moves at the first edge at which every way required at the set
+has been read there and no walk read is in flight. For the set's last walk
+read, issued at edge I and reading r ways, that is edge I+4+r, the edge at
+which its last walked back-invalidate is sampled (section 5.3). A way whose
+walk ends at that set is retired from that edge: a read that issues at that
+edge or later neither hits in the way nor reports its errors, and a read
+that issued earlier still does both (sections 5.1 and 6.1).
+
 From the crossing to retired, a walk takes at most 5,000 cycles under full
 lookup load when the link returns credits and completions without delay.
 
