@@ -175,15 +175,17 @@ def plan(rows, sizes, strap):
                              round(right, 3), round(y + way_h, 3)])
 
     # The PLRU store stands at the west end of the spine with its pins facing
-    # east, under one VDD and one VSS strap of M9. pdngen puts the VDD strap's
-    # centre at the offset from the core edge and the VSS strap's centre one
-    # width and spacing further.
+    # east. It draws several mW on a small footprint, so it lies under two
+    # VDD straps of M9 and the VSS strap between them, centred on the two
+    # VDD straps. pdngen puts the first VDD strap's centre at the offset
+    # from the core edge, and one every pitch after it.
     width, spacing, pitch, offset = strap
-    pair_middle = offset + (width + spacing) / 2
+    if pitch + width > plru_w:
+        fail(f"two VDD straps {pitch:g} um apart do not fit over the {plru_w:g} um PLRU store")
     target = field_x0 - 15.0 - plru_w / 2
-    k = round((target - core[0] - pair_middle) / pitch)
-    strap_centre = core[0] + pair_middle + k * pitch
-    plru_x = snap_down(strap_centre - plru_w / 2, SITE_WIDTH)
+    k = round((target - core[0] - offset - pitch / 2) / pitch)
+    pair_centre = core[0] + offset + k * pitch + pitch / 2
+    plru_x = snap_down(pair_centre - plru_w / 2, SITE_WIDTH)
     plru_y = snap_down((core[1] + core[3]) / 2 - plru_h / 2, M4_PITCH)
     if plru_x < core[0] + 5.0:
         fail("no room for the PLRU store in the west zone")

@@ -1,28 +1,28 @@
 # ==============================================================================
-#  pdn.tcl -- rails on M1 and M2, straps on M9, macro grids on M5 and M6
+#  pdn.tcl -- rails on M1 and M2, straps on M9, stacks to the rails and macros
 # ==============================================================================
+#  The specification gives M1 to M7 to signals and M8 and M9 to power, so
+#  the grid's only shapes on M3 to M8 are the via stacks.
+#
 #  Strap pitch. Run R3 had a VDD strap every 12.96 um, fed straight down to
 #  the M2 rails by stacks two cuts wide, and the macros' M4 supply pins fed by
-#  single stacks where a strap crossed them. Sign-off read 6.2% of drop at the
-#  PLRU store, whose 7.4 mW came up only nine stacks with one V5 cut each,
-#  2.2% under a cluster of clock buffers between two straps, and 2.1% in the
-#  ways' SRAMs, against the specification's 2%.
+#  stacks two cuts wide where a strap crossed them. Sign-off read 6.2% of
+#  drop at the PLRU store, whose 7.4 mW came up only nine stacks, 2.2% under
+#  a cluster of clock buffers between two straps, and 2.1% in the ways'
+#  SRAMs, against the specification's 2%.
 #
 #  The rail drop between straps of one net P apart grows with P squared, and
-#  the number of stacks with 1/P, so P is now 6.48 um (24 rows). Over each
-#  macro, M5 straps cross all of its M4 pins and M6 straps tie them up to the
-#  M9 straps, so that a macro's current has some hundred cuts in parallel.
-#  On run R3's placement and powers this grid read 1.13% on VDD and 0.96% on
-#  VSS, against 6.2% and 5.6% for the grid of R3 (own scratch analysis with
-#  the flow's analyze_power_grid, not a sign-off figure).
+#  the number of stacks with 1/P, so P is now 6.48 um (24 rows). A macro's
+#  stacks take as many cuts as the strap's width holds. floorplan.py puts
+#  the PLRU store under two VDD straps and the VSS strap between them. On run
+#  R3's placement and powers this grid read 1.28% on VDD and 1.27% on VSS
+#  (own scratch analysis with the flow's analyze_power_grid, not a sign-off
+#  figure), against 6.2% and 5.6% for R3's grid.
 #
 #  Cut pitch. pdngen's arrays put V6 cuts 34 nm apart, and the kit's deck
 #  wants 45 (V6.S.1-2-3, 1,679 markers in run R3); V8 needs a pitch of
 #  0.114 um, or the GDS check of the wires fails. Every stack therefore uses
 #  a cut pitch of 0.114 um.
-#
-#  The PLRU store is only 8.4 um wide, so floorplan.py places it under a pair
-#  of VDD and VSS straps.
 
 # ------------------------------------------------------------------------------
 #  Supply nets
@@ -61,19 +61,8 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 #  Macros
 # ------------------------------------------------------------------------------
 
-# Over each macro, M5 straps 1.44 um apart for each net cross every M4 supply
-# pin, and M6 straps 2.88 um apart tie them to the M9 straps above. The count
-# of M5 straps keeps them at least 0.72 um from both edges, so the signal
-# pins at one edge keep their access from M5 in either orientation
-# (fakeram_256x64 is 16.72 um wide, fakeregfile_64x64 8.36 um).
-foreach {cell count} {fakeram_256x64 11 fakeregfile_64x64 5} {
-    define_pdn_grid -name macros_$cell -macro -voltage_domains CORE \
-        -cells $cell -halo {1.08 1.08 1.08 1.08}
-    add_pdn_stripe -grid macros_$cell -layer M5 -width 0.12 -spacing 0.6 \
-        -pitch 1.44 -offset 0.72 -number_of_straps $count -starts_with POWER
-    add_pdn_stripe -grid macros_$cell -layer M6 -width 0.288 -spacing 0.6 \
-        -pitch 2.88 -offset 0.5 -starts_with POWER
-    add_pdn_connect -grid macros_$cell -layers {M4 M5}
-    add_pdn_connect -grid macros_$cell -layers {M5 M6}
-    add_pdn_connect -grid macros_$cell -layers {M6 M9} -cut_pitch 0.114
-}
+# Every macro takes its M4 supply pins straight from the M9 straps that
+# cross it, with stacks as wide as the strap.
+define_pdn_grid -name macros -macro -voltage_domains CORE \
+    -cells {fakeram_256x64 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
