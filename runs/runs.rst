@@ -35,6 +35,9 @@ R2    f1b0f8c   global    -239.6  -38,794 not     0        not   not read
                 route                     read             run
 R3    65bd39c   GDS,      -33.0   -598    -6.4    0        1,679 6,405 cells
                 sign-off                                   (V6)  (56.2%)
+R4    c94be42   global    +27.4   not     +4.9    stopped  not   not read
+                route     (tree)  read    (tree)  in over- run
+                                                  flow
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and
@@ -43,7 +46,9 @@ placement repair. For R3 the figures are sign-off's: slack at SS and hold
 at FF with extracted parasitics, the router's markers (none) and the
 deck's (1,679 V6 spacing markers in the grid), and the area of the
 standard cells alone, with the utilization of cells, taps and macros over
-the core. R1 and R2 were stopped before they gave an area.
+the core. R1 and R2 were stopped before they gave an area. R4 was started with
+``make signoff`` from an empty build folder and stopped in global routing,
+still in overflow; its slack is the tree stage's, at placement parasitics.
 
 2 Records
 =========
@@ -56,3 +61,4 @@ The runs that decided something have a record each.
 - *C1, first clock trees and their repair* (``c1_clock_tree.rst``)
 - *R1 to R3, first global and detailed routes* (``r1_r3_first_routes.rst``)
 - *R3, first whole sign-off run* (``r3_signoff.rst``)
+- *R4, a denser grid, stopped at global route* (``r4_grid.rst``)
