@@ -336,12 +336,22 @@ one edge. The modes are ``func`` (``scan_en`` = 0) and ``shift``
 9 Power
 =======
 
-VDD and VSS follow the cell rows on M1 and M2. The grid straps are on M8
-and M9 only, with via stacks down to the rails and to the macros' M4 pins,
-so M1 to M7 stay free for signals and the keep-out gets M8 and M9 alone.
-The macros take 16 x 2.5 + 1.5 = 41.5 mW and the logic an estimated 20 to
-30 mW, near 2 W/mm2 over the core. The block is fed through pins on its M9
-straps. The drop limit is 2% per rail.
+VDD and VSS follow the cell rows on M1 and M2. The grid straps are on M9
+only, with via stacks down to the rails and to the macros' M4 pins, so M1
+to M7 stay free for signals (M8 is left empty) and the keep-out gets M9
+alone. The macros take 16 x 2.5 + 1.5 = 41.5 mW and the logic an estimated
+20 to 30 mW, near 2 W/mm2 over the core. The block is fed through pins on
+its M9 straps. The drop limit is 2% per rail.
+
+The straps are 1.6 um wide, a VDD strap every 6.48 um (24 rows) and a VSS
+strap 3.2 um after each. The rails reach them by stacks two cuts wide, and
+each macro's M4 supply pins by stacks as wide as the strap that crosses
+them; every stack has a cut pitch of 0.114 um, which the V6 and V8 spacing
+rules need. The PLRU store draws several mW on an 8.36 um wide footprint, so
+the floorplan puts it under two VDD straps and the VSS strap between them.
+Run record *R4, a denser grid, stopped at global route* compares the grids
+that were tried; at the workload's activity, sign-off gave R3's grid (a
+strap every 12.96 um) 6.2% of drop at the PLRU store.
 
 10 Test
 =======
