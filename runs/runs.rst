@@ -62,3 +62,4 @@ The runs that decided something have a record each.
 - *R1 to R3, first global and detailed routes* (``r1_r3_first_routes.rst``)
 - *R3, first whole sign-off run* (``r3_signoff.rst``)
 - *R4, a denser grid, stopped at global route* (``r4_grid.rst``)
+- *E1, trials of a repair on the routed database* (``e1_eco_trials.rst``)
