@@ -82,9 +82,29 @@ net's ``dbWire``):
 
 ``extract_parasitics`` rewrote the wires of the database it extracted, and
 the detailed router then met them as broken routes. Reading a SPEF and
-repairing left the wires as they were. The next trial extracts in a session
-of its own, which writes only the SPEF, and repairs in a fresh session that
-reads it.
+repairing left the wires as they were.
+
+4 Extraction in a session of its own
+====================================
+
+The last trial extracted in a session that wrote only the SPEF, and
+repaired in a fresh session that read it, with the same repair as above.
+The detailed route then behaved as a route should:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2927.    (iteration 0, 19:39)
+   [INFO DRT-0199]   Number of violations = 968.     (iteration 1, 20:35)
+   [ERROR DRT-1231] Pin gen_way\[15\].u_way.word_e3\[38\]$_DFF_P_/SI does
+   not have access point
+
+It stopped in the third iteration on a pin without an access point, on a
+net that the repair had not touched. Each of the first iterations visits
+the whole block and takes about 20 minutes at 6 threads, so a repair on
+the routed database costs about an hour here, against 100 minutes for the
+first detailed route. The next trial destroys the wires of the nets that
+DRT-1231 names as well, and routes again. Until it succeeds the flow has
+no such stage.
 
 An incremental global route in a session started from a routed database
 can also write new guides for nets that it did not reroute: moving one cell
