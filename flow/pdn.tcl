@@ -12,12 +12,12 @@
 #  SRAMs, against the specification's 2%.
 #
 #  The rail drop between straps of one net P apart grows with P squared, and
-#  the number of stacks with 1/P, so P is now 6.48 um (24 rows). A macro's
-#  stacks take as many cuts as the strap's width holds. floorplan.py puts
-#  the PLRU store under two VDD straps and the VSS strap between them. On run
-#  R3's placement and powers this grid read 1.28% on VDD and 1.27% on VSS
-#  (own scratch analysis with the flow's analyze_power_grid, not a sign-off
-#  figure), against 6.2% and 5.6% for R3's grid.
+#  the number of stacks with 1/P, so P is now 6.48 um (24 rows). The PLRU
+#  store's stacks take as many cuts as the strap's width holds, and
+#  floorplan.py puts it under two VDD straps and the VSS strap between them.
+#  On run R3's placement and powers this grid read 1.28% on VDD and 1.27% on
+#  VSS (own scratch analysis with the flow's analyze_power_grid, not a
+#  sign-off figure), against 6.2% and 5.6% for R3's grid.
 #
 #  Cut pitch. pdngen's arrays put V6 cuts 34 nm apart, and the kit's deck
 #  wants 45 (V6.S.1-2-3, 1,679 markers in run R3); V8 needs a pitch of
@@ -62,7 +62,16 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 # ------------------------------------------------------------------------------
 
 # Every macro takes its M4 supply pins straight from the M9 straps that
-# cross it, with stacks as wide as the strap.
-define_pdn_grid -name macros -macro -voltage_domains CORE \
-    -cells {fakeram_256x64 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+# cross it. The PLRU store draws 7.4 mW on 18 pins of each net, so its
+# stacks are as wide as the strap. A way draws 5.5 mW on 56 pins of each
+# net, and stacks two cuts wide leave the same drop (1.28% on VDD, 1.27% on
+# VSS in the scratch analysis); with stacks as wide as the strap, run R5's
+# router kept shorts against VDD on M6 and M7 above way 3, next to the
+# keep-out.
+define_pdn_grid -name ways -macro -voltage_domains CORE \
+    -cells {fakeram_256x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid ways -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
+
+define_pdn_grid -name plru -macro -voltage_domains CORE \
+    -cells {fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid plru -layers {M4 M9} -cut_pitch 0.114
