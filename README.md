@@ -17,7 +17,10 @@ The design is **not signed off**. The first whole sign-off run (run R3)
 gave SIGNOFF FAIL with 22 checks passed. Its misses (setup and hold slack,
 three slew pins, static IR drop and one DRC rule in the power grid) stand in
 `signoff/pending` with their figures; the two configuration misses
-(reserved port bits, reset crossings) are mended.
+(reserved port bits, reset crossings) are mended. Since R3 the power grid
+has changed (M9 straps every 6.48 um, stacks with a wider cut pitch) and
+repair aims at margins before routing; no sign-off run has judged these
+changes yet (see Open items).
 The RTL is frozen at commit d64ed2f and the outline is fixed.
 
 ## Targets and results
@@ -35,13 +38,13 @@ with the run that gave it. SRAM timing rests on typical-only views with a
 | Lookup latency | at most 7 cycles | 6 cycles | run R3, bench `workload` |
 | Retirement walk | at most 5,000 cycles | 4,116 cycles, two ways together | run R3, bench `workload` |
 | Port budgets | 375 / 420 / 470 / 900 ps | met; port skew 22.9 ps | run R3, sign-off |
-| Port registers | within 30 ps of the mean | func 17.3 ps; shift at SS 39.0 ps (miss) | run R3, `scripts/clock_report.tcl` |
+| Port registers | within 30 ps of the mean | func 17.3 ps; shift 22.9 ps at SS | run R3, `scripts/clock_report.tcl` (shift figure from the report of commit d2c79a0) |
 | axi_clk balance | at clk's mean insertion | 22.1 ps after clk (355.5 ps) at SS | run R3, `scripts/clock_report.tcl` |
 | Outline | 2:1, 52% starting utilization | 259.74 x 129.87 um (33,732 um2), fixed at RTL freeze | run R3 |
 | Keep-out | 25 x 25 um, M1 to M7 blocked | placed and checked | floorplan check, run R3 |
 | Layers | signals M1 to M7, supply M8 and M9 | met | run R3, sign-off routing |
 | SLVT share | at most 25% of cells | 0 of 43,947 | run R3, `scripts/vt_share.py` |
-| Static IR drop | at most 2% per rail | VDD 6.2%, VSS 5.6% at the PLRU store (miss) | run R3, sign-off |
+| Static IR drop | at most 2% per rail | VDD 6.2%, VSS 5.6% at the PLRU store (miss); the grid of run R5 estimated at 1.28% and 1.27% on R3's placement | run R3, sign-off; estimate: record *R4, a denser grid, stopped at global route* |
 | DRC and LVS | no error beyond a stock block's | LVS passes; 1,679 V6 spacing markers in the grid (miss) | run R3, sign-off |
 | Size | about 48,000 cells | 33,079 synthesized, 43,947 placed | run R3 |
 
@@ -71,22 +74,30 @@ behind the scrub's write. It is listed here as a known survivor.
 - Sign-off misses of run R3 (`signoff/pending`): setup -33.0 ps at SS and
   hold -6.4 ps at FF, three slew pins over 320 ps, static IR drop of 6.2%
   at the PLRU store against 2%, and 1,679 V6 spacing markers in the grid's
-  via stacks. They call for a timing repair on the routed database, M8
-  straps or a finer pitch over the west zone, and a wider cut pitch in
-  `flow/pdn.tcl` (record *R3, first whole sign-off run*).
-- In shift mode a chain-end register is clocked 39.0 ps ahead of the mean
-  at SS, against 30 ps (`scripts/clock_report.tcl`).
-- Run R3 was made in steps from run R2's clock tree, not by one `make
-  signoff` from a clean checkout. Its hand-off views (GDS, LEF, Liberty at
-  SS, TT and FF, netlist, SPEF, SDC) were written by the steps of `make
-  handoff` run by hand. `make signoff` has not been run whole.
+  via stacks. The flow now answers them before routing: a grid of M9 straps
+  every 6.48 um with the PLRU store under two VDD straps and a cut pitch of
+  0.114 um in every stack (`flow/pdn.tcl`), setup repaired to 25 ps above
+  zero after the tree and at global routing, slew to 15% under the limit,
+  and hold to 15 ps at global routing. The rows stay until a sign-off run
+  judges these changes.
+- Run R5 (commit b31c4be) was started with `make signoff` from an empty
+  build folder. It met timing at global routing (setup +25.95 ps, no hold
+  violation, no overflow), but its detailed route stood at 13 to 14 router
+  markers from the 15th iteration on, above way 3 beside the keep-out and
+  at the keep-out's north-east corner (record *R5, make signoff from an
+  empty build folder*). The ways' stacks are back to two cuts wide since;
+  the corner is not yet answered. `make signoff` has not yet run whole to
+  a verdict.
+- A repair stage on the routed database is not in the flow. Trials on R3's
+  database showed that extraction must run in a session of its own, and the
+  last trial stopped on a pin without an access point (`DRT-1231`) in the
+  third routing iteration (record *E1, trials of a repair on the routed
+  database*).
+- The edge at which a way retires is now stated in the interface
+  specification (section 6.3), taken from the RTL; the bench observes
+  retirement through register polls, not at that edge.
 - The late change (one uncorrectable error retires its way at once, and a
   capture register) has not been started.
-- The specification does not give the cycle in which a way retires, so a
-  read that issued up to three cycles before its way retired cannot be
-  checked at the ports.
-- The M8 straps run over the macros only; the rows are fed from the M9
-  straps through via stacks.
 
 ## Layout of the repository
 
