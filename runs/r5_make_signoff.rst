@@ -51,16 +51,18 @@ The router's resources against R3's show the cost of the denser stacks
 2 Detailed routing
 ==================
 
-The router's markers after each iteration, with its time (8 threads):
+The router's markers after each iteration, with the time of the first
+ones (8 threads):
 
 .. code-block:: text
 
    0: 15470 (17:58)   1: 2589 (24:29)   2: 2035 (18:39)   3: 156 (12:43)
    4: 74    5: 68     6: 68     7: 25     8: 25     9 to 13: 18
-   14: 29   15 to 17: 14   18 to 21: 13   22 to 24: 14
+   14: 29   15 to 17: 14   18 to 21: 13   22 to 24: 14   25: 10 ...
+   30 to 33: 2   34 to 41 and on: 1
 
-R3 reached no marker in its 17th iteration; R5 stood at 13 or 14 from the
-15th on. Its report after the 25th iteration holds 12 shorts and 2 spacing
+R3 reached no marker in its 17th iteration. R5 stood at 13 or 14 from the
+15th to the 24th; the report after the 25th held 12 shorts and 2 spacing
 markers in two places:
 
 .. code-block:: text
@@ -78,6 +80,18 @@ markers in two places:
   above the macro.
 - At the keep-out's north-east corner (155.4 to 155.6 um, 71.0 um), M3
   meets the rail stacks of the first row above the keep-out.
+
+From the 34th iteration one marker was left, in the same place above way 3
+(report after the 45th iteration):
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:net6182 net:net5510
+     bbox = (135.0930, 38.2720) - (137.0750, 38.3040) on Layer M6
+
+The route was still running, at about 3 minutes an iteration, when this
+record was written.
 
 3 What followed
 ===============

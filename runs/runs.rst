@@ -38,7 +38,7 @@ R3    65bd39c   GDS,      -33.0   -598    -6.4    0        1,679 6,405 cells
 R4    c94be42   global    +27.4   not     +4.9    stopped  not   not read
                 route     (tree)  read    (tree)  in over- run
                                                   flow
-R5    b31c4be   detailed  +25.95  0.0     0 viol. 0        14    18,102
+R5    b31c4be   detailed  +25.95  0.0     0 viol. 0        1     18,102
                 route     (GRT)   (GRT)   (GRT)            (DRT) (56%)
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
@@ -52,7 +52,7 @@ the core. R1 and R2 were stopped before they gave an area. R4 was started with
 ``make signoff`` from an empty build folder and stopped in global routing,
 still in overflow; its slack is the tree stage's, at placement parasitics.
 R5 was started the same way; its figures are global routing's, its DRC
-count the router's markers after 25 iterations of detailed routing, still
+count the router's markers after 45 iterations of detailed routing, still
 running when its record was written, and its area the standard cells' at
 global routing.
 

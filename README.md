@@ -83,11 +83,12 @@ behind the scrub's write. It is listed here as a known survivor.
 - Run R5 (commit b31c4be) was started with `make signoff` from an empty
   build folder. It met timing at global routing (setup +25.95 ps, no hold
   violation, no overflow), but its detailed route stood at 13 to 14 router
-  markers from the 15th iteration on, above way 3 beside the keep-out and
-  at the keep-out's north-east corner (record *R5, make signoff from an
-  empty build folder*). The ways' stacks are back to two cuts wide since;
-  the corner is not yet answered. `make signoff` has not yet run whole to
-  a verdict.
+  markers from the 15th iteration to the 24th, above way 3 beside the
+  keep-out and at the keep-out's north-east corner, and at one short on M6
+  above way 3 from the 34th on (record *R5, make signoff from an empty
+  build folder*). The ways' stacks are back to two cuts wide since; the
+  corner is not yet answered. `make signoff` has not yet run whole to a
+  verdict.
 - A repair stage on the routed database is not in the flow. Trials on R3's
   database showed that extraction must run in a session of its own, and the
   last trial stopped on a pin without an access point (`DRT-1231`) in the
