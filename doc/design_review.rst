@@ -122,7 +122,7 @@ the interface specification before the RTL was written.
    * - C4
      - serious
      - A stream of allocates takes every tracker entry freed by a completion, so the walk never gets one; nine retiring ways on eight credits never progress.
-     - A due walk read gets freed entries and credits before allocates, and reads only as many ways as it has reservations for.
+     - A due walk read gets freed entries and credits before allocates. Since L2 the walk's waiting entries take them first.
      - bench run walk_join; pipeline model
      - bench passes (be8b8db); pipeline model passes but does not reach this case
    * - C5
@@ -134,6 +134,55 @@ the interface specification before the RTL was written.
    * - C6
      - serious
      - A walk read of ways 3 and 9 finds two valid entries, but one tag return path serves one tag a cycle and the next read overwrites both channels.
-     - Walked entries are held in their channels and returned one a cycle in return cycles reserved at issue.
+     - Walked entries are held in their channels and returned one a cycle. Since L2 they wait there for a free return cycle, tracker entry and credit.
      - bench runs walk_join and workload
      - closed, bench walk_join and workload (be8b8db)
+
+4 Review of the late change
+===========================
+
+The late change (plan, section 11) was reviewed with the specification and
+the built design by a reviewer who had no part in it. L2 is a fault of the
+closed design that the change makes easy to reach, so it is fixed before
+the design closes. The other rows belong to the late change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - serious
+     - A stuck correctable bit in way 2 and a double-bit upset in way 5 share set 0x21. The scrub register always takes way 2, so a trigger on the scrub register never retires way 5.
+     - The trigger is a registered vector of the uncorrectable errors found by any read at E4 in ways in service, independent of the scrub register.
+     - late change bench cases
+     - open, late change not yet made
+   * - L2
+     - serious
+     - Ways 0 to 8 retire together. A walk read reads only as many ways as it can reserve credits for (8), so each set takes two reads and the walk about 8,192 cycles against 5,000.
+     - One walk read a set reads every retiring way; walked entries wait in their ways until a return cycle, a tracker entry and a credit are free; the set stays held and the pointer stays until the last is in the tracker (interface, section 6.3).
+     - bench runs walk_many (9 and 15 ways) and retire (14 ways) against 5,000 cycles; pipeline model
+     - open, see the bench record
+   * - L3
+     - serious
+     - The ECO recipe has no timing repair, no provisions in the database, and no answer to DRT-1231 on incremental routing.
+     - Provisions built into the closing flow; the ECO repairs in its own session on a separate extraction and reroutes the nets that the router names.
+     - the ECO's sign-off run and its trial record
+     - open
+   * - L4
+     - serious
+     - Copying the fan-in cones of changed registers moves and removes start cells that the frozen placement check reports, and loses their threshold-voltage swaps.
+     - The ECO is additive where it can be, and the frozen check's exceptions come from the ECO's change record.
+     - the ECO level's frozen check and change record
+     - open
+   * - L5
+     - serious
+     - A trigger in the cycle that clears UE_CAPTURE bit 31 is lost, and a read-then-clear race clears a later overflow.
+     - Bits 31 and 30 are separate W1C bits; a trigger while bit 31 is 0, or in its clear cycle, loads set and way.
+     - late change bench cases
+     - open

@@ -245,7 +245,7 @@ The block issues at most one operation to the tag array a cycle, in this
 order of priority.
 
 1. The write of an allocate, release or scrub, four cycles after its issue.
-2. A walk read, when one is due and its reservations are free.
+2. A walk read, when one is due.
 3. The scrub, when the scrub register holds an entry.
 4. The request at the queue head.
 
@@ -264,16 +264,17 @@ Event                            Edge
 ================================ ===========================================
 Response of a request            I+5
 Back-invalidate of a victim      I+5
-Back-invalidate of a walked way  I+5+k for the k-th of the r ways that the
-                                 walk read reads (k = 0 to r-1, in
-                                 increasing way order). The edge stays empty
-                                 where the entry is invalid or
-                                 uncorrectable.
+Back-invalidate of a walked way  I+5+k for the k-th entry that the walk
+                                 read finds valid and correctable (k from
+                                 0, in increasing way order), one edge
+                                 later for each cycle in which that entry
+                                 or an earlier one waits (section 6.3)
 ================================ ===========================================
 
-The victim and the walked entries share one tag return path. An allocate
-therefore does not issue in the r-1 cycles that follow a walk read of r
-ways, and issues at I+r at the earliest.
+The victim, the scrub word and the walked entries share one tag return
+path. A walked entry does not take it in a cycle that a victim (I+4) or a
+scrub word (I+2) of an earlier operation takes. An allocate does not issue
+while a walk read is due or in flight, or while walked entries wait.
 
 5.4 Collisions
 --------------
@@ -300,7 +301,8 @@ resource.
      - Waits until the walk has read that set in every retiring way and
        filled their tracker entries.
    * - Allocate and walk need the same free tracker entry or credit
-     - A walk read that is due gets the next free entry and credit first.
+     - Walked entries get the free entries and credits first. The allocate
+       waits until the last walked entry of the set is in the tracker.
    * - Allocate with no free tracker entry or credit
      - Waits at the queue head; requests behind it wait too.
    * - Error found while the scrub register is busy
@@ -367,27 +369,35 @@ RETIRE_REFUSED is set. An accepted way is retiring. It leaves victim choice
 at once and joins the walk.
 
 One walk serves every retiring way. While a way is retiring, one walk read
-issues at most every 16 cycles. A walk read reads the walk pointer's set in
-the retiring ways that have not yet been read there, as many as it can
-reserve a tracker entry and a credit for (at least one). A back-invalidate
-with reason 1 is sent for every valid correctable entry found; an
-uncorrectable one poisons the set. The pointer moves to the next set, modulo
-256, when every way that was retiring when the set's first read issued has
-been read there. A way's start set is the first set whose walk read includes
-it. The way is retired, and leaves hit selection, when the pointer has come
-back to its start set. The pointer is 0 after reset and is not reset by the
-end of a walk.
+issues at most every 16 cycles, and one read a set reads the walk pointer's
+set in every way that is retiring when it issues. A way accepted after that
+read joins the walk at the next set, and a way's start set is the first set
+that a walk read reads in it.
 
-The pointer moves at the first edge at which every way required at the set
-has been read there and no walk read is in flight. For the set's last walk
-read, issued at edge I and reading r ways, that is edge I+4+r, the edge at
-which its last walked back-invalidate is sampled (section 5.3). A way whose
-walk ends at that set is retired from that edge: a read that issues at that
-edge or later neither hits in the way nor reports its errors, and a read
-that issued earlier still does both (sections 5.1 and 6.1).
+Every entry that the read finds valid and correctable waits in its way
+until the tag return path, a tracker entry and a credit are free, and then
+fills a tracker entry, one a cycle in increasing way order. A
+back-invalidate with reason 1 is sent for each. An uncorrectable entry
+poisons the set. The set stays held, and the pointer stays, until the last
+of them is in the tracker.
 
-From the crossing to retired, a walk takes at most 5,000 cycles under full
-lookup load when the link returns credits and completions without delay.
+The pointer then moves to the next set, modulo 256, at the edge at which
+that last entry fills the tracker, one edge before its back-invalidate is
+sampled. For a read issued at edge I that finds n such entries and never
+waits, that is edge I+3+n, or I+4 when n is 0 or 1. The next walk read can
+issue at the following edge, and at least 16 cycles after the previous one.
+A way whose walk ends at that set is retired from the edge at which the
+pointer moves: a read that issues at that edge or later neither hits in the
+way nor reports its errors, and a read that issued earlier still does both
+(sections 5.1 and 6.1). The way is retired when the pointer has come back to
+its start set. The pointer is 0 after reset and is not reset by the end of a
+walk.
+
+A set therefore takes 16 cycles of the walk, or 4+n cycles when n is more
+than 12. From the crossing to retired, a walk takes at most 5,000 cycles
+under full lookup load when the link returns credits and completions
+without delay, for any number of retiring ways: with 15 ways retiring
+together and every entry valid, 256 sets of 19 cycles take 4,864 cycles.
 
 7 Registers
 ===========

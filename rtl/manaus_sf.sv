@@ -132,10 +132,10 @@ module manaus_sf #(
   logic              scrub_issue;
   logic [7:0]        walk_pointer;
   logic              walk_hold;
-  logic [15:0]       walk_candidates;
+  logic              walk_pending_next;
+  logic [15:0]       walk_entry_e3;
   logic              walk_issue;
   logic [15:0]       walk_read_mask;
-  logic [15:0]       walk_candidates_issued;
   logic              walk_busy;
   logic              walk_return_valid;
   logic [15:0]       walk_return_select;
@@ -150,8 +150,7 @@ module manaus_sf #(
 
   // Tracker
   logic              reserve_one;
-  logic              reserve_walk;
-  logic [3:0]        walk_count;
+  logic              reserve_drain;
   logic [4:0]        free_entries;
   logic [3:0]        free_credits;
   logic              tracker_pending_e4;
@@ -232,10 +231,10 @@ module manaus_sf #(
     .way_retiring           (way_retiring),
     .walk_pointer           (walk_pointer),
     .walk_hold              (walk_hold),
-    .walk_candidates        (walk_candidates),
+    .walk_pending_next      (walk_pending_next),
+    .walk_entry_e3          (walk_entry_e3),
     .walk_issue             (walk_issue),
     .walk_read_mask         (walk_read_mask),
-    .walk_candidates_issued (walk_candidates_issued),
     .walk_busy              (walk_busy),
     .walk_return_valid      (walk_return_valid),
     .walk_return_select     (walk_return_select),
@@ -247,8 +246,7 @@ module manaus_sf #(
     .free_entries           (free_entries),
     .free_credits           (free_credits),
     .reserve_one            (reserve_one),
-    .reserve_walk           (reserve_walk),
-    .walk_count             (walk_count),
+    .reserve_drain          (reserve_drain),
     .ram_address            (ram_address),
     .ram_read_enable        (ram_read_enable),
     .init_active            (init_active),
@@ -284,9 +282,16 @@ module manaus_sf #(
   // ------------------------------------------------------------------------
   // Tag ways and return path
   // ------------------------------------------------------------------------
-  // Reservations at issue give the return path one source a cycle: a
-  // victim (E4), a walked way (E4 onwards) or a scrub word (E2).
+  // The return path carries one source a cycle: a victim (E4), a scrub
+  // word (E2), or a walked entry in a cycle that neither of them takes.
   assign return_capture = ({16{victim_binv_e4}} & write_way_e4) | walk_return_select;
+
+  // Walked entries that need a back-invalidate: valid and correctable
+  always_comb begin
+    for (int w = 0; w < 16; w++) begin
+      walk_entry_e3[w] = (way_result_e3[w][2:1] != 2'd0) & ~way_result_e3[w][20];
+    end
+  end
 
   for (genvar w = 0; w < 16; w++) begin : gen_way
     sf_tag_way u_way (
@@ -419,10 +424,9 @@ module manaus_sf #(
     .way_retiring           (way_retiring),
     .walk_pointer           (walk_pointer),
     .walk_hold              (walk_hold),
-    .walk_candidates        (walk_candidates),
+    .walk_pending_next      (walk_pending_next),
     .walk_issue             (walk_issue),
     .walk_read_mask         (walk_read_mask),
-    .walk_candidates_issued (walk_candidates_issued),
     .walk_busy              (walk_busy),
     .threshold              (threshold),
     .drain_interval         (drain_interval),
@@ -449,8 +453,7 @@ module manaus_sf #(
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .reserve_one         (reserve_one),
-    .reserve_walk        (reserve_walk),
-    .walk_count          (walk_count),
+    .reserve_drain       (reserve_drain),
     .free_entries        (free_entries),
     .free_credits        (free_credits),
     .set_e2              (set_e2),

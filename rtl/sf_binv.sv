@@ -7,10 +7,9 @@ module sf_binv (
   input  logic        rst_n,
   input  logic        scan_en,
 
-  // Reservations at issue
+  // Reservations
   input  logic        reserve_one,
-  input  logic        reserve_walk,
-  input  logic [3:0]  walk_count,
+  input  logic        reserve_drain,
   output logic [4:0]  free_entries,
   output logic [3:0]  free_credits,
 
@@ -170,7 +169,8 @@ module sf_binv (
   // ------------------------------------------------------------------------
   // Free counts and credits
   // ------------------------------------------------------------------------
-  // Entries and credits are reserved at issue as counts; a fill turns a
+  // Entries and credits are reserved as counts, at issue for an allocate and
+  // a cycle ahead of its return slot for a walked entry; a fill turns a
   // reserved entry into a valid one and spends its reserved credit. An
   // unused reservation is returned a cycle after its return slot, and the
   // reservation of the issuing operation comes last, as it is the latest.
@@ -194,10 +194,7 @@ module sf_binv (
       free_credits <= 4'd8;
       credit_count <= 4'd8;
     end else begin
-      if (reserve_walk) begin
-        free_entries <= entries_returned - {1'b0, walk_count};
-        free_credits <= credits_returned - walk_count;
-      end else if (reserve_one) begin
+      if (reserve_one | reserve_drain) begin
         free_entries <= entries_returned - 5'd1;
         free_credits <= credits_returned - 4'd1;
       end else begin

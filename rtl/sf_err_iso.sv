@@ -33,10 +33,9 @@ module sf_err_iso (
   output logic [15:0]      way_retiring,
   output logic [7:0]       walk_pointer,
   output logic             walk_hold,
-  output logic [15:0]      walk_candidates,
+  output logic             walk_pending_next,
   input  logic             walk_issue,
   input  logic [15:0]      walk_read_mask,
-  input  logic [15:0]      walk_candidates_issued,
   input  logic             walk_busy,
 
   // Registers
@@ -74,9 +73,8 @@ module sf_err_iso (
 
   // Walk
   logic              set_started;
-  logic [15:0]       required;
   logic [15:0]       read_here;
-  logic              set_done;
+  logic [15:0]       retiring_next;
   logic [15:0][7:0]  walked_sets;
   logic              advance;
   logic [15:0]       retire_now;
@@ -218,26 +216,20 @@ module sf_err_iso (
   // ------------------------------------------------------------------------
   // Shared walk
   // ------------------------------------------------------------------------
-  // The ways retiring at a set's first read must all be read there before
-  // the pointer moves. A later read at the same set also takes ways accepted
-  // since, which then start at this set.
-  assign walk_hold       = set_started;
-  assign set_done        = (required & ~read_here) == 16'd0;
-  assign walk_candidates = set_started ? ({16{~set_done}} & way_retiring & ~read_here) : way_retiring;
-  assign advance         = set_started & set_done & ~walk_busy;
+  // One read a set takes every retiring way. The set stays held until the
+  // walked entries of that read are all in the tracker; ways accepted after
+  // the read join at the next set.
+  assign walk_hold = set_started;
+  assign advance   = set_started & ~walk_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_started  <= 1'b0;
-      required     <= 16'd0;
       read_here    <= 16'd0;
       walk_pointer <= 8'd0;
     end else if (walk_issue) begin
       set_started <= 1'b1;
-      read_here   <= read_here | walk_read_mask;
-      if (!set_started) begin
-        required <= walk_candidates_issued;
-      end
+      read_here   <= walk_read_mask;
     end else if (advance) begin
       set_started  <= 1'b0;
       read_here    <= 16'd0;
@@ -269,15 +261,22 @@ module sf_err_iso (
     end
   end
 
+  assign retiring_next = (way_retiring | accept) & ~retire_now;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       way_retiring <= 16'd0;
       way_retired  <= 16'd0;
     end else begin
-      way_retiring <= (way_retiring | accept) & ~retire_now;
+      way_retiring <= retiring_next;
       way_retired  <= way_retired | retire_now;
     end
   end
+
+  // A walk read is wanted next cycle when a way retires and no set is held,
+  // so that the issue control can have it due in the cycle after the pointer
+  // moves.
+  assign walk_pending_next = (retiring_next != 16'd0) & (~set_started | advance);
 
   // Hit mask of the operation at E1: a retiring way has been walked at the
   // set when the set lies 1 to walked_sets behind the pointer.

@@ -21,10 +21,10 @@ module sf_issue (
   // Retirement walk
   input  logic [7:0]  walk_pointer,
   input  logic        walk_hold,
-  input  logic [15:0] walk_candidates,
+  input  logic        walk_pending_next,
+  input  logic [15:0] walk_entry_e3,
   output logic        walk_issue,
   output logic [15:0] walk_read_mask,
-  output logic [15:0] walk_candidates_issued,
   output logic        walk_busy,
   output logic        walk_return_valid,
   output logic [15:0] walk_return_select,
@@ -40,8 +40,7 @@ module sf_issue (
   input  logic [4:0]  free_entries,
   input  logic [3:0]  free_credits,
   output logic        reserve_one,
-  output logic        reserve_walk,
-  output logic [3:0]  walk_count,
+  output logic        reserve_drain,
 
   // Tag array, stage I
   output logic [7:0]  ram_address,
@@ -134,32 +133,20 @@ module sf_issue (
   // Slot choice
   logic        write_slot;
   logic        walk_due;
-  logic        walk_take;
   logic        walk_go;
   logic        scrub_go;
   logic        head_go;
   logic        issue_any;
   logic        allocate_ready;
   logic [15:0] scrub_onehot;
-  logic [15:0] lowest_remaining;
-  logic [15:0] lowest_walked;
 
-  // Walk slot state
+  // Walk slot and walked entries
   logic [3:0]  walk_timer;
-  logic [15:0][4:0] walk_prefix;
-  logic [15:0][4:0] walk_prefix_q;
-  logic [15:0] walk_mask_next;
-  logic [3:0]  walk_count_next;
-  logic [3:0]  walk_limit;
-  logic [15:0] walk_candidates_q;
-  logic        walk_any;
-  logic        walk_pending;
-  logic [3:0]  walk_need_next;
-  logic [3:0]  walk_need;
-  logic [3:0]  walk_reserve;
-  logic [11:0] walk_bus_next;
-  logic [11:0] walk_bus;
-  logic [15:0] walk_remaining;
+  logic [15:0] walk_found;
+  logic [15:0] walk_queue;
+  logic [15:0] walk_next;
+  logic [15:0] walk_waiting;
+  logic        drain;
 
   // Return path slots, bit j is the cycle j ahead of this one
   logic [11:0] bus_busy;
@@ -215,77 +202,11 @@ module sf_issue (
   assign head_release  = head_opcode == 2'd2;
 
   // ------------------------------------------------------------------------
-  // Walk slot: mask precomputed two cycles ahead
+  // Walk slot
   // ------------------------------------------------------------------------
-  // The candidates and their running count are registered first, and the
-  // read mask is built from them and last cycle's free counts. A walk read
-  // therefore never issues right after an allocate, whose reservation the
-  // mask cannot see.
-  assign walk_limit = ({1'b0, free_credits} < free_entries) ? free_credits : free_entries[3:0];
-
-  // Candidates counted up to each way by a parallel prefix sum, so that the
-  // lowest walk_limit of them are chosen without a serial chain.
-  always_comb begin
-    for (int w = 0; w < 16; w++) begin
-      walk_prefix[w] = {4'd0, walk_candidates[w]};
-    end
-    for (int level = 0; level < 4; level++) begin
-      for (int w = 0; w < 16; w++) begin
-        if (((w >> level) & 1) == 1) begin
-          walk_prefix[w] = walk_prefix[w] + walk_prefix[((w >> level) << level) - 1];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walk_candidates_q <= 16'd0;
-    end else begin
-      walk_candidates_q <= walk_candidates;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    walk_prefix_q <= walk_prefix;
-  end
-
-  always_comb begin
-    for (int w = 0; w < 16; w++) begin
-      walk_mask_next[w] = walk_candidates_q[w] & (walk_prefix_q[w] <= {1'b0, walk_limit});
-    end
-  end
-
-  assign walk_count_next = (walk_prefix_q[15] < {1'b0, walk_limit}) ? walk_prefix_q[15][3:0] : walk_limit;
-  assign walk_need_next  = (walk_prefix_q[15] < 5'd8) ? walk_prefix_q[15][3:0] : 4'd8;
-
-  always_comb begin
-    walk_bus_next = 12'd0;
-    for (int k = 0; k < 8; k++) begin
-      walk_bus_next[4 + k] = walk_count_next > k[3:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walk_read_mask         <= 16'd0;
-      walk_any               <= 1'b0;
-      walk_candidates_issued <= 16'd0;
-      walk_count             <= 4'd0;
-      walk_need              <= 4'd0;
-      walk_bus               <= 12'd0;
-    end else begin
-      walk_read_mask         <= walk_mask_next;
-      walk_any               <= |walk_mask_next;
-      walk_candidates_issued <= walk_candidates_q;
-      walk_count             <= walk_count_next;
-      walk_need              <= walk_need_next;
-      walk_bus               <= walk_bus_next;
-    end
-  end
-
-  // One walk read at most every 16 cycles. The due flag and the entries
-  // kept back for the walk are registers, a cycle ahead of the timer.
+  // One walk read at most every 16 cycles. The due flag is a register, set
+  // in the cycle in which the pointer moves so that the next read can issue
+  // right after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_timer <= 4'd15;
@@ -296,15 +217,11 @@ module sf_issue (
     end
   end
 
-  assign walk_pending = |walk_candidates;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk_due     <= 1'b0;
-      walk_reserve <= 4'd0;
+      walk_due <= 1'b0;
     end else begin
-      walk_due     <= ~walk_go & (walk_timer >= 4'd14) & walk_pending;
-      walk_reserve <= (~walk_go & (walk_timer >= 4'd3) & walk_pending) ? walk_need : 4'd0;
+      walk_due <= ~walk_go & (walk_timer >= 4'd14) & walk_pending_next;
     end
   end
 
@@ -319,22 +236,20 @@ module sf_issue (
 
   // The slot goes by registered wants, so that no set compare lies in front
   // of another; a walk read or scrub whose set is held leaves the slot empty.
-  // Allocates stand back while a walk read is due, so that freed tracker
-  // entries and credits go to it first. In the 12 cycles before it is due
-  // they also leave it the entries and credits it needs, so that slow
-  // completions do not stretch the walk.
-  assign walk_take      = walk_due & walk_any & ~allocate_e1;
-  assign allocate_ready = (free_entries > {1'b0, walk_reserve}) & (free_credits > walk_reserve)
-                        & ~bus_busy[4] & ~walk_due;
+  // Allocates stand back from a due walk read until its walked entries are
+  // all in the tracker, so that freed tracker entries and credits go to the
+  // walk first and no victim meets a walked entry on the tag return path.
+  assign allocate_ready = (free_entries != 5'd0) & (free_credits != 4'd0)
+                        & ~bus_busy[4] & ~walk_due & ~walk_busy;
 
-  assign walk_go = init_done & ~write_slot & walk_take
+  assign walk_go = init_done & ~write_slot & walk_due
                  & ~held_by_rmw(walk_pointer, rmw_e1, set_e1, rmw_e2, set_e2, rmw_e3, set_e3);
 
-  assign scrub_go = init_done & ~write_slot & ~walk_take & scrub_request & ~bus_busy[2]
+  assign scrub_go = init_done & ~write_slot & ~walk_due & scrub_request & ~bus_busy[2]
                   & ~held_by_rmw(scrub_set, rmw_e1, set_e1, rmw_e2, set_e2, rmw_e3, set_e3)
                   & ~(walk_hold & (walk_pointer == scrub_set));
 
-  assign head_go = init_done & ~write_slot & ~walk_take & ~scrub_request & head_valid
+  assign head_go = init_done & ~write_slot & ~walk_due & ~scrub_request & head_valid
                  & ~held_by_rmw(head_set, rmw_e1, set_e1, rmw_e2, set_e2, rmw_e3, set_e3)
                  & ~(walk_hold & (walk_pointer == head_set))
                  & (~head_allocate | allocate_ready);
@@ -351,7 +266,7 @@ module sf_issue (
       ram_address = init_address;
     end else if (write_slot) begin
       ram_address = set_e4;
-    end else if (walk_take) begin
+    end else if (walk_due) begin
       ram_address = walk_pointer;
     end else if (scrub_request) begin
       ram_address = scrub_set;
@@ -360,6 +275,7 @@ module sf_issue (
     end
   end
 
+  assign walk_read_mask  = way_retiring;
   assign ram_read_enable = ({16{walk_go}} & walk_read_mask)
                          | ({16{scrub_go}} & scrub_onehot & ~way_retired)
                          | ({16{head_go}} & ~way_retired);
@@ -367,9 +283,7 @@ module sf_issue (
   assign tree_read         = head_go & head_allocate;
   assign tree_read_address = head_set[7:2];
 
-  // Reservations
-  assign reserve_one  = head_go & head_allocate;
-  assign reserve_walk = walk_go;
+  assign reserve_one = head_go & head_allocate;
 
   always_comb begin
     bus_reserve = 12'd0;
@@ -378,9 +292,6 @@ module sf_issue (
     end
     if (scrub_go) begin
       bus_reserve[2] = 1'b1;
-    end
-    if (walk_go) begin
-      bus_reserve = bus_reserve | walk_bus;
     end
   end
 
@@ -520,25 +431,30 @@ module sf_issue (
                         | ({16{walk_e3}} & read_mask_e3);
   assign return_word_e2 = {16{scrub_e2}} & read_mask_e2;
 
-  assign lowest_walked    = lowest(read_mask_e3);
-  assign lowest_remaining = lowest(walk_remaining);
+  // Walked entries that need a back-invalidate wait in their ways' capture
+  // registers and go to the tracker one a cycle, in way order, when the tag
+  // return path, a tracker entry and a credit are free. The return path is
+  // taken by a victim at E4 and a scrub word at E2, which were issued
+  // earlier and go first.
+  assign walk_found = {16{walk_e3}} & read_mask_e3 & walk_entry_e3;
+  assign walk_queue = walk_waiting | walk_found;
+  assign walk_next  = lowest(walk_queue);
+  assign drain      = (walk_queue != 16'd0) & (free_entries != 5'd0) & (free_credits != 4'd0)
+                    & ~allocate_e3 & ~scrub_e1;
 
-  // Walked ways return one a cycle from E4, in way order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      walk_waiting       <= 16'd0;
       walk_return_select <= 16'd0;
-      walk_remaining     <= 16'd0;
       walk_return_valid  <= 1'b0;
-    end else if (walk_e3) begin
-      walk_return_select <= lowest_walked;
-      walk_remaining     <= read_mask_e3 & ~lowest_walked;
-      walk_return_valid  <= |read_mask_e3;
     end else begin
-      walk_return_select <= lowest_remaining;
-      walk_remaining     <= walk_remaining & ~lowest_remaining;
-      walk_return_valid  <= |walk_remaining;
+      walk_waiting       <= walk_queue & ~({16{drain}} & walk_next);
+      walk_return_select <= {16{drain}} & walk_next;
+      walk_return_valid  <= drain;
     end
   end
+
+  assign reserve_drain = drain;
 
   always_ff @(posedge clk) begin
     if (walk_e3) begin
@@ -546,7 +462,9 @@ module sf_issue (
     end
   end
 
-  assign walk_busy = walk_e1 | walk_e2 | walk_e3 | walk_return_valid;
+  // The set is released in the cycle in which its last walked entry fills
+  // the tracker.
+  assign walk_busy = walk_e1 | walk_e2 | walk_e3 | (walk_waiting != 16'd0);
 
   // ------------------------------------------------------------------------
   // Checks
@@ -554,7 +472,8 @@ module sf_issue (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(write_slot && issue_any));
-      assert (!(walk_go && |(bus_busy & walk_bus)));
+      assert (!(drain && reserve_one));
+      assert (!(walk_go && walk_hold));
       assert (!(valid_e1 && rmw_e2 && set_e1 == set_e2));
       assert (!(valid_e1 && rmw_e3 && set_e1 == set_e3));
       assert (!(valid_e1 && rmw_e4 && set_e1 == set_e4));
