@@ -257,6 +257,16 @@ foreach clock $clocks {
         continue
     }
     lassign $worst - pin - side offset
+
+    # The specification's port budgets, counted from the mean arrival, are
+    # those of the functional interfaces. In shift mode the scan ports and
+    # the held functional ports have the SDC's 2,000 ps of a 10 ns cycle,
+    # which sign-off times on the built tree, so the offsets are listed
+    # without a limit.
+    if {$mode eq "shift"} {
+        puts [format "%-8s %-10s %6d %8s %8.1f  %s (%s)" $clock "" $count none $offset $pin $side]
+        continue
+    }
     puts [format "%-8s %-10s %6d %8.1f %8.1f  %s (%s)" $clock "" $count $limit $offset $pin $side]
     lappend verdicts [list [expr {abs($offset) <= $limit}] \
         [format "port registers %s within %.1f ps of the mean, worst %.1f ps at %s" \
