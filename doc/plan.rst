@@ -244,8 +244,11 @@ planned 48,000 cells, and that size is not reached by added logic.
 6.4 RTL freeze
 --------------
 
-The RTL is frozen at commit d64ed2f, which gives 33,079 synthesized cells.
-The outline is fixed at that freeze and no longer follows synthesis.
+The RTL was frozen at commit d64ed2f, which gave 33,079 synthesized cells,
+and the outline was fixed there. The walk change of review finding L2 (one
+walk read reads every retiring way) moved the freeze to commit 2c4547e,
+which gives 32,194 synthesized cells. The outline stays as it was fixed and
+no longer follows synthesis.
 
 ============================ =====================
 Item                         Value
