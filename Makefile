@@ -59,7 +59,7 @@ test-sim: place
 # The whole level from synthesis to GDS and its hand-off views, then the
 # signoff command and the project's own checks. Every check runs even after
 # an earlier one fails, and the target fails if any did.
-PROJECT_CHECKS = scan-sim reset-sim clock-report vt-share check-fails-sim check-fails-clock
+PROJECT_CHECKS = scan-sim reset-sim clock-report vt-share check-fails-sim check-fails-clock worst-paths
 
 signoff: handoff
 	status=0; \

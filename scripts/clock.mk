@@ -25,7 +25,7 @@ CLOCK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(CLOCK_BUILD) NUM_CORES=$(CLOCK_THREADS) \
              run RUN_SCRIPT=$(abspath scripts/clock_report.tcl)
 
-.PHONY: clock-report vt-share check-fails-clock
+.PHONY: clock-report vt-share check-fails-clock worst-paths
 
 # ------------------------------------------------------------------------------
 #  Reports
@@ -98,3 +98,25 @@ check-fails-clock:
 	$(call clock_must_fail,no_arrival,no propagated arrival,CLOCK_SDC=$(CLOCK_BAD)/stopped.sdc)
 	$(call vt_must_fail,slvt_heavy,1)
 	$(call vt_must_fail,unknown_cell,2)
+
+# ------------------------------------------------------------------------------
+#  Worst paths
+# ------------------------------------------------------------------------------
+
+# The worst setup paths at SS and hold paths at FF in func, on sign-off's
+# layout and extraction, each end with its floorplan zone
+SIGNOFF_OUT ?= $(abspath build/signoff/manaus_sf)
+PATHS_COUNT ?= 5
+
+worst-paths:
+	@mkdir -p $(CLOCK_BUILD)
+	@for check in "SS max" "FF min"; do \
+	    set -- $$check; \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	        DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_VARIANT=$(FLOW_VARIANT) \
+	        FLOW_BUILD=$(FLOW_BUILD) WORK_HOME=$(CLOCK_BUILD) NUM_CORES=$(CLOCK_THREADS) \
+	        run RUN_SCRIPT=$(abspath scripts/worst_paths.tcl) RUN_LOG_NAME_STEM=paths_$$1 \
+	        PATHS_DB=$(SIGNOFF_OUT)/layout/final.odb PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/$$1.spef \
+	        PATHS_FLOORPLAN=$(FLOW_BUILD)/floorplan/floorplan.json PATHS_CORNER=$$1 \
+	        PATHS_CHECK=$$2 PATHS_COUNT=$(PATHS_COUNT) || exit 1; \
+	done
