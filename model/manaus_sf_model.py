@@ -370,9 +370,10 @@ class SnoopFilter:
     The other steps run only when the caller calls them:
 
     - ``initialize`` ends the initialization after a reset.
-    - ``walk_step`` is one walk read. The pipeline gives the walk one issue
-      slot in 16, so the caller decides how many requests lie between two
-      walk reads.
+    - ``walk_step`` reads a set for the walk, or fills walked entries that
+      waited for the tracker. The pipeline gives the walk one issue slot in
+      16 and fills walked entries one a cycle, so the caller decides how
+      many requests lie between two steps.
     - ``scrub`` is the scrub register's read-modify-write. The pipeline runs
       it in the next free issue slot, and until then later reads of the
       same entry are not counted.
@@ -410,7 +411,7 @@ class SnoopFilter:
         self.start_set = [None] * WAYS
         self.walk_pointer = 0
         self.walk_read_ways = 0
-        self.walk_required_ways = 0
+        self.walk_waiting = []
 
         self.poison = 0
         self.scrub_entry = None
@@ -529,19 +530,27 @@ class SnoopFilter:
     # Requests
     # -------------------------------------------------------------------------
 
+    def walk_holds(self, set_index):
+        """True while walked entries of the set wait for the tracker."""
+        return self.walk_read_ways != 0 and set_index == self.walk_pointer
+
     def can_issue(self, request):
-        if not self.initialized:
+        if not self.initialized or self.walk_holds(request.set_index):
             return False
         if request.opcode != ALLOCATE:
             return True
-        return self.credits > 0 and self.tracker.free_count() > 0
+        return (not self.walk_waiting and self.credits > 0
+                and self.tracker.free_count() > 0)
 
     def request(self, request):
         """Apply one request. Return (response, back-invalidates sent)."""
         if not self.initialized:
             raise IssueBlocked("initialization has not ended")
+        if self.walk_holds(request.set_index):
+            raise IssueBlocked("the walk holds the set")
         if not self.can_issue(request):
-            raise IssueBlocked("allocate needs a tracker entry and a credit")
+            raise IssueBlocked("allocate needs a tracker entry and a credit,"
+                               " and no walked entry waiting")
 
         set_index = request.set_index
         decoded = self._read_ways(set_index, ALL_WAYS)
@@ -644,11 +653,14 @@ class SnoopFilter:
         """Run the scrub register's read-modify-write. Return the action.
 
         The scrub reads only its own way. The register stays busy through
-        its read, so that read captures nothing.
+        its read, so that read captures nothing. None means that the
+        register is empty or that the walk holds its set.
         """
         if self.scrub_entry is None:
             return None
         set_index, way = self.scrub_entry
+        if self.walk_holds(set_index):
+            return None
         decoded = self._read_ways(set_index, 1 << way)[way]
         if decoded.outcome is Outcome.UNCORRECTABLE:
             self.write_codeword(set_index, way, INVALID_CODEWORD)
@@ -697,27 +709,46 @@ class SnoopFilter:
                 self.retire_refused |= bit
 
     def walk_step(self):
-        """One walk read. Return its back-invalidates, or None if it cannot issue.
+        """Advance the walk. Return the back-invalidates sent, or None.
 
-        The read covers the retiring ways not yet read at the pointer's set,
-        lowest way first, as many as free tracker entries and credits allow.
+        With no walked entry waiting, one read takes the pointer's set in
+        every retiring way, and each valid correctable entry that it finds
+        waits for the tracker. Waiting entries then fill free tracker
+        entries, lowest way first, while credits last. The set stays held
+        until none waits, and then the pointer moves and the ways whose walk
+        has ended retire. None means that the step could do nothing.
         """
-        if self.retiring == 0:
-            return None
-        slots = min(self.credits, self.tracker.free_count())
-        if slots == 0:
-            return None
+        progress = False
+        if not self.walk_read_ways:
+            if self.retiring == 0:
+                return None
+            self._walk_read()
+            progress = True
 
         set_index = self.walk_pointer
-        if self.walk_read_ways == 0:
-            self.walk_required_ways = self.retiring
-        ways = 0
-        waiting = self.retiring & ~self.walk_read_ways
-        for way in range(WAYS):
-            if waiting >> way & 1 and popcount(ways) < slots:
-                ways |= 1 << way
-
         sent = []
+        while self.walk_waiting and self.credits > 0 and self.tracker.free_count() > 0:
+            entry = self.walk_waiting.pop(0)[1]
+            sent.append(self._send(set_index, entry.tag, entry.presence,
+                                   REASON_RETIREMENT))
+        if not sent and not progress and self.walk_waiting:
+            return None
+
+        # pointer and retirement
+        if not self.walk_waiting:
+            self.walk_pointer = (self.walk_pointer + 1) % SETS
+            self.walk_read_ways = 0
+            for way in range(WAYS):
+                if self.retiring >> way & 1 and self.start_set[way] == self.walk_pointer:
+                    self.retiring &= ~(1 << way)
+                    self.retired |= 1 << way
+                    self.start_set[way] = None
+        self.accept_retirements()
+        return sent
+
+    def _walk_read(self):
+        set_index = self.walk_pointer
+        ways = self.retiring
         decoded = self._read_ways(set_index, ways)
         for way, word in decoded.items():
             if self.start_set[way] is None:
@@ -726,22 +757,8 @@ class SnoopFilter:
                 continue
             entry = Entry.unpack(word.data)
             if entry.valid:
-                sent.append(self._send(set_index, entry.tag, entry.presence,
-                                       REASON_RETIREMENT))
-        self.walk_read_ways |= ways
-
-        # pointer and retirement
-        if self.walk_required_ways & ~self.walk_read_ways == 0:
-            self.walk_pointer = (self.walk_pointer + 1) % SETS
-            self.walk_read_ways = 0
-            self.walk_required_ways = 0
-            for way in range(WAYS):
-                if self.retiring >> way & 1 and self.start_set[way] == self.walk_pointer:
-                    self.retiring &= ~(1 << way)
-                    self.retired |= 1 << way
-                    self.start_set[way] = None
-        self.accept_retirements()
-        return sent
+                self.walk_waiting.append((way, entry))
+        self.walk_read_ways = ways
 
     # -------------------------------------------------------------------------
     # Registers

@@ -4,14 +4,15 @@
 
 import random
 import shutil
+from collections import Counter
 
 import pytest
 
 import gen_trace
 from manaus_sf_model import (
     ALLOCATE, ALL_CLUSTERS, DECERR, LOOKUP, OKAY, OFFSET_OF, RELEASE, RESERVED,
-    SETS, SLVERR, WAYS, BackInvalidate, Entry, Outcome, Request, Response,
-    SnoopFilter, decode, encode, hsiao_column, plru_touch, plru_victim,
+    SETS, SLVERR, WAYS, BackInvalidate, Entry, IssueBlocked, Outcome, Request,
+    Response, SnoopFilter, decode, encode, hsiao_column, plru_touch, plru_victim,
 )
 
 
@@ -70,6 +71,29 @@ def fill_set(model, set_index, count, cluster=0):
         response, sent = allocate(model, set_index, line_tag(set_index, number), cluster)
         assert sent == []
         assert response.way == number
+
+
+def record_walk_reads(model):
+    """List (set, ways) of every walk read from now on."""
+    reads = []
+    walk_read = model._walk_read
+
+    def recorded():
+        reads.append((model.walk_pointer, model.retiring))
+        walk_read()
+
+    model._walk_read = recorded
+    return reads
+
+
+def use_all_credits(model, set_index):
+    """Evict eight lines of a full set and hold their back-invalidates."""
+    fill_set(model, set_index, 16)
+    held = []
+    for number in range(16, 24):
+        held += allocate(model, set_index, line_tag(set_index, number))[1]
+    assert model.credits == 0
+    return held
 
 
 # -----------------------------------------------------------------------------
@@ -570,7 +594,7 @@ def test_way_joining_a_walk():
     assert model.walk_pointer == 40
 
 
-def test_walk_read_limited_by_credits():
+def test_walk_read_beyond_free_credits():
     model = SnoopFilter()
     model.write(OFFSET_OF["THRESHOLD"], 0)
     count_correctable(model, 200, 1)
@@ -582,14 +606,140 @@ def test_walk_read_limited_by_credits():
         model.tracker.fill(250, number, 1)
     model.write(OFFSET_OF["THRESHOLD"], 1)
 
+    # one read of both ways, the second entry waits for a credit
+    reads = record_walk_reads(model)
     sent = model.walk_step()
     assert [item.tag for item in sent] == [line_tag(0, 1)]
     assert model.walk_pointer == 0
-    assert not model.can_hit(1, 0) and model.can_hit(6, 0)
+    assert not model.can_hit(1, 0) and not model.can_hit(6, 0)
     assert model.walk_step() is None
     model.credit()
     sent = model.walk_step()
     assert [item.tag for item in sent] == [line_tag(0, 6)]
+    assert model.walk_pointer == 1
+    assert reads == [(0, 1 << 1 | 1 << 6)]
+
+
+@pytest.mark.parametrize("count", [9, 15])
+def test_many_ways_retiring_together(count):
+    model = SnoopFilter()
+    ways = list(range(count))
+    full_sets = (0, 1, 100, 254, 255)
+    for set_index in full_sets:
+        fill_set(model, set_index, 16, cluster=set_index % 16)
+    model.flip(100, 3, 0b11 << 30)
+    retire_ways(model, ways, walk=False)
+    assert model.retiring == (1 << count) - 1
+
+    # credits come back at once, so only a set of more than 8 entries waits
+    reads = record_walk_reads(model)
+    invalidates = []
+    steps = 0
+    while model.retiring:
+        pointer = model.walk_pointer
+        sent = model.walk_step()
+        assert sent is not None
+        invalidates += sent
+        give_back(model, sent)
+        steps += 1
+        if model.walk_pointer == pointer:
+            assert len(sent) == 8
+        assert steps <= 2 * SETS
+
+    # one read a set, each entry back-invalidated once
+    assert reads == [(set_index, (1 << count) - 1) for set_index in range(SETS)]
+    assert model.walk_pointer == 0
+    assert model.retired == (1 << count) - 1
+    expected = [(set_index, line_tag(set_index, way), 1 << set_index % 16, 1)
+                for set_index in full_sets for way in ways
+                if (set_index, way) != (100, 3)]
+    assert [(item.set_index, item.tag, item.presence, item.reason)
+            for item in invalidates] == expected
+    entries = Counter(item.set_index for item in invalidates)
+    assert steps == SETS + sum(1 for number in entries.values() if number > 8)
+    assert register(model, "POISON3") == 1 << (100 - 96)
+    assert lookup(model, 100, line_tag(100, 3)).error
+    response = lookup(model, 254, line_tag(254, 0))
+    assert not response.hit and not response.pending
+    assert lookup(model, 254, line_tag(254, count)).hit
+
+
+def test_walked_entries_wait_for_credits():
+    model = SnoopFilter()
+    fill_set(model, 0, 6, cluster=2)
+    held = use_all_credits(model, 7)
+    retire_ways(model, [2, 5], walk=False)
+
+    # an error of set 0 waits in the scrub register
+    model.write(OFFSET_OF["THRESHOLD"], 0)
+    model.flip(0, 0, 1 << 9)
+    lookup(model, 0, 0)
+    assert model.scrub_entry == (0, 0)
+
+    # the read takes both ways, and both entries wait
+    assert model.walk_step() == []
+    assert model.walk_pointer == 0
+    assert not model.can_hit(2, 0) and not model.can_hit(5, 0) and model.can_hit(0, 0)
+    assert model.walk_step() is None
+    assert not model.can_issue(Request(LOOKUP, 0, line_tag(0, 2)))
+    with pytest.raises(IssueBlocked):
+        lookup(model, 0, line_tag(0, 2))
+    assert model.scrub() is None
+    assert model.can_issue(Request(LOOKUP, 1, 0x5))
+    assert model.can_issue(Request(RELEASE, 7, line_tag(7, 20), 0))
+
+    # walked entries take freed credits before any allocate
+    give_back(model, held[:1])
+    assert not model.can_issue(Request(ALLOCATE, 1, 0x5))
+    sent = model.walk_step()
+    assert sent == [BackInvalidate(0, line_tag(0, 2), 1 << 2, 0, 1)]
+    assert model.walk_pointer == 0
+    assert model.walk_step() is None
+
+    give_back(model, held[1:3])
+    sent = model.walk_step()
+    assert sent == [BackInvalidate(0, line_tag(0, 5), 1 << 2, 1, 1)]
+    assert model.walk_pointer == 1
+    assert model.scrub() == "corrected"
+    response = lookup(model, 0, line_tag(0, 2))
+    assert (response.hit, response.pending, response.presence) == (False, True, 1 << 2)
+    assert lookup(model, 0, line_tag(0, 4)).hit
+    assert model.can_issue(Request(ALLOCATE, 1, 0x5))
+
+
+def test_way_accepted_after_the_read_joins_at_the_next_set():
+    model = SnoopFilter()
+    fill_set(model, 0, 10)
+    fill_set(model, 1, 10)
+    model.write(OFFSET_OF["THRESHOLD"], 0)
+    count_correctable(model, 200, 2)
+    count_correctable(model, 201, 9)
+    count_correctable(model, 202, 9)
+    held = use_all_credits(model, 7)
+    model.write(OFFSET_OF["THRESHOLD"], 2)
+    assert model.retiring == 1 << 9
+
+    # way 9 walks set 0, and way 2 crosses while the set is held
+    reads = record_walk_reads(model)
+    assert model.walk_step() == []
+    model.write(OFFSET_OF["THRESHOLD"], 1)
+    assert model.retiring == 1 << 2 | 1 << 9
+    give_back(model, held)
+    sent = model.walk_step()
+    assert [item.tag for item in sent] == [line_tag(0, 9)]
+    assert model.walk_pointer == 1
+    assert model.can_hit(2, 0) and not model.can_hit(9, 0)
+
+    invalidates = []
+    while model.retiring:
+        sent = model.walk_step()
+        invalidates += sent
+        give_back(model, sent)
+    assert reads == [(0, 1 << 9)] + [(set_index, 1 << 2 | 1 << 9) for set_index in range(1, SETS)] \
+        + [(0, 1 << 2)]
+    assert [(item.set_index, item.tag) for item in invalidates if item.set_index != 7] == [
+        (1, line_tag(1, 2)), (1, line_tag(1, 9)), (0, line_tag(0, 2))]
+    assert model.retired == 1 << 2 | 1 << 9
     assert model.walk_pointer == 1
 
 
