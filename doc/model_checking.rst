@@ -21,18 +21,19 @@ and a message or an operation that a state does not expect is an error.
 ``make model`` compiles each model with rumur, builds the verifier with
 ``cc -O2 -mcx16`` and runs it on 4 threads under a limit of 300 s. A model
 fails on an error, a deadlock, an unproven liveness property or the time
-limit. The models are not run in CI. The last run gave the following
-results.
+limit. The models are not run in CI. The last run, on 2 threads
+(``MODEL_THREADS=2``), gave the following results.
 
 ============ ====================================== ========= ======== ======
 Model        Size                                   States    Run time Result
 ============ ====================================== ========= ======== ======
-sf_messages  2 clusters of 2 L2 caches, 2 lines,    1,394,823 50 s     pass
+sf_messages  2 clusters of 2 L2 caches, 2 lines,    1,394,823 61 s     pass
              1 set of 1 way, 2 tracker entries,
              1 credit
-sf_pipeline  2 sets, 3 ways, 2 lines a set,         1,408,921 93 s     pass
+sf_pipeline  2 sets, 3 ways, 2 lines a set,         1,719,467 153 s    pass
              1 tracker entry, 1 credit, a walk read
-             at most every 2 cycles
+             due in the cycle after the walk
+             releases its last set
 ============ ====================================== ========= ======== ======
 
 The run times include the liveness proofs, which take about three quarters
@@ -99,34 +100,41 @@ Cycle   Stage   Work in the model
 ======= ======= ===========================================================
 n       I       issue, set holds, reservations, retired and walked masks
 n+1     R       tag array read
-n+2     M       compare, tracker match, error detection, scrub capture
+n+2     M       compare, tracker match, error detection, scrub capture,
+                walked entries captured, scrub word on the tag return bus
 n+3     S       hit select, victim choice, replacement update, reservations
                 returned
-n+4     O       write slot of a read-modify-write, tag return to the
-                tracker, back-invalidate sent
+n+4     O       write slot of a read-modify-write, victim's tag to the
+                tracker, back-invalidate sent, first walked entry to the
+                tracker
 n+5             response sampled by the home agent
 ======= ======= ===========================================================
 
 The issue slot goes, in this order, to the write of a read-modify-write, a
 due walk read, the scrub and the queue head. Allocates, releases and scrubs
-hold their set until their write, and a walk read holds its set until the
-pointer has passed it and its tracker entries are filled. An allocate
-reserves a tracker entry and a credit at issue and leaves the last free
-ones to a due walk read. A walk read reserves one of each for every
-retiring way that it reads, as many as are free, and returns the unneeded
-ones in stage S. The model keeps the walk pointer, each way's start set,
-the ways read at the pointer's set and the ways owed there.
+hold their set until their write. A walk read reads the pointer's set in
+every retiring way, and each valid correctable entry that it finds waits
+in its way. From stage O on, the lowest waiting entry fills a tracker entry
+in each cycle in which a tracker entry and a credit are free and no victim
+or scrub word takes the tag return bus. The walk read holds its set, and
+the pointer stays, until the last of them is in the tracker. The pointer
+then moves, and a way whose walk ends there retires. An allocate reserves a
+tracker entry and a credit at issue, and it does not issue while a walk
+read is due or holds its set. The model keeps the walk pointer, each way's
+start set, the ways read at the pointer's set and the waiting entries with
+their tags.
 
 The home agent's side holds the lines that it has granted. A lookup or
 allocate response must name a held line's cluster (hit, pending or error).
 The model also checks that no operation reads a set whose read-modify-write
-has not written yet, that no two tags meet on the tag return bus, that
-every valid entry of a retiring way is back-invalidated exactly once before
-the way retires, that a line of an uncorrectable entry is never given up
-without poison, that an error is counted once until its scrub, that
-responses come in request order, and that the queue head, a due walk read
-and the scrub can always become ready to issue again (liveness
-properties).
+has not written yet, that no two tags meet on the tag return bus, that a
+back-invalidate never goes out without a tracker entry and a credit and a
+victim's never without its reservation, that every valid entry of a
+retiring way is back-invalidated exactly once before the way retires, that
+a line of an uncorrectable entry is never given up without poison, that an
+error is counted once until its scrub, and that responses come in request
+order. Liveness properties check that the queue head and the scrub can
+always become ready to issue again and that the walk can always end.
 
 3.2 Left out
 ------------
@@ -137,26 +145,26 @@ follows.
 - Two lines a set. With three ways an allocate that misses then never finds
   two valid candidates, so the replacement tree is not kept, and finding
   P2 needed three lines.
-- One tracker entry and one credit, so a walk read reads one way. Finding
-  P4 needed three of each. With three of each and the fix of P4, the
-  safety properties held in about 8.5 million states, but the liveness
-  proof did not end within the limit.
+- One tracker entry and one credit, so the second walked entry of a set
+  always waits for a completion. Finding P4 needed three of each.
 - One cluster, so presence is one bit. The pending OR rule is the message
   model's.
-- Way 0 never crosses, way 2 crosses only after way 1, and exploration
-  stops once both are retired.
+- Way 2 never crosses, way 1 crosses only after way 0, and exploration
+  stops once both are retired. Ways 0 and 1 take the first lines of a set,
+  so a walk read can find two valid entries.
 - At most two requests in flight, both to one set, and only one while a way
   is retiring or an error is present.
 - One error at a time, in set 0, and exploration stops once a poisoned
   set's entry has been given up. Poison is never cleared, and no fault is
   stuck.
 - The leaky buckets and thresholds. A crossing is an event of the model.
-- A walk read every 2 cycles at most instead of every 16.
+- A walk read is due in the cycle after the walk has released its last
+  set, or after the crossing that starts the walk, and not at least 16
+  cycles after the previous read. While a way is retiring, an allocate can therefore issue
+  only in the cycle of a release. With the due cycle left free, the model
+  passed in 7.7 million states but took 652 s on 2 threads.
 - The back-invalidate's forward, the clusters' drop, the credit and the
   completion happen as one event.
-- A joining way whose first walk read comes after the first read of a
-  partly read set. That case needs three retiring ways, and with two the
-  joining way always starts at the next set.
 
 4 Findings
 ==========
@@ -234,9 +242,10 @@ the last column and passes with it.
        them and finds both entries valid. An allocate to set 1 issues in the
        next cycle and evicts a valid entry. Its victim's tag and the walk's
        second tag need the tag return bus in the same cycle.
-     - An allocate does not issue in the r-1 cycles that follow a walk read
-       of r ways, because the walk's tags take the bus in the r cycles from
-       its stage O.
+     - An allocate does not issue while a walk read is due or holds its
+       set, so its victim never meets walked entries. A walked entry takes
+       the bus only in a cycle that no victim or scrub word of an earlier
+       operation takes.
 
 4.2 Testbench cases
 -------------------
@@ -305,8 +314,10 @@ response or before the first back-invalidate of a walk read.
        full. Cross both ways and keep allocates of the full sets waiting at
        the queue head while the walk reads sets 0 to 31. Each walk read
        must send its two back-invalidates in consecutive cycles in way order
-       with the walked lines, no allocate may issue in the cycle after a
-       walk read, and at least one must issue two cycles after.
+       with the walked lines. No allocate may issue before the walk read's
+       set is released at I+5, as its second walked entry fills the
+       tracker, and at least one allocate that waited at the queue head must
+       issue at I+5.
 
 Each case was seen to fail once on a copy of the RTL with one fault, run
 alone, with the following first failure. The allocate fault also trips an
@@ -350,13 +361,22 @@ ports are among the specification changes in section 5.
   own miss is granted, the message model deadlocks: the allocate waits for
   a tracker entry, the entry for the completion and the completion for the
   grant.
-- The walk pointer moves when the walk read that completes its set issues,
-  and a way retires at that issue. The set stays held until that read has
-  filled its tracker entries.
+- The walk pointer moves, and a way whose walk ends there retires, in the
+  cycle in which the last walked entry of the set fills the tracker, or in
+  the walk read's stage O when it finds none. The set stays held until
+  then. A way that crosses while a set is held joins at the next set.
+- The scrub word takes the tag return bus in stage M, so the scrub does
+  not issue two cycles after an allocate, whose victim takes the bus in
+  stage O. The specification leaves this to the design.
 - The scrub register stays busy until the scrub's write slot. Freed at
   issue, it takes the same error again from a read issued just before the
   scrub, and the error is counted twice. A scrub of a way that has retired
-  is dropped.
+  before the scrub issues is dropped. One that has issued keeps the
+  register to its write slot, even when its way retires in flight. A
+  version of the model with the due cycle of the walk read left free
+  dropped it there too. The scrub's own read then took a new error into
+  the emptied register, the write slot emptied it, and the next read
+  counted that error again. The model as run does not reach that case.
 - A read-modify-write whose write has nothing to change still takes its
   write slot.
 - Poison is never cleared in the models. Clearing a poison bit gives up the
@@ -386,10 +406,12 @@ specification.
      - Whether a way is retired, and whether the walk has read the
        request's set in it, is decided when the request issues (P1).
    * - 5.3
-     - An allocate does not issue in the r-1 cycles that follow a walk read
-       of r ways (P4). The section also gives the edges, counted from the
-       issue, at which responses and back-invalidates are sampled, so that
-       the rule can be checked at the ports.
+     - An allocate does not issue while a walk read is due or in flight or
+       while walked entries wait, and a walked entry does not take the tag
+       return path in a cycle that a victim or a scrub word of an earlier
+       operation takes (P4). The section also gives the edges, counted from
+       the issue, at which responses and back-invalidates are sampled, so
+       that the rule can be checked at the ports.
    * - 6.1
      - A read ignores errors only in ways that were retired when it issued.
        A walk read decodes every way that it reads, and an uncorrectable
@@ -405,8 +427,9 @@ time in order, the replacement tree too.
 6 Checks seen to fail
 =====================
 
-Each check was seen to fail once on a model with one rule undone. The
-table gives the first error and the states explored up to it.
+Each check was seen to fail once on a model with one rule undone, or two
+where the first keeps the second from mattering. The table gives the first
+error and the states explored up to it.
 
 .. list-table::
    :header-rows: 1
@@ -436,21 +459,51 @@ table gives the first error and the states explored up to it.
      - 36,473
    * - sf_pipeline, masks taken at compare (P1)
      - response omits a cluster that holds the line
-     - 66,539
-   * - sf_pipeline, status taken at compare (P3)
-     - line of an uncorrectable entry given up without poison
-     - 484,979
+     - 16,648
    * - sf_pipeline, no set hold by a read-modify-write
      - set read before the write of its read-modify-write
-     - 130
+     - 74
    * - sf_pipeline, scrub register freed at issue
      - error counted twice before its scrub
-     - 1,794
-   * - sf_pipeline, 3 tracker entries and 3 credits, no allocate stall (P4)
+     - 7,326
+   * - sf_pipeline, walk read ignores the errors that it finds
+     - line of an uncorrectable entry given up without poison
+     - 16,296
+   * - sf_pipeline, no set hold by the walk
+     - response omits a cluster that holds the line
+     - 25,068
+   * - sf_pipeline, pointer moves while walked entries wait
+     - way retired with a valid entry not back-invalidated
+     - 226,682
+   * - sf_pipeline, walked entry takes the tag return bus in any cycle
      - two tags on the tag return bus in one cycle
-     - 1,546,064
+     - 200,806
+   * - sf_pipeline, no allocate stand-back, walked entry takes the tag
+       return bus in any cycle (P4)
+     - two tags on the tag return bus in one cycle
+     - 245,297
+   * - sf_pipeline, no allocate stand-back, walked entry takes a reserved
+       tracker entry
+     - tracker and credit counts (invariant)
+     - 11,393
 
-An allocate that takes the last free tracker entry ahead of a due walk read
-was not caught. Liveness in rumur asks only that a ready state can be
-reached, which a quiet home agent always allows, so the first-claim rule of
-the walk read rests on its testbench case and not on the model.
+The following changes were not caught, and the model passed with each.
+
+- Status taken at compare (P3), in 1,719,319 states. A way now retires
+  only after the walk read that ends its walk has passed stage M, so the
+  case of P3 does not arise in the model. The rule stays in the
+  specification, and P3 keeps its testbench case.
+- No allocate stand-back alone, in 1,976,250 states. Walked entries yield
+  the bus to a victim, and the one tracker entry reserved by the allocate
+  holds them back, so only the walk takes longer. Liveness in rumur asks
+  only that a ready state can be reached, which a quiet home agent always
+  allows, so the first claim of the walked entries rests on the testbench
+  and not on the model.
+- A walked entry that takes a reserved tracker entry, with the stand-back
+  kept. Every allocate has used or returned its reservation by its stage
+  O, before a later walk read returns its first entry.
+- A scrub that issues two cycles after an allocate. While a way is
+  retiring, an allocate issues only in the cycle of a release, in which a
+  waiting scrub would go first. The only read that can give the scrub
+  register an error two cycles later is the allocate's own, whose set
+  stays held.

@@ -8,7 +8,6 @@ const
   TAG_COUNT     : 2;
   TRACKER_COUNT : 1;
   CREDIT_COUNT  : 1;
-  WALK_INTERVAL : 2;
   LAST_AGE      : 5;
   REQUEST_LIMIT : 2;
 
@@ -54,9 +53,7 @@ type
     present    : boolean;
     write      : boolean;
     victim     : boolean;
-    reserved   : 0..WAY_COUNT;
-    targets    : array[way_t] of boolean;
-    returns    : array[way_t] of boolean;
+    reserved   : 0..1;
   end;
 
   tracker_entry_t : record
@@ -80,14 +77,15 @@ var
   scrub_set  : set_t;
   scrub_way  : way_t;
 
-  -- retirement walk
-  retiring   : array[way_t] of boolean;
-  retired    : array[way_t] of boolean;
-  start      : array[way_t] of set_t;
-  pointer    : set_t;
-  read_here  : array[way_t] of boolean;
-  owed       : array[way_t] of boolean;
-  walk_timer : 0..WALK_INTERVAL-1;
+  -- retirement walk and walked entries
+  retiring  : array[way_t] of boolean;
+  retired   : array[way_t] of boolean;
+  start     : array[way_t] of set_t;
+  pointer   : set_t;
+  read_here : array[way_t] of boolean;
+  walk_due  : boolean;
+  waiting   : array[way_t] of boolean;
+  walk_tag  : array[way_t] of tag_t;
 
   -- tracker and credits
   tracker          : array[tracker_t] of tracker_entry_t;
@@ -155,6 +153,17 @@ begin
   return exists w : way_t do retiring[w] end;
 end;
 
+-- From a walk read until the last of its walked entries is in the tracker
+function walk_busy() : boolean;
+begin
+  return exists w : way_t do read_here[w] end;
+end;
+
+function entries_waiting() : boolean;
+begin
+  return exists w : way_t do waiting[w] end;
+end;
+
 function free_trackers() : 0..TRACKER_COUNT;
 var count : 0..TRACKER_COUNT;
 begin
@@ -170,19 +179,6 @@ end;
 function free_credits() : 0..CREDIT_COUNT;
 begin
   return credits - credit_reserved;
-end;
-
-function reservable() : 0..WAY_COUNT;
-var count : 0..WAY_COUNT;
-begin
-  count := WAY_COUNT;
-  if free_trackers() < count then
-    count := free_trackers();
-  end;
-  if free_credits() < count then
-    count := free_credits();
-  end;
-  return count;
 end;
 
 function is_request(kind : kind_t) : boolean;
@@ -203,20 +199,9 @@ begin
   end;
 end;
 
--- A walk read holds its set until the pointer has passed it and the tracker
--- entries of the set are filled
 function held_by_walk(s : set_t) : boolean;
 begin
-  return (pointer = s & exists w : way_t do read_here[w] end)
-       | (exists a : age_t do
-            stage[a].kind = op_walk & stage[a].set = s
-            & (a <= 4 | exists w : way_t do stage[a].returns[w] end)
-          end);
-end;
-
-function walk_due() : boolean;
-begin
-  return walk_active() & walk_timer = WALK_INTERVAL - 1;
+  return walk_busy() & pointer = s;
 end;
 
 function requests_in_flight() : 0..REQUEST_LIMIT+1;
@@ -234,7 +219,7 @@ begin
   return count;
 end;
 
--- Exploration stops once ways 1 and 2 are both retired, or once a poisoned
+-- Exploration stops once ways 0 and 1 are both retired, or once a poisoned
 -- set's uncorrectable entry has been given up.
 function stopped() : boolean;
 begin
@@ -322,27 +307,25 @@ end;
 -- Tracker and credits
 -- ============================================================================
 
-procedure reserve(count : 0..WAY_COUNT);
+procedure reserve();
 begin
-  assert count <= free_trackers() & count <= free_credits()
+  assert free_trackers() > 0 & free_credits() > 0
     "reservation beyond the free tracker entries or credits";
-  tracker_reserved := tracker_reserved + count;
-  credit_reserved := credit_reserved + count;
+  tracker_reserved := tracker_reserved + 1;
+  credit_reserved := credit_reserved + 1;
 end;
 
-procedure unreserve(count : 0..WAY_COUNT);
+procedure unreserve();
 begin
-  tracker_reserved := tracker_reserved - count;
-  credit_reserved := credit_reserved - count;
+  tracker_reserved := tracker_reserved - 1;
+  credit_reserved := credit_reserved - 1;
 end;
 
 -- The tag of the victim or walked entry arrives on the tag return bus and
--- fills a reserved tracker entry. The back-invalidate goes out with it.
+-- fills a tracker entry. The back-invalidate goes out with it.
 procedure fill_tracker(s : set_t; x : tag_t);
 var filled : boolean;
 begin
-  assert tracker_reserved > 0 & credit_reserved > 0
-    "back-invalidate without a reservation";
   filled := false;
   for t : tracker_t do
     if !filled & !tracker[t].busy then
@@ -353,8 +336,7 @@ begin
     end;
   end;
   assert filled "back-invalidate without a free tracker entry";
-  tracker_reserved := tracker_reserved - 1;
-  credit_reserved := credit_reserved - 1;
+  assert credits > 0 "back-invalidate without a credit";
   credits := credits - 1;
 end;
 
@@ -435,13 +417,16 @@ begin
       stage[a].write := entry[s][stage[a].way].fault != clean;
       undefine stage[a].active;
 
+    -- Entries to back-invalidate wait in their ways from here on
     case op_walk:
       for w : way_t do
-        stage[a].returns[w] := stage[a].targets[w] & entry[s][w].valid
-                               & entry[s][w].fault != uncorrectable;
+        if read_here[w] & entry[s][w].valid
+           & entry[s][w].fault != uncorrectable then
+          waiting[w] := true;
+          walk_tag[w] := entry[s][w].tag;
+        end;
       end;
-      detect_errors(s, stage[a].targets);
-      undefine stage[a].targets;
+      detect_errors(s, read_here);
   end;
 end;
 
@@ -453,7 +438,6 @@ procedure stage_select(a : age_t);
 var s : set_t;
 var candidate : array[way_t] of boolean;
 var victim : way_or_t;
-var needed : 0..WAY_COUNT;
 begin
   s := stage[a].set;
   switch stage[a].kind
@@ -498,22 +482,12 @@ begin
         mark_used(s, stage[a].way);
       end;
       if !stage[a].victim then
-        unreserve(1);
+        unreserve();
         stage[a].reserved := 0;
       end;
 
     case op_release:
       stage[a].write := stage[a].hit;
-
-    case op_walk:
-      needed := 0;
-      for w : way_t do
-        if stage[a].returns[w] then
-          needed := needed + 1;
-        end;
-      end;
-      unreserve(stage[a].reserved - needed);
-      stage[a].reserved := needed;
   end;
 
   -- the response needs only whether the cluster is reported
@@ -574,24 +548,75 @@ begin
 end;
 
 -- Returns the number of tags driven on the tag return bus
-function tag_return(a : age_t) : 0..1;
+function victim_return(a : age_t) : 0..1;
 var s : set_t;
 begin
   s := stage[a].set;
-  if a = 4 & stage[a].kind = op_allocate & stage[a].victim then
+  if stage[a].kind = op_allocate & stage[a].victim then
+    assert stage[a].reserved = 1 & tracker_reserved > 0
+           & credit_reserved > 0
+      "back-invalidate without a reservation";
+    unreserve();
     fill_tracker(s, entry[s][stage[a].way].tag);
     stage[a].reserved := 0;
     return 1;
   end;
-  if stage[a].kind = op_walk then
+  return 0;
+end;
+
+procedure advance_pointer();
+begin
+  pointer := (pointer + 1) % SET_COUNT;
+  for w : way_t do
+    read_here[w] := false;
+  end;
+  for w : way_t do
+    if retiring[w] & !isundefined(start[w]) & start[w] = pointer then
+      for other : set_t do
+        if entry[other][w].valid
+           & entry[other][w].fault != uncorrectable
+           & !invalidated[w][other] then
+          error "way retired with a valid entry not back-invalidated";
+        end;
+      end;
+      retiring[w] := false;
+      retired[w] := true;
+      undefine start[w];
+    end;
+  end;
+end;
+
+-- The lowest waiting walked entry takes the tag return bus when no victim
+-- or scrub word takes it and a tracker entry and a credit are free. The
+-- pointer moves when the last one is in the tracker. Returns the number of
+-- tags driven on the bus.
+function walk_return(bus : 0..3) : 0..1;
+var sent : boolean;
+begin
+  -- entries wait from the walk read's stage O
+  if exists a : age_t do stage[a].kind = op_walk end then
+    return 0;
+  end;
+  sent := false;
+  if bus = 0 & free_trackers() > 0 & free_credits() > 0 then
     for w : way_t do
-      if stage[a].returns[w] then
-        fill_tracker(s, entry[s][w].tag);
-        stage[a].returns[w] := false;
-        stage[a].reserved := stage[a].reserved - 1;
-        return 1;
+      if !sent & waiting[w] then
+        if invalidated[w][pointer] then
+          error "entry of a retiring way back-invalidated twice";
+        end;
+        invalidated[w][pointer] := true;
+        fill_tracker(pointer, walk_tag[w]);
+        waiting[w] := false;
+        undefine walk_tag[w];
+        sent := true;
       end;
     end;
+  end;
+  if walk_busy() & !entries_waiting() then
+    advance_pointer();
+  end;
+  if sent then
+    return 1;
   end;
   return 0;
 end;
@@ -605,14 +630,9 @@ begin
       undefine stage[a].write;
       undefine stage[a].victim;
       undefine stage[a].reserved;
-    case op_scrub:
+    case op_scrub, op_walk:
       undefine stage[a];
       stage[a].kind := op_none;
-    case op_walk:
-      if !exists w : way_t do stage[a].returns[w] end then
-        undefine stage[a];
-        stage[a].kind := op_none;
-      end;
   end;
 end;
 
@@ -653,63 +673,17 @@ end;
 
 procedure issue_walk();
 var s : set_t;
-var count : 0..WAY_COUNT;
-var first : boolean;
 begin
   s := pointer;
-  first := !exists w : way_t do read_here[w] end;
-  if first then
-    for w : way_t do
-      owed[w] := retiring[w];
-    end;
-  end;
-
   stage[1].kind := op_walk;
   stage[1].set := s;
-  count := 0;
   for w : way_t do
-    stage[1].targets[w] := false;
-    if retiring[w] & !read_here[w] & count < reservable() then
-      stage[1].targets[w] := true;
-      count := count + 1;
-      read_here[w] := true;
-      if isundefined(start[w]) then
-        start[w] := s;
-      end;
-      if entry[s][w].valid & entry[s][w].fault != uncorrectable then
-        if invalidated[w][s] then
-          error "entry of a retiring way back-invalidated twice";
-        end;
-        invalidated[w][s] := true;
-      end;
+    read_here[w] := retiring[w];
+    if retiring[w] & isundefined(start[w]) then
+      start[w] := s;
     end;
   end;
-  reserve(count);
-  stage[1].reserved := count;
-  walk_timer := 0;
-
-  -- advance the pointer once every owed way has been read here
-  if forall w : way_t do owed[w] -> read_here[w] end then
-    pointer := (pointer + 1) % SET_COUNT;
-    for w : way_t do
-      read_here[w] := false;
-      owed[w] := false;
-    end;
-    for w : way_t do
-      if retiring[w] & !isundefined(start[w]) & start[w] = pointer then
-        for other : set_t do
-          if entry[other][w].valid
-             & entry[other][w].fault != uncorrectable
-             & !invalidated[w][other] then
-            error "way retired with a valid entry not back-invalidated";
-          end;
-        end;
-        retiring[w] := false;
-        retired[w] := true;
-        undefine start[w];
-      end;
-    end;
-  end;
+  walk_due := false;
 end;
 
 procedure issue_scrub();
@@ -738,20 +712,17 @@ begin
     stage[1].active[w] := !retired[w];
   end;
   if head.kind = op_allocate then
-    reserve(1);
+    reserve();
     stage[1].reserved := 1;
   end;
   undefine head;
   head.kind := op_none;
 end;
 
--- A walk read of several ways returns their tags on the tag return bus in
--- consecutive cycles, so an allocate waits until its victim's tag cannot
--- meet them there. The allocate also leaves the next free tracker entry and
--- credit to a due walk read.
+-- Walked entries take free tracker entries and credits before any
+-- allocate, so an allocate stands back from a due walk read until the last
+-- walked entry of its set is in the tracker.
 function can_issue_request() : boolean;
-var claim : 0..1;
-var count : 0..WAY_COUNT;
 begin
   if head.kind = op_none then
     return false;
@@ -760,26 +731,19 @@ begin
     return false;
   end;
   if head.kind = op_allocate then
-    for a : age_t do
-      if a < WAY_COUNT & stage[a].kind = op_walk then
-        count := 0;
-        for w : way_t do
-          if stage[a].targets[w] then
-            count := count + 1;
-          end;
-        end;
-        if a <= count then
-          return false;
-        end;
-      end;
-    end;
-    claim := 0;
-    if walk_due() then
-      claim := 1;
-    end;
-    return free_trackers() > claim & free_credits() > claim;
+    return !walk_due & !walk_busy()
+           & free_trackers() > 0 & free_credits() > 0;
   end;
   return true;
+end;
+
+-- The scrub word takes the tag return bus two cycles after issue, so the
+-- scrub does not issue two cycles after an allocate, whose victim takes it
+-- four cycles after issue.
+function can_issue_scrub() : boolean;
+begin
+  return scrub_busy & !held_by_write(scrub_set) & !held_by_walk(scrub_set)
+         & stage[3].kind != op_allocate;
 end;
 
 procedure issue(slot_taken : boolean);
@@ -791,17 +755,18 @@ begin
     return;
   end;
 
-  -- errors in retired ways are ignored
-  if scrub_busy & retired[scrub_way] then
+  -- errors in retired ways are ignored, but an issued scrub keeps the
+  -- register until its write slot
+  if scrub_busy & retired[scrub_way]
+     & !exists a : age_t do stage[a].kind = op_scrub end then
     scrub_busy := false;
     undefine scrub_set;
     undefine scrub_way;
   end;
 
-  if walk_due() & !held_by_write(pointer) & reservable() > 0 then
+  if walk_due & !held_by_write(pointer) then
     issue_walk();
-  elsif scrub_busy & !held_by_write(scrub_set) & !held_by_walk(scrub_set)
-  then
+  elsif can_issue_scrub() then
     issue_scrub();
   elsif can_issue_request() then
     issue_request();
@@ -837,9 +802,8 @@ begin
           if is_request(stage[5].kind) then
             respond(5);
           end;
-          bus := bus + tag_return(5);
         case 4:
-          bus := bus + tag_return(4);
+          bus := bus + victim_return(4);
           if is_modify(stage[4].kind) then
             stage_write(4);
           end;
@@ -847,39 +811,40 @@ begin
         case 3:
           stage_select(3);
         case 2:
+          if stage[2].kind = op_scrub then
+            bus := bus + 1;
+          end;
           stage_compare(2);
       end;
     end;
   end;
+  bus := bus + walk_return(bus);
   if bus > 1 then
     error "two tags on the tag return bus in one cycle";
   end;
 
-  -- Nothing reads a retired way once the walk reads are out of the
-  -- pipeline, so its entries are cleared to keep the state count down.
-  if !exists a : age_t do stage[a].kind = op_walk end then
-    for w : way_t do
-      if retired[w] then
-        for other : set_t do
-          if entry[other][w].valid & entry[other][w].fault = uncorrectable
-             & !invalidated[w][other] & !poisoned[other] then
-            error "line of an uncorrectable entry given up without poison";
-          end;
-          entry[other][w].valid := false;
-          undefine entry[other][w].tag;
-          entry[other][w].fault := clean;
-          counted[other][w] := false;
+  -- Nothing reads a retired way once the reads issued before its
+  -- retirement have passed stage M, so its entries are cleared to keep the
+  -- state count down.
+  for w : way_t do
+    if retired[w]
+       & !(stage[1].kind != op_none & stage[1].kind != op_walk
+           & stage[1].active[w]) then
+      for other : set_t do
+        if entry[other][w].valid & entry[other][w].fault = uncorrectable
+           & !invalidated[w][other] & !poisoned[other] then
+          error "line of an uncorrectable entry given up without poison";
         end;
-        undefine invalidated[w];
+        entry[other][w].valid := false;
+        undefine entry[other][w].tag;
+        entry[other][w].fault := clean;
+        counted[other][w] := false;
       end;
+      undefine invalidated[w];
     end;
   end;
 
   -- shift
-  if stage[LAST_AGE].kind = op_walk
-     & exists w : way_t do stage[LAST_AGE].returns[w] end then
-    error "walked tag lost from the tag return bus";
-  end;
   slot_taken := is_modify(stage[4].kind);
   for a : age_t do
     if a < LAST_AGE then
@@ -888,8 +853,10 @@ begin
   end;
   issue(slot_taken);
 
-  if walk_timer < WALK_INTERVAL - 1 & stage[1].kind != op_walk then
-    walk_timer := walk_timer + 1;
+  -- The walk read is due in the cycle after the walk has released its set,
+  -- so that an allocate can issue in the cycle of the release.
+  if walk_active() & !walk_busy() then
+    walk_due := true;
   end;
 
   -- next request into the queue head
@@ -969,10 +936,11 @@ begin
     retired[w] := false;
     undefine start[w];
     read_here[w] := false;
-    owed[w] := false;
+    waiting[w] := false;
+    undefine walk_tag[w];
   end;
   pointer := 0;
-  walk_timer := WALK_INTERVAL - 1;
+  walk_due := false;
 
   for t : tracker_t do
     tracker[t].busy := false;
@@ -1039,13 +1007,14 @@ ruleset t : tracker_t do
 
 end;
 
--- Way 0 never crosses, so a crossing is always accepted. Way 2 crosses
--- only after way 1, which leaves out the mirror image of each case.
+-- Way 2 never crosses, so a crossing is always accepted. Ways 0 and 1
+-- take the first lines of a set, so a walk read can find both valid. Way 1
+-- crosses only after way 0, which leaves out the mirror image of each case.
 ruleset w : way_t do
 
   rule "bucket crosses the threshold"
-    w > 0 & !retired[w] & !retiring[w] & !stopped()
-    & (w = 2 -> retiring[1] | retired[1])
+    w < 2 & !retired[w] & !retiring[w] & !stopped()
+    & (w = 1 -> retiring[0] | retired[0])
   ==>
   begin
     retiring[w] := true;
@@ -1073,20 +1042,23 @@ end;
 -- ============================================================================
 
 invariant "tracker and credit counts"
-  tracker_reserved <= TRACKER_COUNT & credit_reserved <= credits
+  tracker_reserved + outstanding() <= TRACKER_COUNT
+  & credit_reserved <= credits
   & credits + outstanding() = CREDIT_COUNT;
 
 invariant "a way in service remains"
   in_service_count() >= 1;
 
 -- Each blocked operation can always become ready to issue again. Issue
--- priority then takes it in a bounded number of cycles, because walk reads
--- come at most every WALK_INTERVAL cycles and every write follows a read.
+-- priority then takes it in a bounded number of cycles, because a walk read
+-- holds the slot for one cycle a set and every write follows a read. The
+-- walk can always reach its end.
 liveness "queue head becomes ready"
   can_issue_request() | head.kind = op_none;
 
-liveness "walk read becomes ready"
-  !walk_due() | (!held_by_write(pointer) & reservable() > 0);
+liveness "retirement walk ends"
+  !walk_due & !walk_busy();
 
 liveness "scrub becomes ready"
-  !scrub_busy | (!held_by_write(scrub_set) & !held_by_walk(scrub_set));
+  !scrub_busy | (!held_by_write(scrub_set) & !held_by_walk(scrub_set)
+                 & stage[2].kind != op_allocate);
