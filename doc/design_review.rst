@@ -166,8 +166,8 @@ the design closes. The other rows belong to the late change.
      - serious
      - Ways 0 to 8 retire together. A walk read reads only as many ways as it can reserve credits for (8), so each set takes two reads and the walk about 8,192 cycles against 5,000.
      - One walk read a set reads every retiring way; walked entries wait in their ways until a return cycle, a tracker entry and a credit are free; the set stays held and the pointer stays until the last is in the tracker (interface, section 6.3).
-     - bench runs walk_many (9 and 15 ways) and retire (14 ways) against 5,000 cycles; pipeline model
-     - open, see the bench record
+     - bench run retire (9, 14 and 15 ways) against 5,000 cycles; pipeline model
+     - closed, 4,116, 4,104 and 4,884 cycles in bench retire (2c4547e); pipeline model passes
    * - L3
      - serious
      - The ECO recipe has no timing repair, no provisions in the database, and no answer to DRT-1231 on incremental routing.

@@ -56,15 +56,15 @@ with the run that gave it. SRAM timing rests on typical-only views with a
 | Check | Result | Source |
 |---|---|---|
 | Testbench, 12 runs, RTL and netlists | all pass | run R6b, sign-off bench and gatesim |
-| Line and branch coverage | 100% of lines, 99.6% of branches | run R6b, sign-off coverage |
-| Mutants | 30 of 30, 19 of 20 in control logic | run R6b, sign-off mutants |
+| Line and branch coverage | 100% of lines, 99.6% of branches | sign-off coverage on commit 2c4547e |
+| Mutants | 30 of 30, 19 of 20 in control logic | sign-off mutants on commit 2c4547e |
 | Equivalence, RTL to netlists | pass | run R6b, sign-off equiv |
 | Clock-domain crossings | pass, with the reset crossings listed | sign-off crossings on run R6b |
 | Scan shift, 16 chains | all pass, 7,244 flops | run R6b, `scripts/scan_shift_sim.py` |
 | Four-state reset simulation | no unknown control output | run R6b, `scripts/reset_sim.py` on RTL and netlist |
-| Reference model tests | 40 pass | `python3 -m pytest model` |
-| Message protocol model | no error in 1,394,823 states, 54 s | `make model` |
-| Pipeline model | no error in 1,408,921 states, 93 s, at a cut-down size | `make model` |
+| Reference model tests | 44 pass | `python3 -m pytest model` |
+| Message protocol model | no error in 1,394,823 states, 61 s | `make model`, 2 threads |
+| Pipeline model | no error in 1,719,467 states, 153 s, at a cut-down size | `make model`, 2 threads |
 | Floorplan check | 9 of 9 | `scripts/check_floorplan.py`, in CI |
 
 The one surviving mutant (`rtl/sf_issue.sv`, the guard that delays a scrub
