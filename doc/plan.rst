@@ -270,9 +270,11 @@ The floorplan follows the data flow from west to east.
   for each way's logic and its hold buffers. Backs of neighbouring pairs
   abut.
 - The process and voltage monitor's keep-out, 25 x 25 um centred at 55% of
-  the width and 45% of the height, blocks placement and M1 to M7. The rows
-  are shifted so that two macro backs meet under its centre, and no channel
-  mouth lies within 4 um of it. The cell rows stop 1.08 um short of it on
+  the width and 45% of the height, blocks placement and M1 to M7. On M1 to
+  M3 its west and east edges reach out to the next M3 track, so that the
+  first free track beside it has room for a via. The rows are shifted so
+  that two macro backs meet under its centre, and no channel mouth lies
+  within 4 um of it. The cell rows stop 1.08 um short of it on
   every side, so that routes around its corners have room. A strip at the
   east edge is left for spare cells and hold buffers.
 - The middle band is the spine. It carries address, tag and write data east

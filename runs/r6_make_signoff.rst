@@ -177,6 +177,9 @@ threads) ended its first two iterations at 920 and 893 markers and stopped
 in the third on ``DRT-1231``, a pin without an access point on an
 untouched net (``u_binv.gen_entry[1].line[9]``), as the trials of record
 *E1, trials of a repair on the routed database* did.
+Record *K1, keep-out obstructions on the M3 track grid* traces the short
+to an M3 track beside the keep-out's east edge that has room for a wire
+but not for a via.
 
 .. figure:: r6_final.png
    :width: 100%

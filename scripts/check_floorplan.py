@@ -47,6 +47,8 @@ PIN_SIDES = {
 # Length tolerances (um): placement grid, and the M4 track snap of the rows
 GRID = 0.005
 FLUSH = 0.05
+# The keep-out's obstructions may reach out to the next M3 track
+TRACK_SNAP = 0.036
 
 
 class Unreadable(Exception):
@@ -203,6 +205,12 @@ def same_rect(a, b):
     return all(abs(p - q) <= GRID for p, q in zip(a, b))
 
 
+def covers_within(a, b, margin):
+    """a holds b and reaches at most margin beyond it on every side."""
+    outward = (b[0] - a[0], b[1] - a[1], a[2] - b[2], a[3] - b[3])
+    return all(-GRID <= d <= margin + GRID for d in outward)
+
+
 def pin_side(master_side, orient):
     """Edge that holds the pins once the macro is placed."""
     flipped = orient in ("FN", "S")
@@ -287,9 +295,11 @@ def check(design, sides, sizes, cell_area, settings, report):
     half = KEEPOUT_SIZE / 2
     keepout = (cx - half, cy - half, cx + half, cy + half)
     misses = []
-    for kind in ["PLACEMENT"] + KEEPOUT_LAYERS:
-        if not any(k == kind and same_rect(r, keepout) for k, r in design["blockages"]):
-            misses.append(f"no {kind.lower()} blockage at {tuple(round(v, 3) for v in keepout)}")
+    if not any(k == "PLACEMENT" and same_rect(r, keepout) for k, r in design["blockages"]):
+        misses.append(f"no placement blockage at {tuple(round(v, 3) for v in keepout)}")
+    for kind in KEEPOUT_LAYERS:
+        if not any(k == kind and covers_within(r, keepout, TRACK_SNAP) for k, r in design["blockages"]):
+            misses.append(f"no {kind} blockage over {tuple(round(v, 3) for v in keepout)}")
     for kind, rect in design["blockages"]:
         if kind in STRAP_LAYERS and overlaps(rect, keepout):
             misses.append(f"{kind} is blocked over the keep-out")
