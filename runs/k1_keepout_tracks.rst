@@ -82,9 +82,9 @@ keep-out end at x 156.438 um (tap cells at 156.438 to 156.546 um) and the
 first full row starts at y 72.090 um, so no cell or rail lies within
 1.08 um of the corner. The nearest supply stack, from the rail at
 y 72.090 um to the M9 VDD strap over the corner (x 154.72 to 156.32 um),
-blocks M3 from x 155.443 to 155.597 um at y 72.07 to 72.11 um. This is why
-``_18957_`` leaves the track at x 155.529 um at y 71.973 um, but the stack
-is not one of the marker's shapes.
+blocks M3 from x 155.443 to 155.597 um at y 72.07 to 72.11 um.
+``_18957_`` leaves the track at x 155.529 um at y 71.973 um, just short of
+it, but the stack is not one of the marker's shapes.
 
 3 Change
 ========
@@ -112,10 +112,10 @@ R6's ``5_1_grt.odb`` was cut to the window x 140 to 170 um, y 45 to 75 um.
 The 1,551 nets whose guides touch the window were kept with their guides.
 The other 43,876 nets were removed, and so were the 46,656 cells that lie
 more than 5 um from the window and on no kept net. The macros stayed. The
-copy was routed by
-``detailed_route`` at 2 threads (at most 40 iterations, a report after
-each), once with R6's obstructions and once with those of the new
-``floorplan.tcl``. The table gives the markers after each iteration.
+copy was routed by ``detailed_route`` at 2 threads (at most 40 iterations,
+a report after each), once with R6's obstructions and once with those of
+the new ``floorplan.tcl``. The table gives the markers after each
+iteration.
 
 ========= ================== ===================== ================== =====================
 Iteration R6's obstructions  of them at the        New obstructions   of them at the
