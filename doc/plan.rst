@@ -281,8 +281,9 @@ The floorplan follows the data flow from west to east.
   every side, so that routes around its corners have room. A strip at the
   east edge is left for spare cells and hold buffers.
 - The middle band is the spine. It carries address, tag and write data east
-  and the per-way results west, passing above the keep-out on M5 to M7
-  where it does not fit below.
+  and the per-way results west. It passes north and south of the keep-out,
+  which leaves only M8 and M9 above it, and wires that do not fit beside it
+  cross the macro rows on M5 to M7.
 - The west zone holds the request queue and response register on the west
   edge, issue and select at the spine's west end, and the replacement store
   beside the select logic. The tracker and back-invalidate port sit against
