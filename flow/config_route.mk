@@ -18,6 +18,10 @@ export MANAUS_SF_FLOW_SDC     = $(SDC_FILE)
 # the leaf wires short, because the clock pin slew must stay under 60 ps at
 # the typical corner. With the builder's own clusters a leaf of the way
 # registers carried 46 fF and reached 115 ps at FF after global routing.
+# The builder clusters only trees of 200 registers or more, which here is
+# the ungated tree alone. Clusters of at most 25 um for the clock gates
+# left as many buffers beside the keep-out and cost 9 ps of setup (record
+# C3), so the gates keep the builder's own clusters.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
                   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L

@@ -1,5 +1,5 @@
 # ==============================================================================
-#  cts_post.tcl -- SRAM clock branches, axi_clk balance, repair after the tree
+#  cts_post.tcl -- port buffers, SRAM branches, axi_clk balance, repair
 # ==============================================================================
 
 source /opt/signoff/sdc.tcl
@@ -37,65 +37,38 @@ proc manaus_sf_buffer {name master_name driver_net load_net x y} {
 }
 
 # ------------------------------------------------------------------------------
-#  Leaf buffers beside the keep-out
+#  Clock port buffers
 # ------------------------------------------------------------------------------
 
-# A gated tree whose flops lie on both sides of the keep-out gets branch
-# points inside it, and legalization then pushes their buffers to the rows
-# beside it, tens of um from the flops that they drive (run R6: five clock
-# pins over 60 ps at TT, and the VDD worst node among those buffers). Each
-# buffer that drives flops alone and stands more than 30 um from their
-# centre is moved there, or to the nearest point outside the keep-out's row
-# margin, and legalized. On R6's placement this moves 18 buffers; a 10 um
-# threshold moved 141 and also left no clock pin over 60 ps, but disturbs
-# more of the builder's balance.
-if {[llength [$block getBlockages]] != 1} {
-    utl::error FLW 945 "expected the keep-out as the one placement blockage"
-}
-set keepout_box    [[lindex [$block getBlockages] 0] getBBox]
-set keepout_margin [ord::microns_to_dbu 2.0]
-set leaf_moves 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
-    set xs {}
-    set ys {}
-    set loads {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set sink [$iterm getInst]
-        if {[string match clkload* [$sink getName]]} { lappend loads $sink; continue }
-        if {[string match clkbuf_* [$sink getName]] || [[$sink getMaster] isBlock]} { set leaf 0; break }
-        set box [$sink getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+# The builder roots the gates' tree in the spine, about 130 um from the clk
+# pin, and leaves that wire to the port's driving cell (run R6: 84 ps at TT
+# on the root buffer's input after routing). A buffer at the pin drives one
+# buffer for each of the port's loads, halfway to a far load and beside the
+# pin for a near one, so that the gates' tree and the register tree each
+# gain one stage and keep the builder's balance.
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set py [expr {[$pin_box yMax] + 3000}]
+set root_loads [lmap iterm [$port_net getITerms] {expr {$iterm}}]
+set root_net [odb::dbNet_create $block clknet_port]
+$root_net setSigType CLOCK
+manaus_sf_buffer clkbuf_port BUFx24_ASAP7_75t_L $port_net $root_net $px $py
+set branch 0
+foreach iterm $root_loads {
+    lassign [$iterm getAvgXY] found x y
+    set branch_net [odb::dbNet_create $block clknet_port_$branch]
+    $branch_net setSigType CLOCK
+    $iterm connect $branch_net
+    if {abs($x - $px) + abs($y - $py) > [ord::microns_to_dbu 60]} {
+        manaus_sf_buffer clkbuf_port_$branch BUFx24_ASAP7_75t_L $root_net $branch_net \
+            [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]
+    } else {
+        manaus_sf_buffer clkbuf_port_$branch BUFx24_ASAP7_75t_L $root_net $branch_net $px $py
     }
-    if {!$leaf || [llength $xs] == 0} continue
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    lassign [$inst getLocation] x0 y0
-    if {abs($x - $x0) + abs($y - $y0) < [ord::microns_to_dbu 30]} continue
-
-    set kx1 [expr {[$keepout_box xMin] - $keepout_margin}]
-    set ky1 [expr {[$keepout_box yMin] - $keepout_margin}]
-    set kx2 [expr {[$keepout_box xMax] + $keepout_margin}]
-    set ky2 [expr {[$keepout_box yMax] + $keepout_margin}]
-    if {$x > $kx1 && $x < $kx2 && $y > $ky1 && $y < $ky2} {
-        set away [list [expr {$x - $kx1}] [expr {$kx2 - $x}] [expr {$y - $ky1}] [expr {$ky2 - $y}]]
-        switch [lindex [lsort -integer -indices $away] 0] {
-            0 { set x $kx1 }
-            1 { set x $kx2 }
-            2 { set y $ky1 }
-            3 { set y $ky2 }
-        }
-    }
-    $inst setLocation $x $y
-    foreach load $loads { $load setLocation $x $y }
-    incr leaf_moves
+    incr branch
 }
-utl::info FLW 944 "$leaf_moves leaf clock buffers moved to their flops"
 detailed_placement
 estimate_parasitics -placement
 

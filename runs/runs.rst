@@ -85,3 +85,4 @@ The runs that decided something have a record each.
 - *E2, threshold-voltage swaps on R3's routed database* (``e2_vt_swaps.rst``)
 - *R6, first make signoff run to a verdict* (``r6_make_signoff.rst``)
 - *C2, leaf clock buffers moved back to their flops* (``c2_leaf_buffers.rst``)
+- *C3, clock gates split at the keep-out* (``c3_gate_split.rst``)

@@ -85,11 +85,11 @@ behind the scrub's write. It is listed here as a known survivor.
   of the clk mean at SS (limit 30 ps). Many clock buffers stand in two
   columns just outside the keep-out's row margin, far from their sinks;
   the VDD worst node (1.85%) is one of them (record *R6, first make
-  signoff run to a verdict*). The tree stage now moves leaf buffers that
-  stand more than 30 um from their flops back to them; at the tree stage
-  on R6's placement no clock pin is then over 60 ps at SS (record *C2,
-  leaf clock buffers moved back to their flops*). No run has yet taken
-  this through sign-off.
+  signoff run to a verdict*). The tree stage now clones each clock gate
+  whose registers lie on two sides of the keep-out, and buffers the clk
+  pin; at the tree stage on R7's placement no clock pin is then over 60 ps
+  at TT, and one buffer input is at 62.2 ps at SS (record *C3, clock gates
+  split at the keep-out*). No run has yet taken this through sign-off.
 - The flow's repair on the routed database swaps cells between RVT and LVT
   only, which moves no wire: LVT on setup paths, and RVT for the launching
   flop or an LVT gate of a hold path whose setup slack allows it (records
