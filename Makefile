@@ -17,11 +17,12 @@ include flow/flow.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/clock.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-test: test-model test-function test-place test-check-fails test-early test-sim
+test: test-model test-function test-eco-function test-place test-check-fails test-early test-sim
 
 test-model:
 	$(PYTHON) -m pytest -q model
