@@ -344,6 +344,8 @@ ERR_LOG_OVERFLOW = 1 << 30
 ERR_LOG_VALID = 1 << 31
 LINK_LOG_STRAY_COMPLETION = 1 << 8
 LINK_LOG_STRAY_CREDIT = 1 << 9
+UE_CAPTURE_OVERFLOW = 1 << 30
+UE_CAPTURE_VALID = 1 << 31
 
 
 def strobe_mask(strobe):
@@ -381,10 +383,15 @@ class SnoopFilter:
 
     Retirement requests are evaluated at the end of every step that can
     change a bucket, the threshold or the way status.
+
+    ``late_change`` gives the design after the late change: an uncorrectable
+    error found in a way in service retires the way at once, and UE_CAPTURE
+    records it. Without it the model is the closed design.
     """
 
-    def __init__(self, queue_depth=24, initialize=True):
+    def __init__(self, queue_depth=24, initialize=True, late_change=False):
         self.queue_depth = queue_depth
+        self.late_change = late_change
         self.storage = [[INVALID_CODEWORD] * SETS for _ in range(WAYS)]
         self.stuck = {}
         self.reset()
@@ -421,6 +428,7 @@ class SnoopFilter:
         self.ue_count = 0
         self.alloc_fail_count = 0
         self.link_log = 0
+        self.ue_capture = 0
 
     def initialize(self):
         for way in range(WAYS):
@@ -464,6 +472,8 @@ class SnoopFilter:
 
     def _read_ways(self, set_index, ways):
         """Decode the ways read, poison on uncorrectable, capture one error."""
+        if self.late_change:
+            self._trigger(set_index, ways)
         result = {}
         for way in range(WAYS):
             if not ways >> way & 1:
@@ -784,7 +794,7 @@ class SnoopFilter:
         if name == "LINK_STATUS":
             return self.credits | (self.tracker.free_count() << 16)
         if name == "UE_CAPTURE":
-            return 0
+            return self.ue_capture
         if name.startswith("POISON"):
             return (self.poison >> (32 * int(name[-1]))) & 0xFFFFFFFF
         raise KeyError(name)
@@ -806,6 +816,9 @@ class SnoopFilter:
         if address not in REGISTERS:
             return DECERR
         name, access = REGISTERS[address]
+        if self.late_change and name == "UE_CAPTURE":
+            self._clear_capture(data & strobe_mask(strobe))
+            return OKAY
         if access == "RO":
             return OKAY
         lanes = strobe_mask(strobe)
@@ -826,3 +839,53 @@ class SnoopFilter:
             self.poison &= ~(ones << (32 * int(name[-1])))
         self.accept_retirements()
         return OKAY
+
+    # -------------------------------------------------------------------------
+    # Late change: uncorrectable error trigger and UE_CAPTURE
+    # -------------------------------------------------------------------------
+
+    def _trigger(self, set_index, ways):
+        """Ask for retirement of each way in service that the read finds uncorrectable.
+
+        The request is taken together with the buckets already at or above
+        the threshold, and ahead of the counts of the same read, as the
+        pipeline takes it one cycle before those counts reach the buckets.
+        UE_CAPTURE records the lowest triggered way, refused or not.
+        """
+        triggered = 0
+        for way in range(WAYS):
+            if (ways & self.in_service()) >> way & 1:
+                if not decode(self.read_codeword(set_index, way)).correctable:
+                    triggered |= 1 << way
+        if not triggered:
+            return
+
+        if self.ue_capture & UE_CAPTURE_VALID:
+            self.ue_capture |= UE_CAPTURE_OVERFLOW
+        else:
+            lowest = (triggered & -triggered).bit_length() - 1
+            self.ue_capture = ((self.ue_capture & UE_CAPTURE_OVERFLOW)
+                               | set_index | (lowest << 8) | UE_CAPTURE_VALID)
+
+        asking = triggered
+        if self.threshold != 0:
+            for way in range(WAYS):
+                if self.in_service() >> way & 1 and self.buckets[way] >= self.threshold:
+                    asking |= 1 << way
+        for way in range(WAYS):
+            bit = 1 << way
+            if not asking & bit:
+                continue
+            if popcount(self.in_service()) >= 2:
+                self.retiring |= bit
+                self.start_set[way] = None
+            else:
+                self.retire_refused |= bit
+
+    def _clear_capture(self, ones):
+        """UE_CAPTURE bits 31 and 30 are cleared separately by writing 1.
+
+        A trigger in the cycle of the clear comes after it here, which is the
+        order that the specification gives.
+        """
+        self.ue_capture &= ~(ones & (UE_CAPTURE_VALID | UE_CAPTURE_OVERFLOW))
