@@ -159,9 +159,9 @@ the design closes. The other rows belong to the late change.
    * - L1
      - serious
      - A stuck correctable bit in way 2 and a double-bit upset in way 5 share set 0x21. The scrub register always takes way 2, so a trigger on the scrub register never retires way 5.
-     - The trigger is a registered vector of the uncorrectable errors found by any read at E4 in ways in service, independent of the scrub register.
-     - late change bench cases
-     - open, late change not yet made
+     - The trigger is a registered vector of the uncorrectable errors found by any read at E4 in ways in service, independent of the scrub register (interface, section 6.4).
+     - ECO level bench run errors, cases ue_beside_stuck_correctable, ue_scrub_busy and ue_found_by_scrub; each fails on the frozen RTL
+     - closed, ECO level bench run errors (0ba341c)
    * - L2
      - serious
      - Ways 0 to 8 retire together. A walk read reads only as many ways as it can reserve credits for (8), so each set takes two reads and the walk about 8,192 cycles against 5,000.
@@ -183,6 +183,6 @@ the design closes. The other rows belong to the late change.
    * - L5
      - serious
      - A trigger in the cycle that clears UE_CAPTURE bit 31 is lost, and a read-then-clear race clears a later overflow.
-     - Bits 31 and 30 are separate W1C bits; a trigger while bit 31 is 0, or in its clear cycle, loads set and way.
-     - late change bench cases
-     - open
+     - Bits 31 and 30 are separate W1C bits; a trigger while bit 31 is 0, or in its clear cycle, loads set and way (interface, section 7).
+     - ECO level bench run errors, cases ue_capture_clear_cycle and ue_capture_read_then_clear; each fails on the frozen RTL
+     - closed, ECO level bench run errors (0ba341c)

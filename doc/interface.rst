@@ -19,6 +19,11 @@ status and the error log.
 Everything in this document is seen at the ports and can be checked there.
 Times are counted in rising edges of ``clk`` unless stated otherwise.
 
+This document specifies the design after the late change, in which one
+uncorrectable error retires its way at once (section 6.4) and is recorded in
+UE_CAPTURE. The closed design, whose RTL is frozen, has neither; section 11
+lists where it differs.
+
 2 Ports
 =======
 
@@ -306,8 +311,9 @@ resource.
    * - Allocate with no free tracker entry or credit
      - Waits at the queue head; requests behind it wait too.
    * - Error found while the scrub register is busy
-     - Not counted and not scrubbed now; a later read finds it again.
-   * - Two ways cross the threshold in one cycle
+     - Not counted and not scrubbed now; a later read finds it again. An
+       uncorrectable error still triggers its way (section 6.4).
+   * - Two ways ask for retirement in one cycle, by a crossing or a trigger
      - Accepted in way order while at least one way would stay neither
        retired nor retiring; the rest are refused.
    * - Completion and credit in one cycle
@@ -348,7 +354,9 @@ nothing. If the way still reads correctable, the corrected word is written
 back. If it reads uncorrectable, the invalid codeword is written, so the
 line is given up and the poison bit of the set keeps it covered. If it reads
 clean, nothing is written. A soft error is therefore counted once; a hard
-fault is found and counted again after each scrub.
+fault is found and counted again after each scrub. Whether the register
+takes an uncorrectable error or not, the error triggers its way (section
+6.4).
 
 6.2 Leaky buckets
 -----------------
@@ -361,12 +369,15 @@ drain.
 6.3 Retirement
 --------------
 
-A way whose bucket is at or above THRESHOLD, and that is neither retired nor
-retiring, asks for retirement. A THRESHOLD of 0 turns retirement off. A
-request is accepted, in way order, only while at least one way would stay
-neither retired nor retiring. A refused way stays in service and its bit in
-RETIRE_REFUSED is set. An accepted way is retiring. It leaves victim choice
-at once and joins the walk.
+A way that is neither retired nor retiring asks for retirement in every
+cycle in which its bucket is at or above THRESHOLD, and in the cycle after a
+trigger (section 6.4). A THRESHOLD of 0 turns bucket retirement off; an
+uncorrectable error still retires its way. A request is accepted, in way
+order, only while at least one way would stay neither retired nor retiring,
+so when every way in service asks in one cycle, the highest is refused. A
+refused way stays in service and its bit in RETIRE_REFUSED is set. An
+accepted way is retiring. It leaves victim choice at once and joins the
+walk.
 
 One walk serves every retiring way. While a way is retiring, one walk read
 issues at most every 16 cycles, and one read a set reads the walk pointer's
@@ -394,10 +405,74 @@ its start set. The pointer is 0 after reset and is not reset by the end of a
 walk.
 
 A set therefore takes 16 cycles of the walk, or 4+n cycles when n is more
-than 12. From the crossing to retired, a walk takes at most 5,000 cycles
-under full lookup load when the link returns credits and completions
+than 12. From the crossing or trigger to retired, a walk takes at most 5,000
+cycles under full lookup load when the link returns credits and completions
 without delay, for any number of retiring ways: with 15 ways retiring
 together and every entry valid, 256 sets of 19 cycles take 4,864 cycles.
+
+6.4 Retirement at an uncorrectable error
+----------------------------------------
+
+A read that finds an uncorrectable entry in a way that was in service at the
+read's issue triggers that way. Every kind of read does: lookup, allocate,
+release and scrub, the scrub's own read included. The trigger does not
+depend on the scrub register, busy or taking a lower way's error, nor on
+what the other ways of the set hold. A way that is retiring or retired
+triggers nothing. A walk read reads only retiring ways, so it never
+triggers.
+
+The trigger is a register of one bit a way, loaded at E4 of the read. A
+triggered way asks for retirement in the following cycle, together with the
+ways whose buckets ask in that cycle, under the rule of section 6.3. For a
+read issued at edge I the way is retiring, or refused, from edge I+4, one
+edge before the read's response is sampled. An allocate that issues at I+2
+or later no longer chooses the way as victim; one that issues at I+1 still
+may. A refused way stays in service and asks again at its next trigger.
+
+The trigger changes no count. The error adds 8 to the bucket and 1 to
+UE_COUNT, and is logged in ERR_LOG, only when the scrub register takes it,
+and the errors of a retiring way are counted as before. Every trigger,
+accepted or refused, is recorded in UE_CAPTURE (section 7).
+
+The table gives the outcome where a trigger meets another event on its way,
+its set or UE_CAPTURE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Case
+     - Outcome
+   * - One read finds uncorrectable entries in several ways in service
+     - Every one of them is triggered in the same cycle and asks in way
+       order. UE_CAPTURE takes the lowest.
+   * - Reads of the same error one after the other
+     - The first read triggers. A read issued one cycle later or more finds
+       the way retiring and triggers nothing, unless the first was refused.
+   * - Trigger while the walk is under way
+     - The way is accepted and joins the walk at the next set, as after a
+       crossing. The walk of the other ways goes on unchanged.
+   * - Trigger of the last way in service
+     - Refused. The way stays in service, its RETIRE_REFUSED bit is set and
+       UE_CAPTURE records the trigger. If the scrub register took the error,
+       the scrub's own read triggers again and is refused again.
+   * - Trigger of a way whose crossing was refused
+     - The way is the last in service, and the trigger is refused too.
+   * - Trigger and the crossing of another way in one cycle
+     - Both ask in that cycle and are taken in way order.
+   * - Trigger in the cycle in which UE_CAPTURE bit 31 is cleared
+     - The register takes the new set and way, and bit 31 stays 1. Bit 30
+       is not set by this trigger.
+   * - UE_CAPTURE read, then a trigger, then bit 31 cleared alone
+     - Bit 30, set by the trigger, stays 1, so the register shows that an
+       error came after the read.
+   * - ``rst_n``
+     - Clears the trigger and UE_CAPTURE, and every way returns to service
+       (section 8).
+   * - ``axi_rst_n`` alone
+     - A read of UE_CAPTURE in progress is dropped. The register and the
+       triggers are not disturbed; a trigger during the reset is recorded,
+       and a read after the reset returns the register as it stands.
 
 7 Registers
 ===========
@@ -439,7 +514,7 @@ registers have the following offsets and reset values.
      - THRESHOLD
      - RW
      - 0x00000040
-     - 7:0 retirement threshold
+     - 7:0 bucket retirement threshold, 0 turns bucket retirement off
    * - 0x010
      - DRAIN_INTERVAL
      - RW
@@ -503,9 +578,9 @@ registers have the following offsets and reset values.
      - 3:0 free credits, 20:16 free tracker entries
    * - 0x048
      - UE_CAPTURE
-     - RO
+     - W1C
      - 0x00000000
-     - reserved, reads 0
+     - 7:0 set, 11:8 way, 30 overflow, 31 valid
    * - | 0x080
        | 0x09C
      - | POISON0 to
@@ -519,6 +594,14 @@ first counted error while bit 31 is 0, and sets bit 30 for every later one.
 Writing 1 to bit 31 clears bits 31 and 30. Writing 1 to bit 8 or 9 of
 LINK_LOG clears it. A W1C bit that is set again in the cycle it is cleared
 stays set.
+
+UE_CAPTURE records the triggers of section 6.4. A trigger while bit 31 is
+0, or in the cycle in which bit 31 is cleared, loads the set of the read and
+the lowest triggered way into bits 7:0 and 11:8 and sets bit 31. A trigger
+while bit 31 is 1 and stays 1 sets bit 30 and changes nothing else. Bits 31
+and 30 are cleared separately, each by writing 1 to it; bits 11:0 keep the
+last location until a trigger loads them. The register is updated at edge
+I+4 of the read that triggers, and is reset by ``rst_n`` only.
 
 Software must clear a POISON bit only after the lines of its set have been
 flushed from the clusters. The poison bit can be the only record that the
@@ -587,3 +670,20 @@ is on one of 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
 14 are clocked by ``clk`` and chain 15 by ``axi_clk``. The clock gates pass
 the clock while ``scan_en`` is 1. In functional mode ``scan_out`` is driven
 by the last flop of each chain, and its value has no meaning.
+
+11 Closed design
+================
+
+The closed design is the design before the late change, whose RTL is frozen
+and whose testbench passes unchanged on it. It differs from this
+specification only as the table gives.
+
+============================ ============================ ======================
+Item                         Closed design                After the late change
+============================ ============================ ======================
+Uncorrectable error in a     counted; retires the way     also retires the way
+way in service               only through its bucket      at once (section 6.4)
+THRESHOLD 0                  turns all retirement off     turns bucket retirement
+                                                          off
+UE_CAPTURE (0x048)           reads 0, writes ignored      section 7
+============================ ============================ ======================

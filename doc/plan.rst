@@ -380,6 +380,15 @@ least 30% free area, spare cells are placed there and in the channels after
 global placement, and the register map reserves the capture register's
 offset (UE_CAPTURE), which reads zero until the change.
 
+The change itself leaves the frozen RTL and testbench as they are. It is a
+patch of each, which make applies to a copy, and it is signed off as the
+level ``manaus_sf_eco`` under the same limits. The RTL patch is additive: a
+16-bit trigger register in the error isolation logic, UE_CAPTURE and its
+own read data register in the control registers, and that read data ORed
+into the existing one. The only existing cones that change are the
+retirement request, which takes the trigger beside the bucket compare, and
+the read data that the ORed leg joins.
+
 12 Verification
 ===============
 
@@ -396,4 +405,7 @@ lookups_per_kcycle       at least 1000 accepted lookups in 1000 cycles
 lookup_latency_cycles    at most 7
 retire_walk_cycles       at most 5000, the larger of two ways crossing
                          together under full lookup load
+ue_retire_cycles         at most 4, from the issue of the read that finds
+                         an uncorrectable error to the edge from which its
+                         way is retiring (late change only)
 ======================== ================================================
