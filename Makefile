@@ -9,7 +9,8 @@ CONFIG  := signoff/manaus_sf.toml
 JOBS    ?= 8
 
 .PHONY: all test test-model test-function test-place test-check-fails test-early test-sim picture \
-        signoff signoff-record project-checks picture-final
+        signoff signoff-record project-checks picture-final \
+        check-fails-keepout check-fails-spares check-fails-region
 
 all: test
 
@@ -31,18 +32,30 @@ test-function:
 
 test-place: place check-floorplan
 
-# The floorplan check must fail on a copy whose monitor keep-out lacks its
-# M5 obstruction.
-test-check-fails: place
+# The floorplan check must fail on copies of the placed DEF: one whose
+# monitor keep-out lacks its M5 obstruction, one without its spare cells,
+# and one whose late change region holds every cell twice.
+test-check-fails: check-fails-keepout check-fails-spares check-fails-region
+
+check-fails-keepout: place
 	sed 's/- LAYER M5 RECT/- LAYER M8 RECT/' $(PLACED_DEF) > build/bad_keepout.def
-	if $(PYTHON) scripts/check_floorplan.py --def build/bad_keepout.def \
-	        --stat $(REPORTS)/synth_stat.txt --config flow/config.mk \
-	        --macro-lef $(MACRO_DIR)/lef/fakeram_256x64.lef \
-	        --macro-lef $(MACRO_DIR)/lef/fakeregfile_64x64.lef; then \
-	    echo "check_floorplan.py passed a keep-out without M5"; exit 1; \
-	else \
-	    test $$? -eq 1; \
-	fi
+	$(call expect_failure,$(FLOORPLAN_CHECK) --def build/bad_keepout.def)
+
+check-fails-spares: place
+	sed '/^ *- spare_\(region\|channel\)[0-9]*_[0-9]* /d' $(PLACED_DEF) > build/bad_spares.def
+	$(call expect_failure,$(FLOORPLAN_CHECK) --def build/bad_spares.def)
+
+# Each component placed in the region is written again under a new name
+check-fails-region: place
+	awk -v box="$(call flow_setting,ECO_REGION)" ' \
+	    BEGIN { split(box, edge, " ") } \
+	    /^COMPONENTS/ { listing = 1 } \
+	    /^END COMPONENTS/ { listing = 0 } \
+	    { print } \
+	    listing && $$5 == "PLACED" && $$7 >= 1000 * edge[1] && $$7 <= 1000 * edge[3] && \
+	        $$8 >= 1000 * edge[2] && $$8 <= 1000 * edge[4] { $$2 = $$2 "_copy"; print }' \
+	    $(PLACED_DEF) > build/bad_region.def
+	$(call expect_failure,$(FLOORPLAN_CHECK) --def build/bad_region.def)
 
 test-early: place
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_ODB) --out build/signoff/ci_early

@@ -371,11 +371,50 @@ the chains.
 =========================
 
 The late change makes one uncorrectable error retire its way at once and
-captures the failing set and way in a new register. The error isolation
-logic and the control registers are kept in one placement region with at
-least 30% free area, spare cells are placed there and in the channels after
-global placement, and the register map reserves the capture register's
-offset (UE_CAPTURE), which reads zero until the change.
+captures the failing set and way in a new register. The register map
+reserves the capture register's offset (UE_CAPTURE), which reads zero until
+the change. The change adds about 30 flops, a trigger bit for each of the 16
+ways and the 14 bits of UE_CAPTURE (set, way, valid and overflow), and about
+100 gates for the trigger enables, the OR into the retirement request, the
+capture enables and the read leg.
+
+The error isolation logic and the control registers are kept in one
+placement region with at least 30% of its sites free. The region is the box
+from x = 32.40 to 75.60 um and y = 32.40 to 79.92 um, which holds four
+fifths of their registers. Global placement fills each bin to a target
+density of 0.60, which leaves about 47% of the region free. A partial
+placement blockage over the region scales that target, and the flow sets one
+only when the target density is raised above 0.70. A blockage that held the
+region to 51% left 54% of it free but cost 55 ps of setup slack on the tag
+return path (run P5). Padding on the instances cannot serve, because global
+placement here ignores it.
+
+Spare cells are added after global placement in kits, eight in the region
+and one in the middle of each of the eight way channels, and detailed
+placement legalizes them with the other cells. Each kit holds the cells
+below, tied low at every input through one tie cell of its own, with every
+output left open.
+
+=================== ===== ================================================
+Cell                Count Use in the change
+=================== ===== ================================================
+SDFHx1, LVT         2     trigger or capture bits
+NAND2x1, RVT        2     trigger enables, way decode
+NOR2x1, RVT         2     OR into the retirement request
+INVx1, RVT          2     polarity
+AOI22x1, RVT        2     read leg, capture enables
+OAI22x1, RVT        1     capture enables
+BUFx2, RVT          1     long wires
+XOR2x2, RVT         1     conditional inversion
+=================== ===== ================================================
+
+The 16 kits hold 32 flops and 176 gates, since logic built from fixed kinds
+takes more gates than synthesis would. The spare flops are clocked by
+``clk``, so that the clock tree reaches them and a change on the routed
+database needs no new clock branch. Their scan enable and scan input are
+tied low and they stay off the scan chains. A spare flop that the change
+takes into use must join a chain, and the scan shift simulation fails on a
+flop with a driven output that no chain holds.
 
 12 Verification
 ===============

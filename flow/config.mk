@@ -96,6 +96,30 @@ export POST_DETAIL_PLACE_TCL           = $(PROJECT_ROOT)/flow/global_connect.tcl
 export HOLD_SLACK_MARGIN               = 15
 export TNS_END_PERCENT                 = 100
 
+# Late change region (x0 y0 x1 y1, um), the box that holds four fifths of
+# the error isolation and control register cells. Global placement fills a
+# bin to PLACE_DENSITY times a partial blockage's density, so eco_region.tcl
+# caps the region at ECO_REGION_FILL only when PLACE_DENSITY is higher. At
+# 0.60 the region was 47% free uncapped, and a cap to 51% cost 55 ps of
+# setup slack on the tag return path (run P5).
+export ECO_REGION                      = 32.40 32.40 75.60 79.92
+export ECO_REGION_FILL                 = 0.70
+export PRE_GLOBAL_PLACE_TCL            = $(PROJECT_ROOT)/flow/eco_region.tcl
+
+# Spare kits, eight in the region and one in each way channel. The late
+# change adds about 30 flops (a trigger bit beside each of the 16 ways and
+# the 14 bits of UE_CAPTURE) and about 100 gates (trigger enables, the OR
+# into the retirement request, capture enables and the read leg). The 16
+# kits hold 32 flops and 176 gates, since logic built from fixed kinds takes
+# more gates than synthesis would.
+export SPARE_KIT                       = SDFHx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_R 2 \
+                                         NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2 \
+                                         AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 1 \
+                                         BUFx2_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1
+export SPARE_REGION_KITS               = 8
+export SPARE_TIE                       = $(TIELO_CELL_AND_PORT)
+export POST_GLOBAL_PLACE_TCL           = $(PROJECT_ROOT)/flow/spare_cells.tcl
+
 # Clock tree, routing and final report, kept apart so that a change there
 # reruns the flow from the clock tree only
 include $(PROJECT_ROOT)/flow/config_route.mk

@@ -67,7 +67,7 @@ SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk \
 FLOORPLAN_INPUTS = $(STAMPS)/synth.key flow/floorplan.py flow/macro_place.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/io_place.tcl \
-                   flow/global_connect.tcl
+                   flow/global_connect.tcl flow/eco_region.tcl flow/spare_cells.tcl
 CHECK_INPUTS     = constraints/manaus_sf_shift.sdc flow/check_place.tcl
 CTS_INPUTS       = $(STAMPS)/place.key flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS       = $(STAMPS)/cts.key flow/grt_pre.tcl
@@ -169,14 +169,16 @@ $(STAMPS)/place.checked: $(STAMPS)/check.key $(PLACED_ODB)
 	    CHECK_SDC=constraints/manaus_sf_shift.sdc
 	@touch $@
 
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py \
+                  --stat $(REPORTS)/synth_stat.txt \
+                  --config flow/config.mk \
+                  --macro-lef $(MACRO_DIR)/lef/fakeram_256x64.lef \
+                  --macro-lef $(MACRO_DIR)/lef/fakeregfile_64x64.lef \
+                  $(addprefix --cell-lef ,$(wildcard $(MACRO_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef))
+
 $(STAMPS)/floorplan.checked: $(STAMPS)/place.checked scripts/check_floorplan.py
 	@rm -f $@
-	$(PYTHON) scripts/check_floorplan.py \
-	    --def $(PLACED_DEF) \
-	    --stat $(REPORTS)/synth_stat.txt \
-	    --config flow/config.mk \
-	    --macro-lef $(MACRO_DIR)/lef/fakeram_256x64.lef \
-	    --macro-lef $(MACRO_DIR)/lef/fakeregfile_64x64.lef
+	$(FLOORPLAN_CHECK) --def $(PLACED_DEF)
 	@touch $@
 
 FORCE:

@@ -48,6 +48,10 @@ R6    cb1a30c   GDS,      +7.9    0.0     -2.3    0        1     6,470 cells
 R6b   R6 +      GDS,      +7.9    0.0     +5.0    0        1     6,470 cells
       3bbcb5a   sign-off                                   short (56%)
                                                            18 M7
+P5a   5adf207+  placement -67.6   -1,160  +4.6    not run  not   17,034 (53%)
+      cap 85%                                              run
+P5    5adf207+  placement -5.6    -30.8   +3.5    not run  not   17,032 (53%)
+      spares                                               run
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and
@@ -66,7 +70,11 @@ global routing. E2 is R3's routed database with 25 threshold-voltage swaps,
 read by ``signoff run --only slack,electrical``. R6 was routed on
 cb1a30c and repaired and signed off with the repair stage of 1ad83a9; its
 figures are sign-off's, as for R3. R6b is R6's routed database with the
-repair stage of 3bbcb5a, signed off again.
+repair stage of 3bbcb5a, signed off again. P5a and P5 add the late change
+region and spare cells to 5adf207 (3 threads); their figures are those of
+the detailed placement log, with the flow SDC, and the area is that of P1
+to P4. The flow of 5adf207 itself gives -12.05 ps, -130.8 ps and +3.0 ps
+there.
 
 2 Records
 =========
@@ -85,3 +93,4 @@ The runs that decided something have a record each.
 - *E2, threshold-voltage swaps on R3's routed database* (``e2_vt_swaps.rst``)
 - *R6, first make signoff run to a verdict* (``r6_make_signoff.rst``)
 - *C2, leaf clock buffers moved back to their flops* (``c2_leaf_buffers.rst``)
+- *P5, late change region and spare cells at placement* (``p5_eco_provisions.rst``)

@@ -9,6 +9,7 @@ Exits 1 on any miss and 2 on anything it cannot read."""
 import argparse
 import re
 import sys
+from collections import Counter
 from fnmatch import fnmatch
 from pathlib import Path
 
@@ -44,9 +45,16 @@ PIN_SIDES = {
     "south": ["clk", "axi_clk", "rst_n", "axi_rst_n", "s_axi_*", "scan_*"],
 }
 
+# Late change region and spare cells
+REGION_FREE = 0.30
+REGION_OWNERS = ("u_err_iso.", "u_csr.")
+REGION_OWNERS_INSIDE = 0.5
+SPARE_NAME = re.compile(r"spare_(region|channel)\d+_\d+")
+
 # Length tolerances (um): placement grid, and the M4 track snap of the rows
 GRID = 0.005
 FLUSH = 0.05
+ROW_HEIGHT = 0.27
 
 
 class Unreadable(Exception):
@@ -107,6 +115,8 @@ def read_def(path):
         if not rect:
             raise Unreadable(f"{path}: blockage without RECT: {item[:60]}")
         layer = re.search(r"- LAYER (\S+)", item)
+        if "+ PARTIAL" in item:
+            continue
         kind = layer[1] if layer else ("PLACEMENT" if "PLACEMENT" in item else "OTHER")
         design["blockages"].append((kind, tuple(um(v) for v in rect.groups())))
 
@@ -182,12 +192,19 @@ def read_cell_area(stat_file, macros):
 
 def read_config(path):
     settings = {}
-    for match in re.finditer(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$",
-                             Path(path).read_text(), re.M):
-        settings[match[1]] = match[2]
-    for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V"):
+    text = re.sub(r"\\\n", " ", Path(path).read_text())
+    for match in re.finditer(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", text, re.M):
+        settings[match[1]] = " ".join(match[2].split())
+    for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V",
+                "ECO_REGION", "SPARE_KIT", "SPARE_REGION_KITS"):
         if key not in settings:
             raise Unreadable(f"{path}: no {key}")
+    region = settings["ECO_REGION"].split()
+    kit = settings["SPARE_KIT"].split()
+    if len(region) != 4 or len(kit) % 2 or not kit:
+        raise Unreadable(f"{path}: ECO_REGION or SPARE_KIT is malformed")
+    settings["ECO_REGION"] = tuple(float(v) for v in region)
+    settings["SPARE_KIT"] = {master: int(count) for master, count in zip(kit[::2], kit[1::2])}
     return settings
 
 
@@ -209,6 +226,27 @@ def pin_side(master_side, orient):
     if master_side == "west":
         return "east" if flipped else "west"
     return "west" if flipped else "east"
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def inside(point, box):
+    return box[0] - GRID <= point[0] <= box[2] + GRID and box[1] - GRID <= point[1] <= box[3] + GRID
+
+
+def free_share(design, cell_sizes, box):
+    """Share of the row area in a box that no standard cell covers."""
+    sites = sum(overlap((x1, y, x2, y + ROW_HEIGHT), box) for x1, y, x2 in design["rows"])
+    used = 0.0
+    for component in design["components"]:
+        if component["at"] is None or component["master"] not in cell_sizes:
+            continue
+        x, y = component["at"]
+        w, h = cell_sizes[component["master"]]
+        used += overlap((x, y, x + w, y + h), box)
+    return (1 - used / sites if sites else 0.0), sites
 
 
 def layer_number(name):
@@ -238,7 +276,7 @@ class Report:
             print(f"PASS {name}")
 
 
-def check(design, sides, sizes, cell_area, settings, report):
+def check(design, sides, sizes, cell_sizes, cell_area, settings, report):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     rows = design["rows"]
@@ -432,6 +470,50 @@ def check(design, sides, sizes, cell_area, settings, report):
         misses.append("no supply pins")
     report.check("rails on M1 and M2, straps and supply pins on M8 and M9", misses)
 
+    # Late change region: free sites, and the cells it serves
+    region = settings["ECO_REGION"]
+    misses = []
+    free, sites = free_share(design, cell_sizes, region)
+    if sites == 0:
+        misses.append("the region holds no rows")
+    elif free < REGION_FREE:
+        misses.append(f"{100 * free:.1f}% of its sites are free, under {100 * REGION_FREE:.0f}%")
+    owners = [c for c in design["components"] if c["name"].startswith(REGION_OWNERS) and c["at"]]
+    held = sum(1 for c in owners if inside(c["at"], region))
+    if not owners or held < REGION_OWNERS_INSIDE * len(owners):
+        misses.append(f"{held} of {len(owners)} error isolation and control register cells inside")
+    report.check(f"late change region {100 * free:.1f}% free, {held} of {len(owners)} "
+                 f"error isolation and control register cells inside", misses)
+
+    # Spare cells: a kit in each channel and the region's kits in the region
+    kit = settings["SPARE_KIT"]
+    kit_size = sum(kit.values())
+    region_kits = int(settings["SPARE_REGION_KITS"])
+    kits = region_kits + len(channels)
+    spares = [c for c in design["components"] if SPARE_NAME.fullmatch(c["name"])]
+    misses = []
+    if len(spares) < kits * kit_size:
+        misses.append(f"{len(spares)} spares, {kits * kit_size} expected")
+    kinds = Counter(c["master"] for c in spares)
+    for master, count in kit.items():
+        if kinds[master] < count * kits:
+            misses.append(f"{kinds[master]} {master}, {count * kits} expected")
+    placed = [c for c in spares if c["at"]]
+    if len(placed) < len(spares):
+        misses.append(f"{len(spares) - len(placed)} spares are not placed")
+    in_region = sum(1 for c in placed if "_region" in c["name"] and inside(c["at"], region))
+    if in_region < region_kits * kit_size:
+        misses.append(f"{in_region} spares in the region, {region_kits * kit_size} expected")
+    in_channels = 0
+    for label, box in channels:
+        count = sum(1 for c in placed if "_channel" in c["name"] and inside(c["at"], box))
+        in_channels += count
+        if count < kit_size:
+            misses.append(f"{count} spares in the {label} channel at x = {box[0]:.1f} um, "
+                          f"{kit_size} expected")
+    report.check(f"{len(spares)} spare cells, {in_region} in the region and "
+                 f"{in_channels} in {len(channels)} channels", misses)
+
 
 # ------------------------------------------------------------------------------
 #  Main
@@ -443,11 +525,13 @@ def main():
     parser.add_argument("--stat", required=True, help="Yosys synth_stat.txt")
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--macro-lef", action="append", required=True)
+    parser.add_argument("--cell-lef", action="append", required=True, help="standard cell LEF")
     args = parser.parse_args()
 
     try:
         sides = read_pin_sides(args.macro_lef)
         sizes = read_sizes(args.macro_lef)
+        cell_sizes = read_sizes(args.cell_lef)
         design = read_def(args.def_file)
         cell_area = read_cell_area(args.stat, sizes)
         settings = read_config(args.config)
@@ -455,8 +539,13 @@ def main():
         print(f"check_floorplan: cannot read: {error}")
         sys.exit(2)
 
+    unknown = {c["master"] for c in design["components"]} - set(sizes) - set(cell_sizes)
+    if unknown:
+        print(f"check_floorplan: cannot read: no LEF for {sorted(unknown)[:5]}")
+        sys.exit(2)
+
     report = Report()
-    check(design, sides, sizes, cell_area, settings, report)
+    check(design, sides, sizes, cell_sizes, cell_area, settings, report)
     print(f"{report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)
 

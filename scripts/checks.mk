@@ -13,7 +13,7 @@ SCAN_SIM  = $(PYTHON) scripts/scan_shift_sim.py
 RESET_SIM = $(PYTHON) scripts/reset_sim.py
 
 .PHONY: scan-sim reset-sim check-fails-sim \
-        check-fails-scan-cut check-fails-scan-skip check-fails-scan-swap \
+        check-fails-scan-cut check-fails-scan-skip check-fails-scan-swap check-fails-scan-spare \
         check-fails-reset-x check-fails-reset-none
 
 # ----------------------------------------------------------------------------
@@ -46,7 +46,7 @@ define expect_failure
 endef
 
 check-fails-sim: check-fails-scan-cut check-fails-scan-skip check-fails-scan-swap \
-                 check-fails-reset-x check-fails-reset-none
+                 check-fails-scan-spare check-fails-reset-x check-fails-reset-none
 
 # One scan input left open
 check-fails-scan-cut:
@@ -59,6 +59,10 @@ check-fails-scan-skip:
 # Two neighbours swapped, which only the flop positions show
 check-fails-scan-swap:
 	$(call expect_failure,$(SCAN_SIM) --odb $(SCAN_FAIL_ODB) --break swap --build $(CHECKS_BUILD)/scan_swap)
+
+# A spare flop whose output is taken into use but left off the chains
+check-fails-scan-spare:
+	$(call expect_failure,$(SCAN_SIM) --odb $(SCAN_FAIL_ODB) --break spare --build $(CHECKS_BUILD)/scan_spare)
 
 # The req_ready flop forced to X during initialization
 check-fails-reset-x:

@@ -19,6 +19,7 @@ AXI_CHAIN     = 15
 MARGIN        = 64
 TIME_LIMIT    = 900
 SYNCHRONIZERS = ("u_rst_sync_core.", "u_rst_sync_axi.")
+SPARE_FLOP    = re.compile(r"^\s*SDF\w+\s+(spare_(?:region|channel)\d+_\d+)\s*\((.*?)\);", re.M | re.S)
 OUTPUTS       = ["netlist.v", "cells.v", "scan_shift.vvp", "scan_out.txt", "flops.txt", "scan_shift.rpt"]
 FAMILIES      = ["SIMPLE", "AO", "OA", "INVBUF", "SEQ"]
 THRESHOLDS    = ["RVT", "LVT", "SLVT"]
@@ -114,6 +115,19 @@ def break_commands(chains, mode, index):
             "[$flop findITerm SI] disconnect",
             f"puts {tcl_name('break: SI of ' + flops[middle] + ' left open')}",
         ]
+    if mode == "spare":
+        return [
+            "set taken {}",
+            "foreach flop [$block getInsts] {",
+            "    if {[string match spare_* [$flop getName]] && [string match SDF* [[$flop getMaster] getName]]} {",
+            "        set taken $flop",
+            "        break",
+            "    }",
+            "}",
+            "if {$taken eq {}} { error {no spare flop} }",
+            "[$taken findITerm QN] connect [odb::dbNet_create $block [$taken getName]_taken]",
+            "puts \"break: QN of [$taken getName] driven\"",
+        ]
     if mode == "skip":
         return [
             f"set skipped [$block findInst {tcl_name(flops[middle - 1])}]",
@@ -175,6 +189,12 @@ def read_instances(netlist):
         if not rest.strip().startswith(");"):
             empty[master] = False
     return instances, empty
+
+
+def idle_spares(netlist):
+    """Spare flops whose output is left open, which may stay off the chains."""
+    return {found.group(1) for found in SPARE_FLOP.finditer(netlist.read_text())
+            if ".QN(" not in found.group(2)}
 
 
 # ----------------------------------------------------------------------------
@@ -418,7 +438,7 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build/scan_sim")
     parser.add_argument("--platform", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7")
-    parser.add_argument("--break", dest="break_mode", choices=["cut", "skip", "swap"],
+    parser.add_argument("--break", dest="break_mode", choices=["cut", "skip", "swap", "spare"],
                         help="damage one chain before the netlist is written")
     parser.add_argument("--break-chain", type=int, default=6)
     args = parser.parse_args()
@@ -443,11 +463,12 @@ def main():
     instances, empty = read_instances(netlist)
     sources, ports = build_models(args.platform, instances, empty, build)
 
-    # Flops that no chain lists, synchronizers aside
+    # Flops that no chain lists, synchronizers and idle spares aside
     chained = {flop.replace("\\", "") for chain in chains.values() for flop in chain["flops"]}
+    spares = idle_spares(netlist)
     unchained = sorted(name for name, master in instances.items()
                        if re.match(r"(DFF|SDF|DHL|DLL)", master) and name not in chained
-                       and not name.startswith(SYNCHRONIZERS))
+                       and not name.startswith(SYNCHRONIZERS) and name not in spares)
 
     longest = max(chain["length"] for chain in chains.values())
     cycles = 2 * longest + MARGIN
@@ -469,7 +490,8 @@ def main():
     lines = [
         f"database  {odb}",
         f"chains    {chain_file}",
-        f"break     {args.break_mode + ' in chain ' + str(args.break_chain) if args.break_mode else 'none'}",
+        f"break     {args.break_mode or 'none'}"
+        f"{' in chain ' + str(args.break_chain) if args.break_mode in ('cut', 'skip', 'swap') else ''}",
         "",
         "chain  clock    length  inverting  scan_out  early  unknown  wrong  misplaced  result",
     ]
@@ -484,7 +506,7 @@ def main():
     lines += [f"not on a chain: {name} ({instances[name]})" for name in unchained[:10]]
     failed = [index for index, result in results.items() if not result["passed"]]
     lines.append("")
-    lines.append(f"flops on no chain: {len(unchained)}")
+    lines.append(f"flops on no chain: {len(unchained)}, idle spare flops aside: {len(spares)}")
     lines.append(f"scan shift: {CHAINS - len(failed)} of {CHAINS} chains pass, "
                  f"{sum(chain['length'] for chain in chains.values())} flops, "
                  f"{time.time() - started:.0f} s")
