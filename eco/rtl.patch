@@ -18,8 +18,8 @@
    logic [7:0]        threshold;
    logic [23:0]       drain_interval;
    logic              drain_restart;
-@@ -293,6 +297,12 @@
-     end
+@@ -291,6 +295,12 @@
+     assign walk_entry_e3[w] = (way_result_e3[w][2:1] != 2'd0) & ~way_result_e3[w][20];
    end
  
 +  always_comb begin
@@ -31,7 +31,7 @@
    for (genvar w = 0; w < 16; w++) begin : gen_way
      sf_tag_way u_way (
        .clk            (clk),
-@@ -416,6 +426,8 @@
+@@ -414,6 +424,8 @@
      .poison_set_e4          (poison_set_e4),
      .alloc_failed_e4        (alloc_failed_e4),
      .scrub_e4               (scrub_e4),
@@ -40,7 +40,7 @@
      .scrub_request          (scrub_request),
      .scrub_set              (scrub_set),
      .scrub_way              (scrub_way),
-@@ -523,7 +535,7 @@
+@@ -521,7 +533,7 @@
      .reg_write_data      (reg_write_data),
      .reg_write_strobe    (reg_write_strobe),
      .reg_acknowledge     (reg_acknowledge),
@@ -49,7 +49,7 @@
      .reg_response        (reg_response),
      .init_done           (init_done),
      .walk_pointer        (walk_pointer),
-@@ -541,6 +553,9 @@
+@@ -539,6 +551,9 @@
      .free_credits        (free_credits),
      .free_entries        (free_entries),
      .poison              (poison),
@@ -59,7 +59,7 @@
      .threshold           (threshold),
      .drain_interval      (drain_interval),
      .drain_restart       (drain_restart),
-@@ -552,6 +567,8 @@
+@@ -550,6 +565,8 @@
      .poison_clear_mask   (poison_clear_mask)
    );
  

@@ -287,10 +287,8 @@ module manaus_sf #(
   assign return_capture = ({16{victim_binv_e4}} & write_way_e4) | walk_return_select;
 
   // Walked entries that need a back-invalidate: valid and correctable
-  always_comb begin
-    for (int w = 0; w < 16; w++) begin
-      walk_entry_e3[w] = (way_result_e3[w][2:1] != 2'd0) & ~way_result_e3[w][20];
-    end
+  for (genvar w = 0; w < 16; w++) begin : gen_walk_entry
+    assign walk_entry_e3[w] = (way_result_e3[w][2:1] != 2'd0) & ~way_result_e3[w][20];
   end
 
   for (genvar w = 0; w < 16; w++) begin : gen_way
