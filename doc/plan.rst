@@ -247,8 +247,9 @@ planned 48,000 cells, and that size is not reached by added logic.
 The RTL was frozen at commit d64ed2f, which gave 33,079 synthesized cells,
 and the outline was fixed there. The walk change of review finding L2 (one
 walk read reads every retiring way) moved the freeze to commit 2c4547e,
-which gives 32,194 synthesized cells. The outline stays as it was fixed and
-no longer follows synthesis.
+which gives 32,194 synthesized cells, and commit 2df606b rewrote one loop of
+it for the Icarus simulator without changing its logic. The freeze stands
+at 2df606b. The outline stays as it was fixed and no longer follows synthesis.
 
 ============================ =====================
 Item                         Value

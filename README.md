@@ -22,8 +22,8 @@ corner, and the static IR drop is under 2%. The four open checks stand in
 north-east corner (routing and LVS), 18 M7 width markers in the PLRU
 store's supply stacks, and five clock pins over 60 ps at TT. The project's
 clock report also misses in shift mode at SS. The RTL is frozen at commit
-2c4547e, after the walk change of review finding L2, and the outline is
-fixed. No layout run has yet been made from that commit.
+2df606b, after the walk change of review finding L2 (2c4547e), and the outline
+is fixed.
 
 ## Targets and results
 
