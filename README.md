@@ -13,17 +13,16 @@ in it. It is written in SystemVerilog and implemented flat in ASAP7 at
 
 ![Routed layout of run R6](runs/r6_final.png)
 
-The design is **not signed off**. The latest whole sign-off run (run R6b:
-`make signoff` from an empty build folder to the routed database in run R6,
-then the repair stage of commit 3bbcb5a and sign-off again) gave SIGNOFF
-OPEN with 24 checks passed. Setup and hold are met in both modes at every
-corner, and the static IR drop is under 2%. The four open checks stand in
-`signoff/pending` with their figures: one M3 short at the keep-out's
-north-east corner (routing and LVS), 18 M7 width markers in the PLRU
-store's supply stacks, and five clock pins over 60 ps at TT. The project's
-clock report also misses in shift mode at SS. The RTL is frozen at commit
-2df606b, after the walk change of review finding L2 (2c4547e), and the outline
-is fixed.
+The design is **not signed off**. The latest whole sign-off run, R7
+(`make signoff` from an empty build folder on commit 5adf207, the RTL before
+the walk change), gave SIGNOFF FAIL with one real miss: hold in shift mode
+at FF, -5.5 ps on the scan input `scan_in[7]` into the first flop of its
+chain. Its router and DRC deck left no marker, every clock pin was under
+60 ps, and the static IR drop was 1.47% (VDD) and 1.53% (VSS). The misses
+stand in `signoff/pending`. The RTL is frozen at commit 2df606b, after the
+walk change of review finding L2 (2c4547e), and the outline is fixed. Run
+R8, the first `make signoff` of that RTL with the flow of this release's
+changes, had no verdict when this was written.
 
 ## Targets and results
 
@@ -33,23 +32,23 @@ with the run that gave it. SRAM timing rests on typical-only views with a
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 0.937 ns (1.067 GHz) at SS | setup +7.9 ps at SS, +196.2 ps at TT, +277.0 ps at FF | run R6b, sign-off |
-| Hold | SS and FF, 8 ps uncertainty | SS +31.7 ps, FF +5.0 ps | run R6b, sign-off |
-| Shift mode | 10 ns on both clocks | setup +7,488 ps at SS, hold as in func | run R6b, sign-off |
-| Lookup rate | 1.067 G lookups/s | 1.067 (1000 lookups per 1000 cycles) | run R6b, bench `workload` |
-| Lookup latency | at most 7 cycles | 6 cycles | run R6b, bench `workload` |
+| Core clock | 0.937 ns (1.067 GHz) at SS | setup +6.2 ps at SS, +194.2 ps at TT, +274.2 ps at FF | run R7, sign-off |
+| Hold | SS and FF, 8 ps uncertainty | func: SS +29.3 ps, FF +5.0 ps; shift: FF -5.5 ps (miss) | run R7, sign-off |
+| Shift mode | 10 ns on both clocks | setup +7,489 ps at SS | run R7, sign-off |
+| Lookup rate | 1.067 G lookups/s | 1.067 (1000 lookups per 1000 cycles) | bench `workload` on commit 2c4547e |
+| Lookup latency | at most 7 cycles | 6 cycles | bench `workload` on commit 2c4547e |
 | Retirement walk | at most 5,000 cycles | 4,116 cycles for two ways together (`workload`), 4,116 for 9 ways, 4,884 for 15 ways (`retire`) | bench on commit 2c4547e |
-| Port budgets | 375 / 420 / 470 / 900 ps | met; port skew 20.1 ps (func, SS) | run R6b, sign-off |
-| Port registers | within 30 ps of the mean | func 20.1 ps at SS; shift 34.9 ps at SS, listed without a limit (the budgets are the functional interfaces') | run R6b, `scripts/clock_report.tcl` |
-| axi_clk balance | at clk's mean insertion | 28.1 ps after clk at SS | run R6b, `scripts/clock_report.tcl` |
-| Clock pin slew | at most 60 ps | 64.5 ps at TT, 5 pins over (miss) | run R6b, sign-off |
-| Outline | 2:1, 52% starting utilization | 259.74 x 129.87 um (33,732 um2), fixed at RTL freeze | run R6b |
-| Keep-out | 25 x 25 um, M1 to M7 blocked | placed and checked | floorplan check, run R6b |
-| Layers | signals M1 to M7, supply M8 and M9 | met | run R6b, sign-off routing |
-| SLVT share | at most 25% of cells | 0 of 44,808 | run R6b, `scripts/vt_share.py` |
-| Static IR drop | at most 2% per rail | VDD 1.85%, VSS 1.27% | run R6b, sign-off |
-| DRC and LVS | no error beyond a stock block's | one M3 short (router, LVS); 18 M7 width markers in the PLRU store's stacks (miss) | run R6b, sign-off |
-| Size | about 48,000 cells | 33,062 synthesized, 44,808 placed | run R6b |
+| Port budgets | 375 / 420 / 470 / 900 ps | met; port skew 22.3 ps (func, SS) | run R7, sign-off |
+| Port registers | within 30 ps of the mean | func 22.3 ps at SS; shift 35.8 ps at SS, listed without a limit (the budgets are the functional interfaces') | run R7, `scripts/clock_report.tcl` |
+| axi_clk balance | at clk's mean insertion | 30.6 ps after clk at SS (miss), 27.3 ps at TT | run R7, `scripts/clock_report.tcl` |
+| Clock pin slew | at most 60 ps | 50.2 ps at TT, none over | run R7, sign-off |
+| Outline | 2:1, 52% starting utilization | 259.74 x 129.87 um (33,732 um2), fixed at RTL freeze | run R7 |
+| Keep-out | 25 x 25 um, M1 to M7 blocked | placed and checked | floorplan check, run R7 |
+| Layers | signals M1 to M7, supply M8 and M9 | met | run R7, sign-off routing |
+| SLVT share | at most 25% of cells | 0 of 44,613 | run R7, `scripts/vt_share.py` |
+| Static IR drop | at most 2% per rail | VDD 1.47%, VSS 1.53% | run R7, sign-off |
+| DRC and LVS | no error beyond a stock block's | no router marker, no deck marker, LVS clean | run R7, sign-off |
+| Size | about 48,000 cells | 32,194 synthesized (commit 2c4547e); 44,613 placed in run R7 (33,062 synthesized there) | synthesis, run R7 |
 
 ## Verification
 
@@ -74,36 +73,26 @@ behind the scrub's write. It is listed here as a known survivor.
 
 ## Open items
 
-- One M3 short between `_18957_` and `net7926` at the keep-out's
-  north-east corner, which the router kept from its 8th iteration to its
-  40th and last (run R6). R5 kept a marker at the same corner. Stopping
-  the rows 1.08 um short of the keep-out did not remove it.
-- 18 M7 width markers (M7.W.2) in the PLRU store's supply stacks, which
-  were as wide as the strap. The stacks are now five cuts wide
-  (`flow/pdn.tcl`); no run has used that grid yet.
-- Five clock pins of `gen_way[5].u_way.clk_capture` over 60 ps at TT, and
-  the shift-mode port register `gen_way[7].u_way.data_e2[23]` 34.9 ps ahead
-  of the clk mean at SS (limit 30 ps). Many clock buffers stand in two
-  columns just outside the keep-out's row margin, far from their sinks;
-  the VDD worst node (1.85%) is one of them (record *R6, first make
-  signoff run to a verdict*). The tree stage now clones each clock gate
-  whose registers lie on two sides of the keep-out, and buffers the clk
-  pin; at the tree stage on R7's placement no clock pin is then over 60 ps
-  at TT, and one buffer input is at 62.2 ps at SS (record *C3, clock gates
-  split at the keep-out*). No run has yet taken this through sign-off.
+- Hold in shift mode at FF on a scan input path (run R7, -5.5 ps). The
+  repair on the routed database swaps threshold voltages only, and a port
+  path has no launching flop to slow.
+- The project's clock report put the axi_clk mean 30.6 ps after the clk
+  mean at SS (limit 30 ps, run R7).
+- The late change's function is specified (interface, sections 6.4 and
+  11) and exists as RTL and bench patches in `eco/` with their own checks;
+  the physical ECO on the closed database, its `[frozen]` table and its
+  sign-off are not done.
+- Mutant draws other than sign-off's default seed leave more survivors on
+  the closed design (seed 2: 22 of 30, 13 of 20 in control), all in logic
+  that the late change does not touch. Those survivors have no better test
+  yet.
+- The pipeline model no longer reaches the case of review row P3 (status
+  taken at compare), which rests on its bench case alone (*Manaus-SF model
+  checking*).
 - The flow's repair on the routed database swaps cells between RVT and LVT
-  only, which moves no wire: LVT on setup paths, and RVT for the launching
-  flop or an LVT gate of a hold path whose setup slack allows it (records
-  *E2, threshold-voltage swaps on R3's routed database* and *R6, first make
-  signoff run to a verdict*). Slew misses and hold misses without such a
-  cell have no repair after routing, since they need new cells and routes;
-  a trial of that stopped on a pin without an access point (`DRT-1231`,
-  record *E1, trials of a repair on the routed database*).
-- The edge at which a way retires is now stated in the interface
-  specification (section 6.3), taken from the RTL; the bench observes
-  retirement through register polls, not at that edge.
-- The late change (one uncorrectable error retires its way at once, and a
-  capture register) has not been started.
+  only, which moves no wire. Slew and hold misses without such a cell have
+  no repair after routing (record *E1, trials of a repair on the routed
+  database*).
 
 ## Layout of the repository
 
@@ -117,6 +106,7 @@ behind the scrub's write. It is listed here as a known survivor.
 | `scripts/` | floorplan check, scan shift and reset simulations, clock report, Vt share, layout picture, tool installation |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, design review, model checking |
+| `eco/` | the late change as RTL and bench patches, and their make targets |
 | `runs/` | run table, run records and the recorded sign-off figures |
 | `tests/cases/` | the trace that the reference model writes for the testbench |
 
@@ -140,14 +130,17 @@ lock,design,bench,coverage,mutants`, synthesis, floorplan and placement with
 their checks, a run of the floorplan check on a bad input that must fail,
 `signoff run --early` on the placed database, the scan shift simulation of
 the placed design, the four-state reset simulation, and both simulations on
-bad inputs that must fail.
+bad inputs that must fail. It also builds the late change's patched RTL
+and bench under `build/eco` and runs `signoff run
+signoff/manaus_sf_eco.toml --only lock,design,bench,coverage,mutants` on it.
 
     make signoff
 
 rebuilds the level from synthesis to GDS and the hand-off views in
 `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC),
 then runs `signoff run signoff/manaus_sf.toml` and the project's own checks
-(`scan-sim`, `reset-sim`, `clock-report`, `vt-share` and their bad-input
-cases). It takes a few hours and runs outside CI. `make signoff-record`
+(`scan-sim`, `reset-sim`, `clock-report`, `vt-share`, their bad-input
+cases, and `worst-paths`, the five worst setup paths at SS and hold paths
+at FF with their floorplan zones). It takes a few hours and runs outside CI. `make signoff-record`
 does the same and renews `runs/signoff.csv`. `make model` runs the Murphi
 models, also outside CI.
