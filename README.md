@@ -11,7 +11,7 @@ error rate crosses a programmed threshold after back-invalidating every line
 in it. It is written in SystemVerilog and implemented flat in ASAP7 at
 1.067 GHz with 17 SRAM macros, using OpenROAD-flow-scripts.
 
-![Routed layout of run R6](runs/r6_final.png)
+![Layout of run R7](runs/r7_final.png)
 
 The design is **not signed off**. The latest whole sign-off run, R7
 (`make signoff` from an empty build folder on commit 5adf207, the RTL before
@@ -54,17 +54,17 @@ with the run that gave it. SRAM timing rests on typical-only views with a
 
 | Check | Result | Source |
 |---|---|---|
-| Testbench, 12 runs, RTL and netlists | all pass | run R6b, sign-off bench and gatesim |
+| Testbench, 12 runs, RTL and netlists | all pass | bench on commit 2df606b; gatesim in run R7 |
 | Line and branch coverage | 100% of lines, 99.6% of branches | sign-off coverage on commit 2c4547e |
 | Mutants | 30 of 30, 19 of 20 in control logic | sign-off mutants on commit 2c4547e |
-| Equivalence, RTL to netlists | pass | run R6b, sign-off equiv |
-| Clock-domain crossings | pass, with the reset crossings listed | sign-off crossings on run R6b |
-| Scan shift, 16 chains | all pass, 7,244 flops | run R6b, `scripts/scan_shift_sim.py` |
-| Four-state reset simulation | no unknown control output | run R6b, `scripts/reset_sim.py` on RTL and netlist |
-| Reference model tests | 44 pass | `python3 -m pytest model` |
+| Equivalence, RTL to netlists | pass | run R7, sign-off equiv |
+| Clock-domain crossings | pass, with the reset crossings listed | run R7, sign-off crossings |
+| Scan shift, 16 chains | all pass, 7,244 flops | run R7, `scripts/scan_shift_sim.py` |
+| Four-state reset simulation | no unknown control output | run R7 on its netlist; RTL of commit 2df606b |
+| Reference model tests | 58 pass, the late change's option included | `python3 -m pytest model` |
 | Message protocol model | no error in 1,394,823 states, 61 s | `make model`, 2 threads |
 | Pipeline model | no error in 1,719,467 states, 153 s, at a cut-down size | `make model`, 2 threads |
-| Floorplan check | 9 of 9 | `scripts/check_floorplan.py`, in CI |
+| Floorplan check | 11 of 11, with the late change's region and spares | `scripts/check_floorplan.py`, in CI on commit 9c3cd73 |
 
 The one surviving mutant (`rtl/sf_issue.sv`, the guard that delays a scrub
 while the walk holds its set) changes no port behaviour that the
