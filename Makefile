@@ -46,7 +46,8 @@ check-fails-spares: place
 	sed '/^ *- spare_\(region\|channel\)[0-9]*_[0-9]* /d' $(PLACED_DEF) > build/bad_spares.def
 	$(call expect_failure,$(FLOORPLAN_CHECK) --def build/bad_spares.def)
 
-# Each component placed in the region is written again under a new name
+# Each component placed in the region is written five times more under new
+# names, which fills the region past its sites
 check-fails-region: place
 	awk -v box="$(call flow_setting,ECO_REGION)" ' \
 	    BEGIN { split(box, edge, " ") } \
@@ -54,7 +55,8 @@ check-fails-region: place
 	    /^END COMPONENTS/ { listing = 0 } \
 	    { print } \
 	    listing && $$5 == "PLACED" && $$7 >= 1000 * edge[1] && $$7 <= 1000 * edge[3] && \
-	        $$8 >= 1000 * edge[2] && $$8 <= 1000 * edge[4] { $$2 = $$2 "_copy"; print }' \
+	        $$8 >= 1000 * edge[2] && $$8 <= 1000 * edge[4] { \
+	        name = $$2; for (copy = 1; copy <= 5; copy++) { $$2 = name "_copy" copy; print } }' \
 	    $(PLACED_DEF) > build/bad_region.def
 	$(call expect_failure,$(FLOORPLAN_CHECK) --def build/bad_region.def)
 

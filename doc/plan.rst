@@ -391,14 +391,18 @@ capture enables and the read leg.
 
 The error isolation logic and the control registers are kept in one
 placement region with at least 30% of its sites free. The region is the box
-from x = 32.40 to 75.60 um and y = 32.40 to 79.92 um, which holds four
-fifths of their registers. Global placement fills each bin to a target
-density of 0.60, which leaves about 47% of the region free. A partial
-placement blockage over the region scales that target, and the flow sets one
-only when the target density is raised above 0.70. A blockage that held the
-region to 51% left 54% of it free but cost 55 ps of setup slack on the tag
-return path (run P5). Padding on the instances cannot serve, because global
-placement here ignores it.
+from x = 32.40 to 75.60 um and y = 32.40 to 79.92 um, where connectivity
+alone put between 342 and 654 of their 785 registers and clock gates,
+depending on the netlist. Their named cells join a group over the box
+before global placement, and the region's spare kits join it after, so all
+785 are placed there. Detailed placement keeps every other cell out of a
+region that has a group, so the region holds these cells and their spares
+alone, with about 82% of its sites free at placement (commit 2df606b's
+netlist). Letting the other cells that global placement put in the box join
+the group as well cost 19 ps of setup at placement. A partial placement
+blockage that held the region to 51% cost 55 ps on the tag return path (run
+P5), and padding on the instances cannot serve, because global placement
+here ignores it.
 
 Spare cells are added after global placement in kits, eight in the region
 and one in the middle of each of the eight way channels, and detailed

@@ -96,8 +96,9 @@ export POST_DETAIL_PLACE_TCL           = $(PROJECT_ROOT)/flow/global_connect.tcl
 export HOLD_SLACK_MARGIN               = 15
 export TNS_END_PERCENT                 = 100
 
-# Late change region (x0 y0 x1 y1, um), the box that holds four fifths of
-# the error isolation and control register cells. Global placement fills a
+# Late change region (x0 y0 x1 y1, um), where connectivity puts most of the
+# error isolation and control register cells; eco_region.tcl holds them
+# there by a group. Global placement fills a
 # bin to PLACE_DENSITY times a partial blockage's density, so eco_region.tcl
 # caps the region at ECO_REGION_FILL only when PLACE_DENSITY is higher. At
 # 0.60 the region was 47% free uncapped, and a cap to 51% cost 55 ps of

@@ -115,5 +115,20 @@ foreach {site x y} $sites {
     incr spares [add_kit $block $site $x $y $clock_net]
 }
 
+# Detailed placement keeps every cell that is not in a region's group out
+# of the region, so the region's kits join the group. The region then holds
+# the error isolation and control register cells and their spares alone;
+# letting the other cells that global placement put there join it as well
+# cost 19 ps of setup at placement.
+set group [$block findGroup late_change]
+if {$group eq "NULL"} {
+    utl::error FLW 968 "spare_cells: no late change group"
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_region* [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+
 utl::info FLW 967 "spare_cells: $spares spares in [expr {[llength $sites] / 3}] kits,\
     $region_kits in the region and $channel in the channels"
