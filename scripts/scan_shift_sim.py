@@ -15,6 +15,7 @@ from pathlib import Path
 ROOT          = Path(__file__).resolve().parents[1]
 RESULTS       = ROOT / "build/flow/results/asap7/manaus_sf/base"
 CHAINS        = 16
+SNAPSHOTS     = 8
 AXI_CHAIN     = 15
 MARGIN        = 64
 TIME_LIMIT    = 900
@@ -280,7 +281,7 @@ def write_testbench(chains, instances, ports, columns, cycles, build):
             if name not in instances:
                 raise SetupError(f"chain {index}: {flop} is not in the netlist")
             terms.append(f"dut.\\{name} .QN")
-        snapshot.append(f'    $fdisplay(stream, "%b", {{{", ".join(terms)}}});')
+        snapshot.append(f'        $fdisplay(flops, "%b", {{{", ".join(terms)}}});')
 
     text = f"""`timescale 1ns/1ps
 module scan_shift_tb;
@@ -291,6 +292,7 @@ module scan_shift_tb;
   reg  [15:0] pattern [0:{cycles - 1}];
   integer     cycle;
   integer     stream;
+  integer     flops;
 
   manaus_sf dut (
     .clk            (clk),
@@ -320,6 +322,7 @@ module scan_shift_tb;
   initial begin
     $readmemb("pattern.txt", pattern);
     stream = $fopen("scan_out.txt", "w");
+    flops  = $fopen("flops.txt", "w");
     scan_in = pattern[0];
     #5;
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
@@ -330,15 +333,15 @@ module scan_shift_tb;
       axi_clk = 1'b0;
       #2.5;
       $fdisplay(stream, "%b", scan_out);
+      if (cycle >= {cycles - SNAPSHOTS}) begin
+{chr(10).join(snapshot)}
+      end
       if (cycle + 1 < {cycles})
         scan_in = pattern[cycle + 1];
       #2.5;
     end
     $fclose(stream);
-
-    stream = $fopen("flops.txt", "w");
-{chr(10).join(snapshot)}
-    $fclose(stream);
+    $fclose(flops);
     $finish;
   end
 endmodule
@@ -391,15 +394,20 @@ def check_chain(index, chain, instances, ports, columns, outputs, snapshot, cycl
         if value != expected and unknown + wrong <= 3:
             problems.append(f"shift {cycle}: scan_out {value}, expected {expected}")
 
-    # Every flop against its listed position after the last shift
-    last = cycles - 1
+    # Every flop against its listed position after each of the last shifts.
+    # One snapshot misses two swapped neighbours whenever they should hold
+    # equal values, which a random pattern gives half of the time.
     misplaced = 0
-    for position, (flop, value) in enumerate(zip(chain["flops"], snapshot[index])):
-        expected = str(pattern[last - position] ^ parity[position])
-        if value != expected:
-            misplaced += 1
-            if misplaced <= 3:
-                problems.append(f"{flop} (position {position + 1}) holds {value}, expected {expected}")
+    for taken in range(SNAPSHOTS):
+        cycle = cycles - SNAPSHOTS + taken
+        row = snapshot[taken * CHAINS + index]
+        for position, (flop, value) in enumerate(zip(chain["flops"], row)):
+            expected = str(pattern[cycle - position] ^ parity[position])
+            if value != expected:
+                misplaced += 1
+                if misplaced <= 3:
+                    problems.append(f"{flop} (position {position + 1}) holds {value} after shift "
+                                    f"{cycle}, expected {expected}")
 
     return {
         "length": length,
@@ -419,11 +427,11 @@ def read_results(build, chains, cycles):
     if len(outputs) != cycles or any(len(row) != CHAINS for row in outputs):
         raise SetupError(f"scan_out.txt holds {len(outputs)} rows, {cycles} expected")
     rows = (build / "flops.txt").read_text().split()
-    if len(rows) != CHAINS:
-        raise SetupError(f"flops.txt holds {len(rows)} rows, {CHAINS} expected")
-    for index in range(CHAINS):
-        if len(rows[index]) != chains[index]["length"]:
-            raise SetupError(f"flops.txt row {index} holds {len(rows[index])} bits")
+    if len(rows) != SNAPSHOTS * CHAINS:
+        raise SetupError(f"flops.txt holds {len(rows)} rows, {SNAPSHOTS * CHAINS} expected")
+    for number, row in enumerate(rows):
+        if len(row) != chains[number % CHAINS]["length"]:
+            raise SetupError(f"flops.txt row {number} holds {len(row)} bits")
     return outputs, rows
 
 
