@@ -77,3 +77,89 @@ eco-cases-frozen: $(ECO_FROZEN_BUILD)/bench
 	    fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Physical ECO on the closed database
+# ----------------------------------------------------------------------------
+# Each stage reads the one before from the ECO's own build folder, so that a
+# failed stage is run again alone. The closed level's database is copied
+# and never written.
+ECO_CLOSED  ?= $(FLOW_BUILD)
+ECO_FLOW    ?= $(abspath build/eco_flow)
+ECO_RTL     ?= $(abspath $(sort $(wildcard $(ECO_BUILD)/rtl/*.sv)))
+ECO_ROUTE_ATTEMPTS ?= 3
+
+ECO_CLOSED_RESULTS = $(ECO_CLOSED)/results/asap7/manaus_sf/base
+ECO_RESULTS        = $(ECO_FLOW)/results/asap7/manaus_sf/base
+ECO_SYNTH_BUILD    = $(ECO_FLOW)/synth
+ECO_SYNTH          = $(ECO_SYNTH_BUILD)/results/asap7/manaus_sf/base/1_synth.odb
+ECO_LIBERTY        = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_VARIANT=base \
+           WORK_HOME=$(ECO_FLOW) FLOW_BUILD=$(ECO_FLOW) \
+           DONT_USE_CELLS="$(ASAP7_DONT_USE)" NUM_CORES=$(ECO_JOBS)
+
+.PHONY: eco eco-synth eco-netlist eco-place eco-route eco-repair eco-scan-sim
+
+eco: $(ECO_RESULTS)/6_final.gds
+eco-synth: $(ECO_SYNTH)
+eco-netlist: $(ECO_RESULTS)/eco_2_netlist.odb
+eco-place: $(ECO_RESULTS)/eco_3_place.odb
+eco-route: $(ECO_RESULTS)/5_4_routed.odb
+eco-repair: $(ECO_RESULTS)/5_route.odb
+
+# Patched logic, synthesized as the closed design was
+$(ECO_SYNTH): $(ECO_RTL) flow/config.mk
+	$(MAKE) --no-print-directory -f flow/flow.mk synth FLOW_BUILD=$(ECO_SYNTH_BUILD) \
+	    RTL_FILES="$(ECO_RTL)" NUM_CORES=$(ECO_JOBS)
+
+# New flops, the copied cones and the swept gates, checked by simulation
+# against the patched netlist
+$(ECO_RESULTS)/eco_2_netlist.odb: $(ECO_SYNTH) eco/eco_netlist.py $(ECO_CLOSED_RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/eco_nets_access.txt
+	cp $(ECO_CLOSED_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_closed.odb
+	cp $(ECO_CLOSED_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	openroad -python -exit eco/eco_netlist.py \
+	    --closed $(ECO_RESULTS)/eco_0_closed.odb --patched $(ECO_SYNTH) \
+	    --chains $(ECO_CLOSED_RESULTS)/scan_chains.txt --liberty "$(ECO_LIBERTY)" \
+	    --out-odb $@.new --out-chains $(ECO_RESULTS)/scan_chains.txt \
+	    --changes $(ECO_RESULTS)/eco_changes.csv --nets $(ECO_RESULTS)/eco_nets.txt \
+	    > $(ECO_RESULTS)/eco_2_netlist.log 2>&1 || { tail -n 20 $(ECO_RESULTS)/eco_2_netlist.log; exit 1; }
+	grep "^ECO netlist" $(ECO_RESULTS)/eco_2_netlist.log
+	mv $@.new $@
+
+$(ECO_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/eco_2_netlist.odb eco/eco_place.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_place.tcl) RUN_LOG_NAME_STEM=eco_3_place
+
+# A route that stops on DRT-1231 has listed the net of the pin; the next
+# attempt destroys that net's wire as well.
+$(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb eco/eco_route.tcl
+	rm -f $@
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_4_route_$$attempt && break; \
+	    grep -q "FLW-0953" $(ECO_FLOW)/logs/asap7/manaus_sf/base/eco_4_route_$$attempt.log || exit 1; \
+	done
+	test -s $@
+
+# Extraction, repair and the swaps, in sessions of their own as in the flow
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_routed.odb flow/postroute_extract.tcl \
+                            flow/postroute_repair.tcl flow/postroute_apply.tcl
+	rm -f $@ $(ECO_RESULTS)/5_4_routed.spef $(ECO_RESULTS)/5_4_swaps.txt
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_extract.tcl) RUN_LOG_NAME_STEM=5_4_postroute_extract
+	test -s $(ECO_RESULTS)/5_4_routed.spef
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_repair.tcl) RUN_LOG_NAME_STEM=5_4_postroute_repair
+	test -f $(ECO_RESULTS)/5_4_swaps.txt
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_apply.tcl) RUN_LOG_NAME_STEM=5_4_postroute_apply
+	test -s $@
+	sed 's/^\([^ ]*\) \([^ ]*\) \([^ ]*\)$$/resized,\1,\3,from \2/' $(ECO_RESULTS)/5_4_swaps.txt >> $(ECO_RESULTS)/eco_changes.csv
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
+
+eco-scan-sim: $(ECO_RESULTS)/6_final.odb
+	$(PYTHON) scripts/scan_shift_sim.py --odb $< --build $(ECO_FLOW)/scan_sim

@@ -9,8 +9,22 @@ patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
 # The function checks read the patched copy that make eco-sources writes.
-# The ECO database's files and the [frozen] table against the closed
-# database come with the ECO script, which does not exist yet.
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+# make eco writes the ECO's build folder from the closed level's. The
+# synthesized netlist is the patched RTL's, which the ECO's cones copy.
+[files]
+synth = "$eco/synth/results/asap7/manaus_sf/base/1_2_yosys.v"
+odb   = "$eco/results/asap7/manaus_sf/base/6_final.odb"
+gds   = "$eco/results/asap7/manaus_sf/base/6_final.gds"
+
+# The closed level's build folder and the ECO's, which a run may name with
+# -D flow=FOLDER -D eco=FOLDER
+[vars]
+flow = "build/flow"
+eco  = "build/eco_flow"
 
 # ----------------------------------------------------------------------------
 # Modes
