@@ -18,9 +18,10 @@ import odb
 
 GROUP_BITS = 512
 BIASES     = [0.5, 0.5, 0.25, 0.75, 1 / 16, 15 / 16, 1 / 64, 63 / 64]
-WIDTH      = GROUP_BITS * len(BIASES)
+MIXED      = 8
+WIDTH      = GROUP_BITS * (len(BIASES) + MIXED)
 MASK       = (1 << WIDTH) - 1
-RARE       = 8
+RARE       = 32
 SYNCHRONIZERS = ("u_rst_sync_core.", "u_rst_sync_axi.")
 INSERT_CELLS  = ["INVx1", "NAND2x1", "NOR2x1", "AND2x2", "OR2x2", "AO21x1", "OA21x2", "AOI21x1",
                  "OAI21x1", "AO22x1", "AOI22x1", "OA22x2", "OAI22x1"]
@@ -160,7 +161,10 @@ def random_word(key):
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
     generator = random.Random(seed)
     word = 0
-    for group, bias in enumerate(BIASES):
+    # Groups of one bias for all inputs, then groups in which each input
+    # draws its own, so that one way can be active while the others are not.
+    biases = BIASES + [generator.choice(BIASES[2:]) for _ in range(MIXED)]
+    for group, bias in enumerate(biases):
         depth = max(1, round(-math.log2(min(bias, 1 - bias))))
         bits = (1 << GROUP_BITS) - 1
         for _ in range(depth):
@@ -225,6 +229,38 @@ def simulate(netlist, held, forced=None):
 def rare(word):
     ones = bin(word).count("1")
     return ones < RARE or ones > WIDTH - RARE
+
+
+def rare_cones(netlist, values):
+    """Nets whose cone holds a rarely toggling net, where random patterns
+    cannot tell two functions apart."""
+    result = {}
+    for start in values:
+        stack = [start]
+        while stack:
+            current = stack[-1]
+            if current in result:
+                stack.pop()
+                continue
+            if rare(values.get(current, 0)):
+                result[current] = True
+                stack.pop()
+                continue
+            source = netlist.driver.get(current)
+            if source is None or source[0] == "port" or netlist.kind[source[0]] != "logic":
+                result[current] = False
+                stack.pop()
+                continue
+            inputs = [iterm.getNet().getName() for iterm in netlist.insts[source[0]].getITerms()
+                      if iterm.isInputSignal() and iterm.getNet() is not None
+                      and iterm.getNet().getSigType() not in ("POWER", "GROUND")]
+            missing = [name for name in inputs if name not in result]
+            if missing:
+                stack.extend(missing)
+                continue
+            result[current] = any(result[name] for name in inputs)
+            stack.pop()
+    return result
 
 
 # ----------------------------------------------------------------------------
@@ -339,8 +375,9 @@ def main():
 
     def match_table():
         table = {}
+        closed_rare = rare_cones(closed, closed_values)
         for net, word in closed_values.items():
-            if rare(word):
+            if closed_rare.get(net, True):
                 continue
             source = closed.driver.get(net)
             if source is None or (source[0] != "port" and closed.kind[source[0]] not in ("logic", "anchor")):
@@ -349,6 +386,7 @@ def main():
                 table[word] = net
         return table
 
+    patched_rare = rare_cones(patched, patched_values)
     by_word = match_table()
 
     # Copy of the patched cones down to matching nets
@@ -385,7 +423,7 @@ def main():
         elif source is not None and source[0] not in new_flops and len(support(patched_net)) == 1 \
                 and insert_gate(patched_net) is not None:
             net = net_map[patched_net]
-        elif word in by_word and not rare(word):
+        elif word in by_word and not patched_rare.get(patched_net, True):
             net = block.findNet(by_word[word])
             if net is None:
                 raise EcoError(f"closed net {by_word[word]} not found")
@@ -406,15 +444,23 @@ def main():
     # that net stays as it is.
     def insert_gate(patched_net, target=None):
         word = patched_values[patched_net] if target is None else target
-        if target is None and word in by_word and not rare(word):
+        if target is None and word in by_word and not patched_rare.get(patched_net, True):
+            return None
+        if patched_rare.get(patched_net, True):
             return None
         flop = next(iter(support(patched_net)))
         flop_net = flop_output(flop)
         literals = [(flop_net, random_word(flop + "/QN"), None), (None, ~random_word(flop + "/QN") & MASK, flop)]
         for cofactor in (cleared[patched_net], set_all[patched_net]):
+            found = False
             for polarity in (cofactor, ~cofactor & MASK):
                 if polarity in by_word and not rare(polarity):
                     literals.append((by_word[polarity], polarity, None))
+                    found = True
+            # A cofactor that simulates as a constant may be a rare event
+            # that no pattern reached, so it is never taken as one.
+            if not found:
+                return None
         best = None
         for cell in INSERT_CELLS:
             master_name = cell + "_ASAP7_75t_R"
@@ -507,7 +553,7 @@ def main():
         source = patched.driver.get(net)
         if source is None or source[0] == "port" or source[0] in new_flops or patched.kind[source[0]] != "logic":
             continue
-        if patched_values[net] in by_word and not rare(patched_values[net]):
+        if patched_values[net] in by_word and not patched_rare.get(net, True):
             continue
         cone.append(net)
         stack.extend(iterm.getNet().getName() for iterm in patched.insts[source[0]].getITerms()
@@ -516,7 +562,7 @@ def main():
     moves = []
     moved_nets = set()
     for net in cone:
-        if len(support(net)) != 1 or rare(cleared[net]):
+        if len(support(net)) != 1 or patched_rare.get(net, True) or rare(cleared[net]):
             continue
         if cleared[net] in by_word:
             closed_net, target = by_word[cleared[net]], patched_values[net]
@@ -572,7 +618,7 @@ def main():
         flop_insts[name].findITerm("D").connect(map_net(patched.pin_net(name, "D")))
         copies[re.sub(r"\\\[\d+\\\]", "", name)] += len(new_insts) - before
 
-    released = []
+    released = [block.findNet(closed_net) for closed_net in moved_nets if block.findNet(closed_net) is not None]
     for name in changed_flops:
         iterm = closed.insts[name].findITerm("D")
         released.append(iterm.getNet())
