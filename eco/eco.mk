@@ -86,7 +86,8 @@ eco-cases-frozen: $(ECO_FROZEN_BUILD)/bench
 # and never written.
 ECO_CLOSED  ?= $(FLOW_BUILD)
 ECO_FLOW    ?= $(abspath build/eco_flow)
-ECO_RTL     ?= $(abspath $(sort $(wildcard $(ECO_BUILD)/rtl/*.sv)))
+ECO_RTL_PATCHED = $(patsubst rtl/%,$(abspath $(ECO_BUILD))/rtl/%,$(RTL_FILES))
+ECO_RTL        ?= $(ECO_RTL_PATCHED)
 ECO_ROUTE_ATTEMPTS ?= 3
 
 ECO_CLOSED_RESULTS = $(ECO_CLOSED)/results/asap7/manaus_sf/base
@@ -108,6 +109,8 @@ eco-netlist: $(ECO_RESULTS)/eco_2_netlist.odb
 eco-place: $(ECO_RESULTS)/eco_3_place.odb
 eco-route: $(ECO_RESULTS)/5_4_routed.odb
 eco-repair: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RTL_PATCHED): $(ECO_BUILD)/patched.stamp ;
 
 # Patched logic, synthesized as the closed design was
 $(ECO_SYNTH): $(ECO_RTL) flow/config.mk

@@ -27,6 +27,39 @@ flow = "build/flow"
 eco  = "build/eco_flow"
 
 # ----------------------------------------------------------------------------
+# Frozen against the closed database
+# ----------------------------------------------------------------------------
+# The exceptions are printed by eco/frozen_except.py from the change record
+# that make eco writes (eco_changes.csv beside the ECO's database), a group
+# for each reason. Removed gates keep the closed synthesis's names, so the
+# list belongs to one closed database, and it is printed again when the
+# closed database changes. The list below is the trial's on run R7.
+[frozen]
+start  = "$flow/results/asap7/manaus_sf/base/6_final.odb"
+keep   = ["outline", "pins", "pin_order", "placement"]
+reason = "the late change adds cells beside the error isolation and control registers, and every other cell keeps its place"
+except = [
+    # new cells of the late change, which the closed database lacks (7)
+    "eco_gate*", "u_csr.capture_overflow*", "u_csr.capture_read_data*", "u_csr.capture_set*",
+    "u_csr.capture_valid*", "u_csr.capture_way*", "u_err_iso.uncorrectable_trigger*",
+    # fill taken out beside the new cells and placed again in the gaps left (2)
+    "ECO_FILL_*", "FILLER_*",
+    # gates of the replaced data cones, dead once the copies drive their flops (48)
+    "_44608_", "_45005_", "_45022_", "_45023_",
+    "_45026_", "_45040_", "_45041_", "_45243_",
+    "_45734_", "_45744_", "_45746_", "_45747_",
+    "_45748_", "_45749_", "_49289_", "_49292_",
+    "_49352_", "_49353_", "_49356_", "_49358_",
+    "_49360_", "_49361_", "_49363_", "_49364_",
+    "_49366_", "_49367_", "_49369_", "_49370_",
+    "_49372_", "_49373_", "_49375_", "_49376_",
+    "_49378_", "_49379_", "_49381_", "_49382_",
+    "_49384_", "_49385_", "_49388_", "_49389_",
+    "_49773_", "_49776_", "_49777_", "_49828_",
+    "_49829_", "_49830_", "_50209_", "_50210_",
+]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
