@@ -121,7 +121,7 @@ $(ECO_SYNTH): $(ECO_RTL) flow/config.mk
 # against the patched netlist
 $(ECO_RESULTS)/eco_2_netlist.odb: $(ECO_SYNTH) eco/eco_netlist.py $(ECO_CLOSED_RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/eco_nets_access.txt
+	rm -f $(ECO_RESULTS)/eco_access_pins.txt
 	cp $(ECO_CLOSED_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_closed.odb
 	cp $(ECO_CLOSED_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	openroad -python -exit eco/eco_netlist.py \
@@ -136,13 +136,18 @@ $(ECO_RESULTS)/eco_2_netlist.odb: $(ECO_SYNTH) eco/eco_netlist.py $(ECO_CLOSED_R
 $(ECO_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/eco_2_netlist.odb eco/eco_place.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_place.tcl) RUN_LOG_NAME_STEM=eco_3_place
 
-# A route that stops on DRT-1231 has listed the net of the pin; the next
-# attempt destroys that net's wire as well.
+# A route that stops on DRT-1231 names a pin in its log. The pin is listed,
+# and the next attempt destroys the wire of its net as well.
+ECO_ROUTE_LOG = $(ECO_FLOW)/logs/asap7/manaus_sf/base/eco_4_route
+
 $(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb eco/eco_route.tcl
 	rm -f $@
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_4_route_$$attempt && break; \
-	    grep -q "FLW-0953" $(ECO_FLOW)/logs/asap7/manaus_sf/base/eco_4_route_$$attempt.log || exit 1; \
+	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_ROUTE_LOG)_$$attempt.log \
+	        | sort -u > $(ECO_RESULTS)/eco_access_pins.new; \
+	    test -s $(ECO_RESULTS)/eco_access_pins.new || exit 1; \
+	    cat $(ECO_RESULTS)/eco_access_pins.new >> $(ECO_RESULTS)/eco_access_pins.txt; \
 	done
 	test -s $@
 

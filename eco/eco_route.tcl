@@ -29,19 +29,35 @@ proc wire_shapes {block} {
     return $shapes
 }
 
-# The ECO's nets, and those that an earlier attempt's DRT-1231 named
-set eco_nets [lsort -unique [concat [read_names $::env(RESULTS_DIR)/eco_nets.txt] \
-                                    [read_names $::env(RESULTS_DIR)/eco_nets_access.txt]]]
+# Fill goes before the route and comes back after it, as in the flow, since
+# the router's pin access met fill beside untouched flops and stopped with
+# DRT-1231 on their scan enable pins.
+set fill_masters $::env(FILL_CELLS)
+set fill_count 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+        odb::dbInst_destroy $inst
+        incr fill_count
+    }
+}
+utl::info FLW 955 "eco_route: $fill_count fill cells removed"
+
+# The ECO's nets, and the nets of pins that an earlier attempt's DRT-1231
+# named
+set eco_nets [read_names $::env(RESULTS_DIR)/eco_nets.txt]
+foreach pin_name [read_names $::env(RESULTS_DIR)/eco_access_pins.txt] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 952 "eco_route: no net on pin $pin_name"
+    }
+    lappend eco_nets [[$iterm getNet] getName]
+}
+set eco_nets [lsort -unique $eco_nets]
 set before [wire_shapes $block]
 
 # ------------------------------------------------------------------------------
 #  Global route
 # ------------------------------------------------------------------------------
-
-# Access points for every pin, not only those of the new cells. Without
-# them the router stops with DRT-1231 on an untouched net that it rips up
-# near an old marker.
-pin_access
 
 # A net's wire is destroyed and one of its pins connected again, so that the
 # incremental router sees the net as changed.
@@ -66,28 +82,15 @@ utl::info FLW 951 "eco_route: $count nets to route"
 #  Detailed route
 # ------------------------------------------------------------------------------
 
-# A pin that loses its access point stops the router with DRT-1231. Its net
-# is listed, and make runs this stage again with that net's wire destroyed.
-set status [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_4_route_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-} message]
-if {$status} {
-    if {[regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-        set pin_name [string map {"\\" ""} $pin_name]
-        set iterm [$block findITerm [string map {"[" "\\[" "]" "\\]"} $pin_name]]
-        if {$iterm eq "NULL"} { set iterm [$block findITerm $pin_name] }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            utl::error FLW 952 "eco_route: DRT-1231 on $pin_name, whose net is not found"
-        }
-        set stream [open $::env(RESULTS_DIR)/eco_nets_access.txt a]
-        puts $stream [[$iterm getNet] getName]
-        close $stream
-        utl::error FLW 953 "eco_route: DRT-1231 on $pin_name, net [[$iterm getNet] getName] listed for the next attempt"
-    }
-    error $message
-}
+# A pin that loses its access point stops the router with DRT-1231. make
+# lists the pin from the log and runs this stage again with its net's wire
+# destroyed too.
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_4_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+filler_placement $fill_masters
+check_placement
 
 # ------------------------------------------------------------------------------
 #  Record
