@@ -21,8 +21,9 @@ chain. Its router and DRC deck left no marker, every clock pin was under
 60 ps, and the static IR drop was 1.47% (VDD) and 1.53% (VSS). The misses
 stand in `signoff/pending`. The RTL is frozen at commit 2df606b, after the
 walk change of review finding L2 (2c4547e), and the outline is fixed. Run
-R8, the first `make signoff` of that RTL with the flow of this release's
-changes, had no verdict when this was written.
+R8, the first `make signoff` of the walk change with the new keep-out
+obstructions, split clock gates and late change provisions (commit
+9c3cd73), had no verdict when this was written.
 
 ## Targets and results
 
@@ -79,9 +80,10 @@ behind the scrub's write. It is listed here as a known survivor.
 - The project's clock report put the axi_clk mean 30.6 ps after the clk
   mean at SS (limit 30 ps, run R7).
 - The late change's function is specified (interface, sections 6.4 and
-  11) and exists as RTL and bench patches in `eco/` with their own checks;
-  the physical ECO on the closed database, its `[frozen]` table and its
-  sign-off are not done.
+  11) and exists as RTL and bench patches in `eco/` with their own checks.
+  The physical ECO (`make eco`) has been tried on run R7's routed database
+  up to placement (record *E3, first trial of the ECO on run R7*); its
+  routing, repair, GDS and sign-off, and the hand-off views, are not done.
 - Mutant draws other than sign-off's default seed leave more survivors on
   the closed design (seed 2: 22 of 30, 13 of 20 in control), all in logic
   that the late change does not touch. Those survivors have no better test
