@@ -50,6 +50,8 @@ R6b   R6 +      GDS,      +7.9    0.0     +5.0    0        1     6,470 cells
                                                            18 M7
 R7    5adf207   GDS,      +6.2    0.0     -5.5    0        0     6,452 cells
                 sign-off                  (shift)                (56%)
+R8    9c3cd73   GDS,      +5.4    0.0     +8.6    0        0     6,354 cells
+                sign-off                                         (56%)
 P5a   5adf207+  placement -67.6   -1,160  +4.6    not run  not   17,034 (53%)
       cap 85%                                              run
 P5    5adf207+  placement -5.6    -30.8   +3.5    not run  not   17,032 (53%)
@@ -98,4 +100,5 @@ The runs that decided something have a record each.
 - *K1, keep-out obstructions on the M3 track grid* (``k1_keepout_tracks.rst``)
 - *C3, clock gates split at the keep-out* (``c3_gate_split.rst``)
 - *R7, five-cut stacks and leaf buffers at sign-off* (``r7_make_signoff.rst``)
+- *R8, walk change, split gates and provisions* (``r8_make_signoff.rst``)
 - *P5, late change region and spare cells at placement* (``p5_eco_provisions.rst``)

@@ -13,17 +13,18 @@ in it. It is written in SystemVerilog and implemented flat in ASAP7 at
 
 ![Layout of run R7](runs/r7_final.png)
 
-The design is **not signed off**. The latest whole sign-off run, R7
-(`make signoff` from an empty build folder on commit 5adf207, the RTL before
-the walk change), gave SIGNOFF FAIL with one real miss: hold in shift mode
-at FF, -5.5 ps on the scan input `scan_in[7]` into the first flop of its
-chain. Its router and DRC deck left no marker, every clock pin was under
-60 ps, and the static IR drop was 1.47% (VDD) and 1.53% (VSS). The misses
-stand in `signoff/pending`. The RTL is frozen at commit 2df606b, after the
-walk change of review finding L2 (2c4547e), and the outline is fixed. Run
-R8, the first `make signoff` of the walk change with the new keep-out
-obstructions, split clock gates and late change provisions (commit
-9c3cd73), had no verdict when this was written.
+The design is **not signed off**. The latest whole sign-off run, R8
+(`make signoff` from an empty build folder on commit 9c3cd73: the walk
+change, the keep-out obstructions on the track grid, the split clock gates
+and the late change provisions), gave SIGNOFF FAIL with one real miss:
+six data pins over the 320 ps slew limit at SS (worst 341 ps). Setup was
++5.4 ps at SS and hold +8.6 ps at FF in both modes, the router and DRC deck
+left no marker, LVS was clean, every clock pin was under 34 ps at TT, the
+static IR drop was 1.47% (VDD) and 1.53% (VSS), and the project's checks
+passed (record *R8, walk change, split gates and provisions*). The table
+below still gives run R7's figures, the run before. The misses stand in
+`signoff/pending`. The RTL is frozen at commit 2df606b, after the walk
+change of review finding L2 (2c4547e), and the outline is fixed.
 
 ## Targets and results
 
@@ -74,11 +75,10 @@ behind the scrub's write. It is listed here as a known survivor.
 
 ## Open items
 
-- Hold in shift mode at FF on a scan input path (run R7, -5.5 ps). The
-  repair on the routed database swaps threshold voltages only, and a port
-  path has no launching flop to slow.
-- The project's clock report put the axi_clk mean 30.6 ps after the clk
-  mean at SS (limit 30 ps, run R7).
+- Signal slew at SS on six data pins (run R8, worst 341 ps against
+  320 ps). The flow repairs slew on estimates, and the repair on the routed
+  database swaps threshold voltages only. R7's shift-mode hold miss and
+  axi_clk balance miss are met in R8.
 - The late change's function is specified (interface, sections 6.4 and
   11) and exists as RTL and bench patches in `eco/` with their own checks.
   The physical ECO (`make eco`) has been tried on run R7's routed database
