@@ -42,11 +42,22 @@ foreach inst [$block getInsts] {
 utl::info FLW 955 "eco_route: $fill_count fill cells removed"
 
 # eco_hold.py has made every other routed net special, with its wiring
-# copied into special wires. The router destroys the regular wire of a
-# special net, so each held wire is detached from its net for the route and
-# attached again after it.
+# copied into special wires.
 set held [read_names $::env(RESULTS_DIR)/eco_held_nets.txt]
 set before [wire_shapes $block $held]
+
+# ------------------------------------------------------------------------------
+#  Route
+# ------------------------------------------------------------------------------
+
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_4_congestion.rpt -verbose
+
+# The global router counts a net's regular wire as used tracks and ignores
+# the special wires of a signal net, so the held wires stay attached for
+# it. The detailed router destroys the regular wire of a special net, so
+# each held wire is detached for the detailed route and attached again
+# after it. Detached for both, the guides of run R9E led through full
+# tracks and the route stopped at 494 markers.
 set detached [dict create]
 foreach name $held {
     set wire [[$block findNet $name] getWire]
@@ -55,12 +66,6 @@ foreach name $held {
         dict set detached $name $wire
     }
 }
-
-# ------------------------------------------------------------------------------
-#  Route
-# ------------------------------------------------------------------------------
-
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_4_congestion.rpt -verbose
 
 set drc_report $::env(REPORTS_DIR)/eco_4_route_drc.rpt
 detailed_route -output_drc $drc_report \
