@@ -88,11 +88,14 @@ ECO_CLOSED  ?= $(FLOW_BUILD)
 ECO_FLOW    ?= $(abspath build/eco_flow)
 ECO_RTL_PATCHED = $(patsubst rtl/%,$(abspath $(ECO_BUILD))/rtl/%,$(RTL_FILES))
 ECO_RTL        ?= $(ECO_RTL_PATCHED)
-ECO_ROUTE_ATTEMPTS ?= 3
+ECO_ROUTE_ATTEMPTS ?= 5
 # Held wires cannot move, so a marker beside one stays until its net is
-# routed too. Trial E4 on run R8 was at 82 markers from the 8th iteration
-# on; an attempt stops after 10, and the next routes the markers' nets.
+# routed too. An attempt stops after 10 iterations, and the next routes the
+# markers' nets and every net with a wire within ECO_ROUTE_RADIUS um of a
+# marker, since the markers' own nets alone had no room to move among the
+# held wires (run R9F: 4 markers, then 20 with their nets alone).
 ECO_ROUTE_ITERATIONS ?= 10
+ECO_ROUTE_RADIUS ?= 3
 
 ECO_CLOSED_RESULTS = $(ECO_CLOSED)/results/asap7/manaus_sf/base
 ECO_RESULTS        = $(ECO_FLOW)/results/asap7/manaus_sf/base
@@ -165,12 +168,13 @@ $(ECO_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/eco_2_netlist.odb eco/eco_place.t
 # routes the ECO's nets alone, with the nets whose wires pass over a new
 # cell. A route that stops on DRT-1231 names a pin in its log, and one that
 # leaves a marker names the marker's nets in its report and keeps its
-# database. The next attempt routes those nets alone on that database.
+# database. The next attempt routes those nets and their neighbours on it.
 ECO_ROUTE_LOG = $(ECO_FLOW)/logs/asap7/manaus_sf/base/eco_4_route
 ECO_ROUTE_DRC = $(ECO_FLOW)/reports/asap7/manaus_sf/base/eco_4_route_drc.rpt
 
 $(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb eco/eco_hold.py eco/eco_route.tcl
 	rm -f $@ $(ECO_ROUTE_DRC) $(ECO_RESULTS)/eco_4_partial.odb $(ECO_RESULTS)/eco_4_routed_*.txt \
+	    $(ECO_RESULTS)/eco_4_markers_*.rpt \
 	    $(ECO_RESULTS)/eco_route_attempts.txt
 	: > $(ECO_RESULTS)/eco_access_pins.txt
 	: > $(ECO_RESULTS)/eco_release_nets.txt
@@ -178,6 +182,8 @@ $(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb eco/eco_hold.py ec
 	    if [ -f $(ECO_RESULTS)/eco_4_partial.odb ]; then \
 	        mv $(ECO_RESULTS)/eco_4_partial.odb $(ECO_RESULTS)/eco_4_start.odb; \
 	        start="--odb $(ECO_RESULTS)/eco_4_start.odb --route $(ECO_RESULTS)/eco_release_nets.txt"; \
+	        markers=$(ECO_RESULTS)/eco_4_markers_$$((attempt - 1)).rpt; \
+	        if [ -f $$markers ]; then start="$$start --markers $$markers --radius $(ECO_ROUTE_RADIUS)"; fi; \
 	    else \
 	        start="--odb $(ECO_RESULTS)/eco_3_place.odb --route $(ECO_RESULTS)/eco_nets.txt --changes $(ECO_RESULTS)/eco_changes.csv"; \
 	    fi; \
@@ -196,6 +202,7 @@ $(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb eco/eco_hold.py ec
 	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_ROUTE_LOG)_$$attempt.log \
 	        | sort -u > $(ECO_RESULTS)/eco_access_pins.txt; \
 	    if [ -f $(ECO_ROUTE_DRC) ]; then \
+	        cp $(ECO_ROUTE_DRC) $(ECO_RESULTS)/eco_4_markers_$$attempt.rpt; \
 	        sed -n 's/^[[:space:]]*srcs: //p' $(ECO_ROUTE_DRC) | tr ' ' '\n' | sed -n 's/^net://p' \
 	            | grep -v -x -e VDD -e VSS | sort -u > $(ECO_RESULTS)/eco_release_nets.txt; \
 	    fi; \

@@ -64,6 +64,81 @@ def read_patches(block, path):
     return patches
 
 
+MARKER = re.compile(r"bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\s*\) - \(\s*(-?[\d.]+),\s*(-?[\d.]+)\s*\)")
+
+
+def read_markers(path, units):
+    if path is None:
+        return []
+    boxes = []
+    with open(path) as stream:
+        for line in stream:
+            if "bbox" not in line:
+                continue
+            match = MARKER.search(line)
+            if match is None:
+                raise SystemExit(f"eco_hold: unparsed marker in {path}: {line.strip()}")
+            x1, y1, x2, y2 = (round(float(value) * units) for value in match.groups())
+            boxes.append((x1, y1, x2, y2))
+    if not boxes:
+        raise SystemExit(f"eco_hold: no marker in {path}")
+    return boxes
+
+
+def shape_layer(shape):
+    if shape.isVia():
+        via = shape.getTechVia() or shape.getVia()
+        return via.getBottomLayer().getName()
+    return shape.getTechLayer().getName()
+
+
+def release_near(block, route, boxes, margin, layers):
+    """Destroy the wire of every signal net that has a shape within margin
+    of a box, on the given layers or any, and add the net to route."""
+    if not boxes:
+        return 0
+    bucket = 2 * block.getDbUnitsPerMicron()
+    buckets = {}
+    for box in boxes:
+        for column in range((box[0] - margin) // bucket, (box[2] + margin) // bucket + 1):
+            for row in range((box[1] - margin) // bucket, (box[3] + margin) // bucket + 1):
+                buckets.setdefault((column, row), []).append(box)
+
+    def near(shape):
+        if layers is not None and shape_layer(shape) not in layers:
+            return False
+        x_min, y_min, x_max, y_max = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+        for column in range(x_min // bucket, x_max // bucket + 1):
+            for row in range(y_min // bucket, y_max // bucket + 1):
+                for box in buckets.get((column, row), []):
+                    if (x_min < box[2] + margin and x_max > box[0] - margin
+                            and y_min < box[3] + margin and y_max > box[1] - margin):
+                        return True
+        return False
+
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths = odb.dbWirePathItr()
+    released = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
+            continue
+        if net.getName() in route or net.getWire() is None:
+            continue
+        paths.begin(net.getWire())
+        found = False
+        while not found and paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                if near(path_shape.shape):
+                    found = True
+                    break
+        if found:
+            route.add(net.getName())
+            odb.dbWire_destroy(net.getWire())
+            released += 1
+    return released
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
@@ -72,6 +147,8 @@ def main():
     parser.add_argument("--release")
     parser.add_argument("--access-pins")
     parser.add_argument("--changes")
+    parser.add_argument("--markers")
+    parser.add_argument("--radius", type=float, default=3.0)
     parser.add_argument("--held", required=True)
     parser.add_argument("--routed", required=True)
     arguments = parser.parse_args()
@@ -98,58 +175,22 @@ def main():
 
     # Wires that pass over a new cell on M1 and M2 would leave its pins no
     # access, so their nets are routed again as well.
+    units = block.getDbUnitsPerMicron()
     new_boxes = []
     with open(arguments.changes or "/dev/null") as stream:
         for line in stream:
             fields = line.split(",")
             if fields[0] == "added":
-                new_boxes.append(block.findInst(fields[1]).getBBox())
-    bucket = 2 * block.getDbUnitsPerMicron()
-    margin = block.getDbUnitsPerMicron() // 10
-    buckets = {}
-    for box in new_boxes:
-        for column in range((box.xMin() - margin) // bucket, (box.xMax() + margin) // bucket + 1):
-            for row in range((box.yMin() - margin) // bucket, (box.yMax() + margin) // bucket + 1):
-                buckets.setdefault((column, row), []).append(box)
-    low_layers = {"M1", "M2", "V1"}
+                box = block.findInst(fields[1]).getBBox()
+                new_boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    crossing = release_near(block, route, new_boxes, units // 10, {"M1", "M2", "V1"})
 
-    def over_new_cell(shape):
-        if shape.isVia():
-            via = shape.getTechVia() or shape.getVia()
-            layer = via.getBottomLayer().getName()
-        else:
-            layer = shape.getTechLayer().getName()
-        if layer not in low_layers:
-            return False
-        x_min, y_min, x_max, y_max = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
-        for column in range(x_min // bucket, x_max // bucket + 1):
-            for row in range(y_min // bucket, y_max // bucket + 1):
-                for box in buckets.get((column, row), []):
-                    if (x_min < box.xMax() + margin and x_max > box.xMin() - margin
-                            and y_min < box.yMax() + margin and y_max > box.yMin() - margin):
-                        return True
-        return False
-
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    paths = odb.dbWirePathItr()
-    crossing = 0
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
-            continue
-        if net.getName() in route or net.getWire() is None:
-            continue
-        paths.begin(net.getWire())
-        found = False
-        while not found and paths.getNextPath(path):
-            while paths.getNextShape(path_shape):
-                if over_new_cell(path_shape.shape):
-                    found = True
-                    break
-        if found:
-            route.add(net.getName())
-            odb.dbWire_destroy(net.getWire())
-            crossing += 1
+    # A marker of an earlier attempt sits among held wires that its nets
+    # could not pass (run R9F: the poison clock roots beside the ECO's
+    # cells). Every net with a wire within the radius of one is routed
+    # again too, so that the router can move the neighbours.
+    marker_boxes = read_markers(arguments.markers, units)
+    nearby = release_near(block, route, marker_boxes, int(arguments.radius * units), None)
 
     # The closed route's guides would send the router to the held nets.
     for net in block.getNets():
@@ -175,6 +216,9 @@ def main():
     # the detailed router keeps as it is and routes around. The router
     # otherwise reroutes the whole block from its guides, two hours here.
     patches = read_patches(block, arguments.out + ".def")
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths = odb.dbWirePathItr()
     held = []
     boxes = 0
     patch_count = 0
@@ -210,6 +254,7 @@ def main():
             stream.write(name + "\n")
     odb.write_db(db, arguments.out)
     print(f"eco_hold: {len(route)} nets to route, {crossing} of them over new cells, "
+          f"{nearby} near the markers, "
           f"{len(held)} nets held in {boxes} shapes and {patch_count} patches")
     return 0
 

@@ -92,7 +92,7 @@ foreach name $held {
 
 # A marker that needs a held wire moved stops the stage. The database is
 # kept, make lists the markers' nets from the report, and the next attempt
-# routes those nets alone on it.
+# routes those nets and every net near a marker on it.
 set markers 0
 set stream [open $drc_report r]
 while {[gets $stream line] >= 0} {

@@ -135,3 +135,10 @@ reason = "AXI reset, asserted asynchronously, released by the synchronizer"
 [[goal]]
 figure = "bench_ue_retire_cycles"
 max    = 4
+
+# The change adds about 520 cells and sweeps about 100 to the closed
+# database's 43,088 placed cells (run R9b). Two percent over that bounds
+# the ECO's own instance count.
+[[goal]]
+figure = "placed_cells"
+max    = 43950
