@@ -74,8 +74,9 @@ test-sim: place
 # ----------------------------------------------------------------------------
 # Both levels from synthesis to GDS, the closed design and the late change's
 # ECO on its database, the signoff command on each, their hand-off views and
-# the project's own checks. Every check runs even after an earlier one
-# fails, and the target fails if any did.
+# the project's own checks. The two levels run side by side once the closed
+# database is built. Every check runs even after an earlier one fails, and
+# the target fails if any did.
 PROJECT_CHECKS = scan-sim reset-sim clock-report vt-share check-fails-sim check-fails-clock worst-paths
 
 # $(1) configuration, $(2) level, $(3) folder definitions
@@ -85,18 +86,26 @@ define signoff_level
 	test $${PIPESTATUS[0]} -eq 0
 endef
 
-signoff: handoff-views handoff-eco-views
-	status=0; \
-	{ $(call signoff_level,$(CONFIG),manaus_sf,-D flow=$(FLOW_BUILD)); } || status=1; \
-	{ $(call signoff_level,$(ECO_CONFIG),manaus_sf_eco,-D flow=$(FLOW_BUILD) -D eco=$(ECO_FLOW)); } || status=1; \
-	$(MAKE) --no-print-directory -k handoff handoff-eco || status=1; \
-	$(MAKE) --no-print-directory -k project-checks || status=1; \
-	$(MAKE) --no-print-directory -k eco-project-checks || status=1; \
-	exit $$status
+.PHONY: signoff-closed signoff-eco
+
+signoff:
+	$(MAKE) --no-print-directory -k -j2 signoff-closed signoff-eco
 
 # Renews runs/signoff.csv, the figures that later runs are held to.
-signoff-record: SIGNOFF_ARGS = --record
-signoff-record: signoff
+signoff-record:
+	$(MAKE) --no-print-directory -k -j2 signoff-closed signoff-eco SIGNOFF_ARGS=--record
+
+signoff-closed: handoff-views
+	status=0; \
+	{ $(call signoff_level,$(CONFIG),manaus_sf,-D flow=$(FLOW_BUILD)); } || status=1; \
+	$(MAKE) --no-print-directory -k handoff project-checks || status=1; \
+	exit $$status
+
+signoff-eco: handoff-eco-views
+	status=0; \
+	{ $(call signoff_level,$(ECO_CONFIG),manaus_sf_eco,-D flow=$(FLOW_BUILD) -D eco=$(ECO_FLOW)); } || status=1; \
+	$(MAKE) --no-print-directory -k handoff-eco eco-project-checks || status=1; \
+	exit $$status
 
 handoff:
 	$(call handoff_signoff,$(RESULTS),$(ORFS),$(HANDOFF),build/signoff/manaus_sf)
