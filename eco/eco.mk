@@ -90,11 +90,12 @@ ECO_RTL_PATCHED = $(patsubst rtl/%,$(abspath $(ECO_BUILD))/rtl/%,$(RTL_FILES))
 ECO_RTL        ?= $(ECO_RTL_PATCHED)
 ECO_ROUTE_ATTEMPTS ?= 5
 # Held wires cannot move, so a marker beside one stays until its net is
-# routed too. An attempt stops after 10 iterations, and the next routes the
+# routed too. An attempt stops after 20 iterations (R9F's first went from 34
+# markers to 4 in its last two of 10), and the next routes the
 # markers' nets and every net with a wire within ECO_ROUTE_RADIUS um of a
 # marker, since the markers' own nets alone had no room to move among the
 # held wires (run R9F: 4 markers, then 20 with their nets alone).
-ECO_ROUTE_ITERATIONS ?= 10
+ECO_ROUTE_ITERATIONS ?= 20
 ECO_ROUTE_RADIUS ?= 3
 
 ECO_CLOSED_RESULTS = $(ECO_CLOSED)/results/asap7/manaus_sf/base

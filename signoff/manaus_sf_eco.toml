@@ -33,7 +33,9 @@ eco  = "build/eco_flow"
 # that make eco writes (eco_changes.csv beside the ECO's database), a group
 # for each reason. Removed gates keep the closed synthesis's names, so the
 # list belongs to one closed database, and it is printed again when the
-# closed database changes. The list below is the trial's on run R7.
+# closed database changes. The list below is the ECO's on run R9b's
+# database. A resized cell keeps its place, so the repair's swaps need no
+# entry for placement.
 [frozen]
 start  = "$flow/results/asap7/manaus_sf/base/6_final.odb"
 keep   = ["outline", "pins", "pin_order", "placement"]
@@ -44,19 +46,31 @@ except = [
     "u_csr.capture_valid*", "u_csr.capture_way*", "u_err_iso.uncorrectable_trigger*",
     # fill taken out beside the new cells and placed again in the gaps left (2)
     "ECO_FILL_*", "FILLER_*",
-    # gates of the replaced data cones, dead once the copies drive their flops (48)
-    "_44608_", "_45005_", "_45022_", "_45023_",
-    "_45026_", "_45040_", "_45041_", "_45243_",
-    "_45734_", "_45744_", "_45746_", "_45747_",
-    "_45748_", "_45749_", "_49289_", "_49292_",
-    "_49352_", "_49353_", "_49356_", "_49358_",
-    "_49360_", "_49361_", "_49363_", "_49364_",
-    "_49366_", "_49367_", "_49369_", "_49370_",
-    "_49372_", "_49373_", "_49375_", "_49376_",
-    "_49378_", "_49379_", "_49381_", "_49382_",
-    "_49384_", "_49385_", "_49388_", "_49389_",
-    "_49773_", "_49776_", "_49777_", "_49828_",
-    "_49829_", "_49830_", "_50209_", "_50210_",
+    # gates of the replaced data cones, dead once the copies drive their flops (96)
+    "_45985_", "_46001_", "_46017_", "_46032_",
+    "_46036_", "_46048_", "_46064_", "_46080_",
+    "_46095_", "_46112_", "_46128_", "_46142_",
+    "_46160_", "_46177_", "_46191_", "_46207_",
+    "_46649_", "_46651_", "_46652_", "_46654_",
+    "_46655_", "_46656_", "_46657_", "_46659_",
+    "_46660_", "_46661_", "_46662_", "_46663_",
+    "_46664_", "_46665_", "_46666_", "_46667_",
+    "_46668_", "_46669_", "_46670_", "_46671_",
+    "_46672_", "_46673_", "_46674_", "_46675_",
+    "_46676_", "_46677_", "_46678_", "_46679_",
+    "_46680_", "_46681_", "_46682_", "_46683_",
+    "_46684_", "_46701_", "_46702_", "_46703_",
+    "_46704_", "_46706_", "_46707_", "_46709_",
+    "_46710_", "_46711_", "_46712_", "_46713_",
+    "_46714_", "_46715_", "_48482_", "_48485_",
+    "_48545_", "_48546_", "_48549_", "_48551_",
+    "_48553_", "_48554_", "_48556_", "_48557_",
+    "_48559_", "_48560_", "_48562_", "_48563_",
+    "_48565_", "_48566_", "_48568_", "_48569_",
+    "_48571_", "_48572_", "_48574_", "_48575_",
+    "_48577_", "_48578_", "_48580_", "_48581_",
+    "_48663_", "_48664_", "_48941_", "_48988_",
+    "_48989_", "_48990_", "place4174", "place4294",
 ]
 
 # ----------------------------------------------------------------------------
