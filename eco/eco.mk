@@ -168,28 +168,40 @@ $(ECO_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/eco_2_netlist.odb eco/eco_place.t
 # Every wire that the ECO leaves is held as special wiring, and the router
 # routes the ECO's nets alone, with the nets whose wires pass over a new
 # cell. A route that stops on DRT-1231 names a pin in its log, and one that
-# leaves a marker names the marker's nets in its report and keeps its
-# database. The next attempt routes those nets and their neighbours on it.
+# leaves a marker keeps its database and report, numbered by attempt. The
+# next attempt routes the markers' signal nets and their neighbours on it.
+# A route that ends its attempts with markers left resumes from its last
+# database when make runs again, unless the placement has changed since.
 ECO_ROUTE_LOG = $(ECO_FLOW)/logs/asap7/manaus_sf/base/eco_4_route
 ECO_ROUTE_DRC = $(ECO_FLOW)/reports/asap7/manaus_sf/base/eco_4_route_drc.rpt
 
 $(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb eco/eco_hold.py eco/eco_route.tcl
-	rm -f $@ $(ECO_ROUTE_DRC) $(ECO_RESULTS)/eco_4_partial.odb $(ECO_RESULTS)/eco_4_routed_*.txt \
-	    $(ECO_RESULTS)/eco_4_markers_*.rpt \
-	    $(ECO_RESULTS)/eco_route_attempts.txt
-	: > $(ECO_RESULTS)/eco_access_pins.txt
-	: > $(ECO_RESULTS)/eco_release_nets.txt
-	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	    if [ -f $(ECO_RESULTS)/eco_4_partial.odb ]; then \
-	        mv $(ECO_RESULTS)/eco_4_partial.odb $(ECO_RESULTS)/eco_4_start.odb; \
-	        start="--odb $(ECO_RESULTS)/eco_4_start.odb --route $(ECO_RESULTS)/eco_release_nets.txt"; \
-	        markers=$(ECO_RESULTS)/eco_4_markers_$$((attempt - 1)).rpt; \
-	        if [ -f $$markers ]; then start="$$start --markers $$markers --radius $(ECO_ROUTE_RADIUS)"; fi; \
+	rm -f $@ $(ECO_ROUTE_DRC) $(ECO_RESULTS)/eco_4_partial.odb
+	last=0; \
+	for number in $$(seq 1 $$(ls $(ECO_RESULTS)/eco_4_markers_*.rpt 2>/dev/null | wc -l)); do \
+	    if [ $(ECO_RESULTS)/eco_4_attempt_$$number.odb -nt $(ECO_RESULTS)/eco_3_place.odb \
+	         -a -f $(ECO_RESULTS)/eco_4_markers_$$number.rpt ]; then last=$$number; else break; fi; \
+	done; \
+	if [ $$last -eq 0 ]; then \
+	    rm -f $(ECO_RESULTS)/eco_4_attempt_*.odb $(ECO_RESULTS)/eco_4_markers_*.rpt \
+	        $(ECO_RESULTS)/eco_4_routed_*.txt $(ECO_RESULTS)/eco_route_attempts.txt; \
+	    : > $(ECO_RESULTS)/eco_access_pins.txt; \
+	else \
+	    echo "eco route: resumes after attempt $$last"; \
+	    for list in $(ECO_RESULTS)/eco_4_routed_*.txt; do \
+	        number=$${list##*_}; number=$${number%.txt}; \
+	        if [ $$number -gt $$last ]; then rm -f $$list; fi; \
+	    done; \
+	fi; \
+	for attempt in $$(seq $$((last + 1)) $$((last + $(ECO_ROUTE_ATTEMPTS)))); do \
+	    previous=$$((attempt - 1)); \
+	    if [ -f $(ECO_RESULTS)/eco_4_attempt_$$previous.odb -a -f $(ECO_RESULTS)/eco_4_markers_$$previous.rpt ]; then \
+	        start="--odb $(ECO_RESULTS)/eco_4_attempt_$$previous.odb --route /dev/null"; \
+	        start="$$start --markers $(ECO_RESULTS)/eco_4_markers_$$previous.rpt --radius $(ECO_ROUTE_RADIUS)"; \
 	    else \
 	        start="--odb $(ECO_RESULTS)/eco_3_place.odb --route $(ECO_RESULTS)/eco_nets.txt --changes $(ECO_RESULTS)/eco_changes.csv"; \
 	    fi; \
-	    openroad -python -exit eco/eco_hold.py $$start \
-	        --release $(ECO_RESULTS)/eco_release_nets.txt --access-pins $(ECO_RESULTS)/eco_access_pins.txt \
+	    openroad -python -exit eco/eco_hold.py $$start --access-pins $(ECO_RESULTS)/eco_access_pins.txt \
 	        --out $(ECO_RESULTS)/eco_4_held.odb --held $(ECO_RESULTS)/eco_held_nets.txt \
 	        --routed $(ECO_RESULTS)/eco_4_routed_$$attempt.txt \
 	        > $(ECO_RESULTS)/eco_4_hold_$$attempt.log 2>&1 \
@@ -198,17 +210,15 @@ $(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb eco/eco_hold.py ec
 	    rm -f $(ECO_ROUTE_DRC); \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_4_route_$$attempt \
 	        DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) && break; \
-	    : > $(ECO_RESULTS)/eco_release_nets.txt; \
-	    : > $(ECO_RESULTS)/eco_access_pins.txt; \
 	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_ROUTE_LOG)_$$attempt.log \
 	        | sort -u > $(ECO_RESULTS)/eco_access_pins.txt; \
-	    if [ -f $(ECO_ROUTE_DRC) ]; then \
+	    if [ -f $(ECO_ROUTE_DRC) -a -f $(ECO_RESULTS)/eco_4_partial.odb ]; then \
 	        cp $(ECO_ROUTE_DRC) $(ECO_RESULTS)/eco_4_markers_$$attempt.rpt; \
-	        sed -n 's/^[[:space:]]*srcs: //p' $(ECO_ROUTE_DRC) | tr ' ' '\n' | sed -n 's/^net://p' \
-	            | grep -v -x -e VDD -e VSS | sort -u > $(ECO_RESULTS)/eco_release_nets.txt; \
+	        mv $(ECO_RESULTS)/eco_4_partial.odb $(ECO_RESULTS)/eco_4_attempt_$$attempt.odb; \
 	    fi; \
-	    test -s $(ECO_RESULTS)/eco_access_pins.txt -o -s $(ECO_RESULTS)/eco_release_nets.txt || exit 1; \
-	    cat $(ECO_RESULTS)/eco_access_pins.txt $(ECO_RESULTS)/eco_release_nets.txt \
+	    test -s $(ECO_RESULTS)/eco_access_pins.txt -o -f $(ECO_RESULTS)/eco_4_markers_$$attempt.rpt || exit 1; \
+	    { echo "attempt $$attempt"; cat $(ECO_RESULTS)/eco_access_pins.txt; \
+	      grep -h "srcs:" $(ECO_RESULTS)/eco_4_markers_$$attempt.rpt 2>/dev/null; } \
 	        >> $(ECO_RESULTS)/eco_route_attempts.txt; \
 	done
 	test -s $@

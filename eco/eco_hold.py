@@ -68,21 +68,26 @@ MARKER = re.compile(r"bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\s*\) - \(\s*(-?[\d.]+
 
 
 def read_markers(path, units):
+    """Each marker of a router report as its box and the names of its nets."""
     if path is None:
         return []
-    boxes = []
+    markers = []
+    nets = []
     with open(path) as stream:
         for line in stream:
+            if "srcs:" in line:
+                nets = [word[4:] for word in line.split() if word.startswith("net:")]
+                continue
             if "bbox" not in line:
                 continue
             match = MARKER.search(line)
             if match is None:
                 raise SystemExit(f"eco_hold: unparsed marker in {path}: {line.strip()}")
             x1, y1, x2, y2 = (round(float(value) * units) for value in match.groups())
-            boxes.append((x1, y1, x2, y2))
-    if not boxes:
+            markers.append(((x1, y1, x2, y2), nets))
+    if not markers:
         raise SystemExit(f"eco_hold: no marker in {path}")
-    return boxes
+    return markers
 
 
 def shape_layer(shape):
@@ -92,7 +97,7 @@ def shape_layer(shape):
     return shape.getTechLayer().getName()
 
 
-def release_near(block, route, boxes, margin, layers):
+def release_near(block, route, boxes, margin, layers, skip_clocks=False):
     """Destroy the wire of every signal net that has a shape within margin
     of a box, on the given layers or any, and add the net to route."""
     if not boxes:
@@ -124,6 +129,8 @@ def release_near(block, route, boxes, margin, layers):
         if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
             continue
         if net.getName() in route or net.getWire() is None:
+            continue
+        if skip_clocks and net.getSigType() == "CLOCK":
             continue
         paths.begin(net.getWire())
         found = False
@@ -187,10 +194,38 @@ def main():
 
     # A marker of an earlier attempt sits among held wires that its nets
     # could not pass (run R9F: the poison clock roots beside the ECO's
-    # cells). Every net with a wire within the radius of one is routed
-    # again too, so that the router can move the neighbours.
-    marker_boxes = read_markers(arguments.markers, units)
-    nearby = release_near(block, route, marker_boxes, int(arguments.radius * units), None)
+    # cells). Its signal nets and every other signal net with a wire within
+    # the radius are routed again. Clock nets stay held, because rerouted
+    # with their double spacing among held wires they left markers at every
+    # attempt of R9F; a clock net is routed again only where a marker has no
+    # other net to move.
+    markers = read_markers(arguments.markers, units)
+    for box, names in markers:
+        nets = [block.findNet(name) for name in names]
+        if None in nets:
+            print(f"eco_hold: a marker names an unknown net: {' '.join(names)}", file=sys.stderr)
+            return 1
+        nets = [net for net in nets if net.getSigType() not in ("POWER", "GROUND")]
+        signals = [net for net in nets if net.getSigType() != "CLOCK"]
+        for net in signals or nets:
+            if net.getName() not in route:
+                route.add(net.getName())
+                if net.getWire() is not None:
+                    odb.dbWire_destroy(net.getWire())
+    nearby = release_near(block, route, [box for box, names in markers],
+                          int(arguments.radius * units), None, skip_clocks=True)
+
+    # A clock net that is routed again takes the LEF's rules. With its
+    # double spacing among held wires the router left markers that the LEF's
+    # spacing allows (run R10: two clock roots 32 nm apart on M7, and a root
+    # 24 nm from the keep-out on M5), and sign-off holds such nets to the
+    # LEF's spacing.
+    stripped = 0
+    for name in route:
+        net = block.findNet(name)
+        if net.getSigType() == "CLOCK" and net.getNonDefaultRule() is not None:
+            net.setNonDefaultRule(None)
+            stripped += 1
 
     # The closed route's guides would send the router to the held nets.
     for net in block.getNets():
@@ -254,7 +289,7 @@ def main():
             stream.write(name + "\n")
     odb.write_db(db, arguments.out)
     print(f"eco_hold: {len(route)} nets to route, {crossing} of them over new cells, "
-          f"{nearby} near the markers, "
+          f"{nearby} near the markers, {stripped} clock nets without their rule, "
           f"{len(held)} nets held in {boxes} shapes and {patch_count} patches")
     return 0
 
