@@ -12,7 +12,7 @@ Manaus-SF integration notes
 Manaus-SF is one slice of the snoop filter. The processor places one slice
 at each of its 64 mesh stops, beside the last-level-cache home agent. The
 block ``manaus_sf`` is implemented flat in ASAP7, with 16 tag ways and a
-replacement store as SRAM macros and 32,366 synthesized cells (run R9b). It
+replacement store as SRAM macros and 32,366 synthesized cells (run R10). It
 faces the home agent on its west edge and the mesh stop on its north edge.
 The AXI4-Lite master, the clocks, the resets and the tester connect on its
 south edge. Ports, registers and resets are specified in the interface
@@ -73,16 +73,17 @@ where that tool is installed.
 1.2 Source of the views
 -----------------------
 
-The views of the closed design were written by ``make`` in run R9b (record
-*R9, slew margin and the closing run*), from its database and its
-sign-off, which passed. The ECO's views have not been written yet, because
-the ECO's route on R9b's database does not converge yet.
+The views of the closed design were written by ``make`` in run R10 (record
+*R10, the release run*) on commit 2aaf3e5, from its database and its
+sign-off, which passed. R10 repeated run R9b's database exactly. The ECO's
+views have not been written, because the ECO's route on R10's database has
+not converged.
 
 =============== ========================= =====================
 Level           Run                       Commit
 =============== ========================= =====================
-manaus_sf       R9b, SIGNOFF PASS         a5d4bb5
-manaus_sf_eco   not yet run to GDS        not yet
+manaus_sf       R10, SIGNOFF PASS         2aaf3e5
+manaus_sf_eco   route not converged       none
 =============== ========================= =====================
 
 The kit has one set of extraction rules, so sign-off's SPEF files of the
@@ -425,18 +426,18 @@ database. It has one row for each instance added, removed, reconnected,
 moved or swapped, with its master and the reason, and the ECO's frozen
 exceptions are printed from it by ``eco/frozen_except.py``. The route stage
 adds the list of nets that it routed again, ``eco_rerouted.txt``. The
-figures of the ECO on the closing database so far are below.
+figures of the ECO on the release run's database so far are below.
 
 =============================== ==========================================
-Figure (ECO on run R9b)         Value
+Figure (ECO on run R10)         Value
 =============================== ==========================================
 Cells added                     518, of them 44 scan flops
 Cells removed                   96
 Flops with new data inputs      46
 Closed cells moved              0
 Nets routed again               918 of the ECO and 5,572 whose wires pass
-                                over a new cell
+                                over a new cell, in the first attempt
 =============================== ==========================================
 
-The ECO's route does not converge yet, so its extraction, repair, GDS,
+The ECO's route has not converged, so its extraction, repair, GDS,
 sign-off and views are not yet available.

@@ -91,12 +91,13 @@ ECO_RTL        ?= $(ECO_RTL_PATCHED)
 ECO_ROUTE_ATTEMPTS ?= 5
 # Held wires cannot move, so a marker beside one stays until its net is
 # routed too. An attempt stops after 20 iterations (R9F's first went from 34
-# markers to 4 in its last two of 10), and the next routes the
-# markers' nets and every net with a wire within ECO_ROUTE_RADIUS um of a
-# marker, since the markers' own nets alone had no room to move among the
-# held wires (run R9F: 4 markers, then 20 with their nets alone).
+# markers to 4 in its last two of 10), and the next routes the markers'
+# nets, clock nets without their non-default rule. ECO_ROUTE_RADIUS adds
+# every signal net with a wire within that many um of a marker. In run R10
+# a radius of 3 um left 15 markers where the markers' nets alone (0 um)
+# left none.
 ECO_ROUTE_ITERATIONS ?= 20
-ECO_ROUTE_RADIUS ?= 3
+ECO_ROUTE_RADIUS ?= 0
 
 ECO_CLOSED_RESULTS = $(ECO_CLOSED)/results/asap7/manaus_sf/base
 ECO_RESULTS        = $(ECO_FLOW)/results/asap7/manaus_sf/base

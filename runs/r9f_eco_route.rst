@@ -59,7 +59,7 @@ nets again made it worse, since their neighbours stayed held:
 =============================================== ============================
 Second attempt                                  Markers by iteration
 =============================================== ============================
-The markers' 8 nets (the flow until 24d6b37)    150; 71; 68; 41; 37; 37;
+The markers' 8 nets (the committed rule then)    150; 71; 68; 41; 37; 37;
                                                 ...; 21; 20 at the end
 The markers' nets and every net with a wire     1,771; 618; 725; 104; 55;
 within 3 um of a marker (1,216 nets)            12; 11; 11; 11; 6
@@ -85,6 +85,9 @@ two markers were a short between ``net5615`` and a VDD via stack on M3 at
   net with a wire within ``ECO_ROUTE_RADIUS`` (3 um) of a marker.
 - ``eco/eco.mk``: up to 5 attempts of 20 iterations each. The first attempt
   above went from 34 markers to 4 in its last two iterations.
+
+The release run (record *R10, the release run*) took the route further
+and changed the later attempts again.
 
 5 Not run
 =========

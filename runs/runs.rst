@@ -69,6 +69,14 @@ R9b   R9 +      GDS,      +9.4    0.0     +5.6    0        0     6,390 cells
 R9E   R9b +     detailed  not     not     not     0        494   R9b's +518
       7218641   route     read    read    read             (DRT  cells, -96
                 (ECO)                                      att.1)
+R9F   R9b +     detailed  not     not     not     0        4     R9b's +518
+      df1a750   route     read    read    read             (DRT  cells, -96
+                (ECO)                                      att.1)
+R10   23529b4,  GDS,      +9.4    0.0     +5.6    0        0     6,390 cells
+      2aaf3e5   sign-off                  (shift)                (56%)
+R10E  R10 +     detailed  not     not     not     0        2     R10's +518
+      2aaf3e5   route     read    read    read             (DRT  cells, -96
+                (ECO)                                      att.1)
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and
@@ -100,7 +108,13 @@ signed off on a5d4bb5 (both figures sign-off's, as for R3). E4 is the ECO
 on R8's routed database with held wiring; its DRC count is the router's
 markers after ten iterations, before the route stage was corrected. R9E is
 the ECO on R9b's database, stopped in its second route attempt; its DRC
-count is the router's markers at the end of its first attempt.
+count is the router's markers at the end of its first attempt. R9F repeats
+R9E's route with the held wires counted by the global router; its DRC
+count is the first attempt's markers. R10 is the release run: the closed
+stages built from an empty build folder on 23529b4 and signed off by
+``make signoff-record`` on 5e4487e and again on 2aaf3e5, with sign-off's
+figures, which equal R9b's. R10E is the ECO in that run; its DRC count is
+the first attempt's markers after 20 iterations.
 
 2 Records
 =========
@@ -128,3 +142,5 @@ The runs that decided something have a record each.
 - *R9, slew margin and the closing run* (``r9_make_signoff.rst``)
 - *E4, ECO trial on run R8 with held wiring* (``e4_eco_trial.rst``)
 - *R9E, the late change on the closing database* (``r9e_eco.rst``)
+- *R9F, the ECO route with the held wiring counted as usage* (``r9f_eco_route.rst``)
+- *R10, the release run* (``r10_release.rst``)

@@ -11,56 +11,73 @@ error rate crosses a programmed threshold after back-invalidating every line
 in it. It is written in SystemVerilog and implemented flat in ASAP7 at
 1.067 GHz with 17 SRAM macros, using OpenROAD-flow-scripts.
 
-![Layout of run R9: cells (blue stipple), macros (grey), the monitor keep-out (red) and the wires on M2 to M7](runs/r9_final.png)
+![Layout of runs R9 and R10: cells (blue stipple), macros (grey), the monitor keep-out (red) and the wires on M2 to M7](runs/r9_final.png)
 
-The closed design passes sign-off in run R9b: `make signoff-record` from an
-empty build folder (run R9, commit d09e80b) with its repair stage and
-everything after it run again on commit 7218641, which adds a slew swap to
-the repair on the routed database, and signed off on commit a5d4bb5, which
-only empties `signoff/pending` (record *R9, slew margin and the closing
-run*). The RTL is frozen at commit 2df606b and the outline is fixed. The
-late change is made as an ECO on R9b's database; its status is given
-under *Late change* below.
+Release 1.0 is commit 2aaf3e5, the commit of run R10 (record *R10, the
+release run*). In R10 the closed design was rebuilt from an empty build
+folder and `make signoff-record` gave **SIGNOFF PASS for `manaus_sf`**,
+and `signoff run --release` passed as well. The project's scan shift,
+reset, clock and Vt checks pass on it. The closed stages were built on
+commit 23529b4 and taken over unchanged by `make signoff-record` on
+5e4487e and 2aaf3e5 through their content stamps, since those commits
+change only the late change's scripts, its configuration and the
+Makefile's sign-off targets. The RTL is frozen at commit 2df606b and the
+outline is fixed.
+
+**The late change's level, `manaus_sf_eco`, is not signed off.** Its ECO
+netlist and placement are done on R10's database, but its incremental
+route has not converged, so there is no ECO GDS, sign-off or hand-off set
+yet (see *Late change* and *Open items* below).
 
 ## Targets and results
 
 The table gives each target of the specification and the figure measured
-on the closed design, with the run that gave it. SRAM timing rests on
+on the closed design, with the run that gave it. Run R10 repeated R9b's
+database and every one of its sign-off figures. SRAM timing rests on
 typical-only views with a 10% derate, so every timing figure is an
-estimate.
+estimate. The late change's level is held to the same targets, and the
+second table gives what has been measured on it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 0.937 ns (1.067 GHz) at SS | setup +9.4 ps at SS (TNS 0), +197.8 ps at TT, +282.7 ps at FF | run R9b, sign-off |
-| Hold | SS and FF, 8 ps uncertainty | func: FF +8.4 ps, SS +31.3 ps; shift: FF +5.6 ps | run R9b, sign-off |
-| Shift mode | 10 ns on both clocks | setup +7,487 ps at SS | run R9b, sign-off |
-| Lookup rate | 1.067 G lookups/s | 1.067 (1000 lookups per 1000 cycles) | bench `workload`, run R9b |
-| Lookup latency | at most 7 cycles | 6 cycles | bench `workload`, run R9b |
-| Retirement walk | at most 5,000 cycles | 4,116 cycles for two ways together (`workload`), 4,116 for 9 ways, 4,884 for 15 ways (`retire`) | bench, run R9b and commit 2c4547e |
-| Port budgets | 375 / 420 / 470 / 900 ps | met in every mode and corner | run R9b, sign-off |
-| Port registers | within 30 ps of the mean | func 14.0 ps at SS; shift 34.9 ps at SS, listed without a limit (the budgets are the functional interfaces') | run R9b, sign-off and `scripts/clock_report.tcl` |
-| axi_clk balance | at clk's mean insertion | 15.9 ps after clk at SS, 10.5 ps at TT | run R9b, `scripts/clock_report.tcl` |
-| Clock pin slew | at most 60 ps | 35.5 ps at TT, none over | run R9b, sign-off |
-| Signal slew | 320 ps (Liberty) | 299 ps at SS, none over | run R9b, sign-off |
-| Outline | 2:1, 52% starting utilization | 259.74 x 129.87 um (33,732 um2), fixed at RTL freeze | run R9b |
-| Keep-out | 25 x 25 um, M1 to M7 blocked | placed and checked | floorplan check, run R9b |
-| Layers | signals M1 to M7, supply M8 and M9 | met | run R9b, sign-off routing |
-| SLVT share | at most 25% of cells | 0 of 43,088 | run R9b, `scripts/vt_share.py` |
-| Static IR drop | at most 2% per rail | VDD 1.47%, VSS 1.53% | run R9b, sign-off |
-| DRC and LVS | no error beyond a stock block's | no router marker; no deck marker on sign-off's draw and on seeds 2 and 3; LVS clean | run R9b, sign-off |
-| Size | about 48,000 cells | 32,366 synthesized, 43,088 placed, 6,390 um2 (56.2% with macros and taps) | run R9b |
+| Core clock | 0.937 ns (1.067 GHz) at SS | setup +9.4 ps at SS (TNS 0), +197.8 ps at TT, +282.7 ps at FF | run R10, sign-off |
+| Hold | SS and FF, 8 ps uncertainty | func: FF +8.4 ps, SS +31.3 ps; shift: FF +5.6 ps | run R10, sign-off |
+| Shift mode | 10 ns on both clocks | setup +7,487 ps at SS | run R10, sign-off |
+| Lookup rate | 1.067 G lookups/s | 1.067 (1000 lookups per 1000 cycles) | bench `workload`, run R10 |
+| Lookup latency | at most 7 cycles | 6 cycles | bench `workload`, run R10 |
+| Retirement walk | at most 5,000 cycles | 4,116 cycles for two ways together (`workload`), 4,116 for 9 ways, 4,884 for 15 ways (`retire`) | bench, run R10; 9 and 15 ways at commit 2c4547e |
+| Port budgets | 375 / 420 / 470 / 900 ps | met in every mode and corner | run R10, sign-off |
+| Port registers | within 30 ps of the mean | func 14.0 ps at SS; shift 34.9 ps at SS, listed without a limit (the budgets are the functional interfaces') | run R10, sign-off and `scripts/clock_report.tcl` |
+| axi_clk balance | at clk's mean insertion | 15.9 ps after clk at SS, 10.5 ps at TT | run R10, `scripts/clock_report.tcl` |
+| Clock pin slew | at most 60 ps | 35.5 ps at TT, none over | run R10, sign-off |
+| Signal slew | 320 ps (Liberty) | 299 ps at SS, none over | run R10, sign-off |
+| Outline | 2:1, 52% starting utilization | 259.74 x 129.87 um (33,732 um2), fixed at RTL freeze | run R10 |
+| Keep-out | 25 x 25 um, M1 to M7 blocked | placed and checked | floorplan check, run R10 |
+| Layers | signals M1 to M7, supply M8 and M9 | met | run R10, sign-off routing |
+| SLVT share | at most 25% of cells | 0 of 43,088 | run R10, `scripts/vt_share.py` |
+| Static IR drop | at most 2% per rail | VDD 1.47%, VSS 1.53% | run R10, sign-off |
+| DRC and LVS | no error beyond a stock block's | no router marker; no deck marker on sign-off's draw and on seeds 2 and 3; LVS clean | run R10, sign-off; seeds 2 and 3 on R9b's database, which R10 repeated |
+| Size | about 48,000 cells | 32,366 synthesized, 43,088 placed, 6,390 um2 (56.2% with macros and taps) | run R10 |
+
+| Target | Specification | Late change level (`manaus_sf_eco`) | Source |
+|---|---|---|---|
+| Function | the change's rules (interface, sections 6.4 and 7) | bench 16 of 16 runs with the 12 cases of the change; lines 100%, branches 99.6%; mutants 30 of 30, 19 of 20 in control | CI, `--only lock,design,bench,coverage,mutants` |
+| UE to retiring | goal at most 4 cycles | 4 cycles (`bench_ue_retire_cycles`) | CI bench run `errors` |
+| Constraints | early check on the netlist | pass | CI, `--early` |
+| Cell count | goal at most 43,950 placed | 43,510 by count after the netlist stage (43,088 + 518 added - 96 removed); not signed off | run R10 |
+| Timing, slew, IR drop, DRC, LVS, frozen | as for the closed design | not measured: the route has not converged | run R10 |
 
 ## Verification
 
 | Check | Result | Source |
 |---|---|---|
-| Testbench, 16 runs, RTL and netlists | all pass | run R9b, sign-off bench and gatesim |
-| Line and branch coverage | 100% of lines, 99.6% of branches | run R9b, sign-off coverage |
-| Mutants | 30 of 30, 19 of 20 in control logic | run R9b, sign-off mutants |
-| Equivalence, RTL to netlists | pass | run R9b, sign-off equiv |
-| Clock-domain crossings | pass, with the reset crossings listed | run R9b, sign-off crossings |
-| Scan shift, 16 chains | all pass, 7,086 flops | run R9b, `scripts/scan_shift_sim.py` |
-| Four-state reset simulation | no unknown control output | run R9b, RTL and netlist |
+| Testbench, 16 runs, RTL and netlists | all pass | run R10, sign-off bench and gatesim |
+| Line and branch coverage | 100% of lines, 99.6% of branches | run R10, sign-off coverage |
+| Mutants | 30 of 30, 19 of 20 in control logic | run R10, sign-off mutants |
+| Equivalence, RTL to netlists | pass | run R10, sign-off equiv |
+| Clock-domain crossings | pass, with the reset crossings listed | run R10, sign-off crossings |
+| Scan shift, 16 chains | all pass, 7,086 flops | run R10, `scripts/scan_shift_sim.py` |
+| Four-state reset simulation | no unknown control output | run R10, RTL and netlist |
 | Reference model tests | 58 pass, the late change's option included | `python3 -m pytest model` |
 | Message protocol model | no error in 1,394,823 states, 61 s | `make model`, 2 threads |
 | Pipeline model | no error in 1,719,467 states, 153 s, at a cut-down size | `make model`, 2 threads |
