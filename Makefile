@@ -101,7 +101,7 @@ signoff-closed: handoff-views
 	$(MAKE) --no-print-directory -k handoff project-checks || status=1; \
 	exit $$status
 
-signoff-eco: handoff-eco-views
+signoff-eco: handoff-eco-views eco-sources
 	status=0; \
 	{ $(call signoff_level,$(ECO_CONFIG),manaus_sf_eco,-D flow=$(FLOW_BUILD) -D eco=$(ECO_FLOW)); } || status=1; \
 	$(MAKE) --no-print-directory -k handoff-eco eco-project-checks || status=1; \
