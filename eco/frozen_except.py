@@ -9,11 +9,8 @@ import re
 import sys
 
 REASONS = {
-    "added":   "new cells of the late change, which the closed database lacks",
-    "fill":    "fill taken out beside the new cells and placed again in the gaps left",
     "removed": "gates of the replaced data cones, dead once the copies drive their flops",
     "moved":   "cells that legalization moved",
-    "resized": "threshold-voltage swaps of the repair after the ECO's route",
 }
 
 
@@ -32,17 +29,17 @@ def main():
             if line.startswith("#") or line.startswith("change,"):
                 continue
             change, name, master = line.split(",")[:3]
-            if change == "reconnected":
+            # The frozen check judges the place of start cells alone, and a
+            # pattern that matches no change fails it. New cells, fill and
+            # threshold-voltage swaps matched nothing in run R10, so they
+            # are left out.
+            if change in ("reconnected", "added", "resized"):
+                continue
+            if master.startswith(("FILLER", "DECAP")):
                 continue
             if change not in REASONS:
                 sys.exit(f"unknown change {change} in {arguments.record}")
-            if master.startswith(("FILLER", "DECAP")):
-                groups["fill"].append(name.split("_")[0] + "_*" if change == "removed" else "ECO_FILL_*")
-            elif change == "added":
-                stem = re.sub(r"(\\?\[\d+\\?\]|_\d+)?(\$\w+)?$", "", name)
-                groups["added"].append(stem + "*")
-            else:
-                groups[change].append(pattern(name))
+            groups[change].append(pattern(name))
 
     print("except = [")
     for key, names in groups.items():

@@ -33,19 +33,12 @@ eco  = "build/eco_flow"
 # that make eco writes (eco_changes.csv beside the ECO's database), a group
 # for each reason. Removed gates keep the closed synthesis's names, so the
 # list belongs to one closed database, and it is printed again when the
-# closed database changes. The list below is the ECO's on run R9b's
-# database. A resized cell keeps its place, so the repair's swaps need no
-# entry for placement.
+# closed database changes. The list below is the ECO's in run R10.
 [frozen]
 start  = "$flow/results/asap7/manaus_sf/base/6_final.odb"
 keep   = ["outline", "pins", "pin_order", "placement"]
 reason = "the late change adds cells beside the error isolation and control registers, and every other cell keeps its place"
 except = [
-    # new cells of the late change, which the closed database lacks (7)
-    "eco_gate*", "u_csr.capture_overflow*", "u_csr.capture_read_data*", "u_csr.capture_set*",
-    "u_csr.capture_valid*", "u_csr.capture_way*", "u_err_iso.uncorrectable_trigger*",
-    # fill taken out beside the new cells and placed again in the gaps left (2)
-    "ECO_FILL_*", "FILLER_*",
     # gates of the replaced data cones, dead once the copies drive their flops (96)
     "_45985_", "_46001_", "_46017_", "_46032_",
     "_46036_", "_46048_", "_46064_", "_46080_",
