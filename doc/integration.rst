@@ -73,17 +73,17 @@ where that tool is installed.
 1.2 Source of the views
 -----------------------
 
-The views of the closed design were written by ``make`` in run R10 (record
-*R10, the release run*) on commit 2aaf3e5, from its database and its
-sign-off, which passed. R10 repeated run R9b's database exactly. The ECO's
-views have not been written, because the ECO's route on R10's database has
-not converged.
+The views of both levels were written by ``make signoff-record`` in run
+R10 (record *R10, the release run*) on commit 927f980, from each level's
+database and its sign-off. R10 repeated run R9b's closed database exactly.
+The ECO database fails sign-off, so its views serve a first look at the
+change and are not a hand-off of signed-off data.
 
 =============== ========================= =====================
 Level           Run                       Commit
 =============== ========================= =====================
-manaus_sf       R10, SIGNOFF PASS         2aaf3e5
-manaus_sf_eco   route not converged       none
+manaus_sf       R10, SIGNOFF PASS         927f980
+manaus_sf_eco   R10, SIGNOFF FAIL         927f980
 =============== ========================= =====================
 
 The kit has one set of extraction rules, so sign-off's SPEF files of the
@@ -426,18 +426,21 @@ database. It has one row for each instance added, removed, reconnected,
 moved or swapped, with its master and the reason, and the ECO's frozen
 exceptions are printed from it by ``eco/frozen_except.py``. The route stage
 adds the list of nets that it routed again, ``eco_rerouted.txt``. The
-figures of the ECO on the release run's database so far are below.
+ECO's figures in run R10 are below.
 
 =============================== ==========================================
-Figure (ECO on run R10)         Value
+Figure (ECO in run R10)         Value
 =============================== ==========================================
 Cells added                     518, of them 44 scan flops
 Cells removed                   96
-Flops with new data inputs      46
+Cells resized                   283 (threshold-voltage swaps)
 Closed cells moved              0
-Nets routed again               918 of the ECO and 5,572 whose wires pass
-                                over a new cell, in the first attempt
+Flops with new data inputs      46
+Nets routed again               5,715
+Placed cells                    43,510
 =============================== ==========================================
 
-The ECO's route has not converged, so its extraction, repair, GDS,
-sign-off and views are not yet available.
+Outline, pins, pin order and placement match the closed database. The ECO
+database misses timing (setup -161.6 ps at SS, hold -24.4 ps at FF), has
+open and shorted nets, and fails equivalence on one register, so it is not
+signed off.

@@ -7,9 +7,9 @@ R10, the release run
 ==========================
 
 Run R10 rebuilt the closed design from an empty build folder and took the
-late change's ECO on its database as far as it would go. It was made in
-three ``make`` invocations in one checkout, at 8 threads for the closed
-flow and sign-off and 6 for the ECO:
+late change's ECO on its database to GDS and sign-off. It was made in one
+checkout, at 8 threads for the closed flow and sign-off and 6 for the ECO
+(8 for its last route attempt), in these steps:
 
 =========== ========== =======================================================
 Step        Commit     What ran
@@ -20,18 +20,28 @@ Step        Commit     What ran
 2           5e4487e    ``make signoff-record``: the closed level's sign-off,
                        hand-off and checks; the ECO's netlist, placement and
                        route. The route was stopped in its second attempt.
-3           2aaf3e5    ``make signoff-record`` again: the closed level's
-                       sign-off, hand-off and checks a second time; the ECO's
-                       route resumed from its first attempt's database
+3           2aaf3e5    ``make signoff-record``: the route resumed from its
+                       first attempt's database with clock neighbours held;
+                       stopped after its second attempt
+4           2aaf3e5    ``make eco-route ECO_ROUTE_RADIUS=0 ECO_JOBS=8`` on a
+                       copy of the ECO folder holding the placement and the
+                       first attempt: its second attempt converged. The copy
+                       then replaced the ECO folder.
+5           39350cd    ``make signoff-record``: extraction, repair and GDS of
+                       the ECO; its sign-off could run no check, since
+                       ``build/eco/design.json`` was missing, and the step
+                       was stopped
+6           927f980    ``make signoff-record``: both levels' sign-off,
+                       hand-off sets and checks
 =========== ========== =======================================================
 
-The three commits differ only in ``eco/``, ``Makefile``,
+The commits differ only in ``eco/``, ``Makefile``,
 ``signoff/manaus_sf_eco.toml`` and the run records (``git diff --stat
-23529b4 2aaf3e5``). Every closed stage's content stamp was current in steps
-2 and 3, so no closed stage ran again. Between steps 2 and 3 the first
+23529b4 927f980``). Every closed stage's content stamp was current from
+step 2 on, so no closed stage ran again. Between steps 2 and 3 the first
 attempt's database (``eco_4_start.odb``) was renamed by hand to
 ``eco_4_attempt_1.odb``, the name under which commit 2aaf3e5 resumes a
-route. Release 1.0 is commit 2aaf3e5.
+route. Release 1.0 is commit 927f980.
 
 1 Closed design
 ===============
@@ -49,7 +59,7 @@ every sign-off figure equals R9b's, so the record check passed against
    reset simulation: pass, 1 s
    PASS SLVT share 0.00% (limit 25%)
 
-The first line is step 2's; step 3 gave the same. ``signoff run
+The first line is step 2's; steps 3 and 6 gave the same. ``signoff run
 signoff/manaus_sf.toml --release`` ran on step 2's database in its own
 folder and passed every release bar. The project's checks passed, and each
 of their bad inputs failed as it must (``check-fails-sim``,
@@ -118,3 +128,82 @@ nets are routed with the LEF's rules.
 The clock markers were gone, but 15 markers were left at the keep-out's
 north corners (y 70.9 um), where released nets that run along the keep-out
 met held wires and its obstruction.
+
+The radius was the cause. In step 4 the second attempt routed the
+markers' own nets alone, the three clock nets without their rule:
+
+.. code-block:: text
+
+   eco route: resumes after attempt 1
+   eco_hold: 8 nets to route, 0 of them over new cells, 5 near the markers, 3 clock nets without their rule
+   88; 51; 26; 24; 24; 16; 16; 5; 5; 5; 5; 3; 3; 0
+   [INFO FLW-0954] eco_route: 43903 held nets unchanged
+
+3 Repair and sign-off of the ECO
+================================
+
+The repair on the routed database read the ECO's extraction:
+
+.. code-block:: text
+
+   Post-route before  setup WNS  -281.2 ps  TNS  -9860.7 ps  hold WNS  -24.1 ps
+   Post-route setup   setup WNS  -133.8 ps  TNS  -1864.4 ps  hold WNS  -24.1 ps
+   Post-route hold: 164 cells from LVT to RVT
+   Post-route repair: 338 cells to swap
+
+The worst path runs from ``u_axi.reg_write`` through the register decode
+into the ECO's copy of the ``retire_refused`` cone. Its ECO gates are as
+synthesis left them: ``eco_gate_367`` (AND3x1) drives 18.2 fF with 233 ps
+of slew. The ECO has no sizing or buffering step, and threshold-voltage
+swaps cannot recover 280 ps.
+
+.. code-block:: text
+
+   SIGNOFF FAIL manaus_sf_eco (not signed off): 19 passed; failed: equiv, rtl, frozen, placement,
+   routing, drc, lvs, parasitics, slack, electrical
+
+=============================== ===========================================
+Figure (sign-off's)             ECO in R10
+=============================== ===========================================
+Setup WNS at SS                 func -161.6 ps (26 endpoints), shift
+                                +470.9 ps
+Hold WNS at FF                  func -19.1 ps, shift -24.4 ps
+Signal slew at SS               12 pins over, worst 346 ps (way clock
+                                gates' SE on ``scan_en``)
+Clock pin slew at TT            53.4 ps
+Static IR drop                  1.53%
+Routing                         9 opens, 4 shorts on M1, corner spacing
+                                on M2 (100) and M3 (265)
+Deck                            219 markers beyond stock, LVS 9 opens and
+                                5 shorts
+Equivalence                     ``u_issue.walk_due`` differs from the
+                                patched synthesis
+Placement                       14 overlaps, 7 padding faults
+Cells                           43,510 placed (goal at most 43,950);
+                                518 added, 96 removed, 283 resized, 0
+                                moved; 5,715 nets rerouted
+Goals                           8 of 8, ``bench_ue_retire_cycles`` = 4
+=============================== ===========================================
+
+The frozen check failed only because the except list named new cells,
+fill and swapped cells, which are no changes of start cells. With the 96
+removed gates alone (commit bf447f9) ``signoff run --only frozen`` on the
+same database passed: outline, pins, pin order and placement are the
+closed database's. The ECO database passed the scan shift simulation
+(16 of 16 chains, 7,130 flops), the reset simulation, the clock report at
+every corner and the SLVT share (0%), and the netlist stage's bad input
+failed as it must.
+
+.. image:: r10e_eco.png
+   :width: 100%
+
+The picture shows the ECO's routed database, its added cells in red in
+the late change region west of the keep-out.
+
+4 Not done
+==========
+
+The opens, shorts, overlaps and the equivalence miss were not traced
+before the record was written. The ECO needs a sizing and buffering
+repair of its new cells between placement and route. ``signoff run
+--release`` was run on the closed level alone.

@@ -59,7 +59,7 @@ nets again made it worse, since their neighbours stayed held:
 =============================================== ============================
 Second attempt                                  Markers by iteration
 =============================================== ============================
-The markers' 8 nets (the committed rule then)    150; 71; 68; 41; 37; 37;
+The markers' 8 nets (the committed rule then)   150; 71; 68; 41; 37; 37;
                                                 ...; 21; 20 at the end
 The markers' nets and every net with a wire     1,771; 618; 725; 104; 55;
 within 3 um of a marker (1,216 nets)            12; 11; 11; 11; 6

@@ -58,25 +58,25 @@ P5    5adf207+  placement -5.6    -30.8   +3.5    not run  not   17,032 (53%)
       spares                                               run
 E3    R7 +      detailed  not     not     not     0        3,063 R7's +429
       d9b9705   route     read    read    read             (DRT  cells, -48
-                (ECO)                                      it. 0)
+                (ECO)                                      it.0)
 R9    d09e80b   GDS,      +9.4    0.0     +5.6    0        0     6,390 cells
                 sign-off                  (shift)                (56%)
 E4    R8 +      detailed  not     not     not     0        5     R8's +637
       34234ca   route     read    read    read             (DRT  cells, -100
-                (ECO)                                      it. 10)
+                (ECO)                                      i.10)
 R9b   R9 +      GDS,      +9.4    0.0     +5.6    0        0     6,390 cells
       7218641   sign-off                  (shift)                (56%)
 R9E   R9b +     detailed  not     not     not     0        494   R9b's +518
       7218641   route     read    read    read             (DRT  cells, -96
-                (ECO)                                      att.1)
+                (ECO)                                      at.1)
 R9F   R9b +     detailed  not     not     not     0        4     R9b's +518
       df1a750   route     read    read    read             (DRT  cells, -96
-                (ECO)                                      att.1)
+                (ECO)                                      at.1)
 R10   23529b4,  GDS,      +9.4    0.0     +5.6    0        0     6,390 cells
       2aaf3e5   sign-off                  (shift)                (56%)
 R10E  R10 +     detailed  not     not     not     0        2     R10's +518
       2aaf3e5   route     read    read    read             (DRT  cells, -96
-                (ECO)                                      att.1)
+                (ECO)                                      at.1)
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and

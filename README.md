@@ -13,21 +13,26 @@ in it. It is written in SystemVerilog and implemented flat in ASAP7 at
 
 ![Layout of runs R9 and R10: cells (blue stipple), macros (grey), the monitor keep-out (red) and the wires on M2 to M7](runs/r9_final.png)
 
-Release 1.0 is commit 2aaf3e5, the commit of run R10 (record *R10, the
-release run*). In R10 the closed design was rebuilt from an empty build
-folder and `make signoff-record` gave **SIGNOFF PASS for `manaus_sf`**,
-and `signoff run --release` passed as well. The project's scan shift,
-reset, clock and Vt checks pass on it. The closed stages were built on
-commit 23529b4 and taken over unchanged by `make signoff-record` on
-5e4487e and 2aaf3e5 through their content stamps, since those commits
-change only the late change's scripts, its configuration and the
+Release 1.0 is commit 927f980, the commit of the last `make
+signoff-record` of run R10 (record *R10, the release run*). In R10 the
+closed design was rebuilt from an empty build folder and gave **SIGNOFF
+PASS for `manaus_sf`**, and `signoff run --release` passed as well. The
+project's scan shift, reset, clock and Vt checks pass on it. The closed
+stages were built on commit 23529b4 and taken over unchanged by the later
+`make signoff-record` runs through their content stamps, since the later
+commits change only the late change's scripts, its configuration and the
 Makefile's sign-off targets. The RTL is frozen at commit 2df606b and the
 outline is fixed.
 
-**The late change's level, `manaus_sf_eco`, is not signed off.** Its ECO
-netlist and placement are done on R10's database, but its incremental
-route has not converged, so there is no ECO GDS, sign-off or hand-off set
-yet (see *Late change* and *Open items* below).
+**The late change's level, `manaus_sf_eco`, is not signed off.** In R10
+the ECO was built to GDS on the closed database for the first time, and
+`signoff run` gave SIGNOFF FAIL with 19 checks passed: setup -161.6 ps at
+SS and hold -24.4 ps at FF in the ECO's cones, 9 open nets and 5 shorts,
+slew on `scan_en`, a register that equivalence finds changed
+(`u_issue.walk_due`), and placement and corner spacing markers. Outline,
+pins, pin order and placement are held to the closed database (the frozen
+check passes with the 96 removed gates listed). Each miss stands in
+`signoff/pending` and under *Open items* below.
 
 ## Targets and results
 
@@ -61,11 +66,17 @@ second table gives what has been measured on it.
 
 | Target | Specification | Late change level (`manaus_sf_eco`) | Source |
 |---|---|---|---|
-| Function | the change's rules (interface, sections 6.4 and 7) | bench 16 of 16 runs with the 12 cases of the change; lines 100%, branches 99.6%; mutants 30 of 30, 19 of 20 in control | CI, `--only lock,design,bench,coverage,mutants` |
-| UE to retiring | goal at most 4 cycles | 4 cycles (`bench_ue_retire_cycles`) | CI bench run `errors` |
-| Constraints | early check on the netlist | pass | CI, `--early` |
-| Cell count | goal at most 43,950 placed | 43,510 by count after the netlist stage (43,088 + 518 added - 96 removed); not signed off | run R10 |
-| Timing, slew, IR drop, DRC, LVS, frozen | as for the closed design | not measured: the route has not converged | run R10 |
+| Function | the change's rules (interface, sections 6.4 and 7) | bench 16 of 16 runs with the 12 cases of the change; lines 100%, branches 99.6%; mutants 30 of 30, 19 of 20 in control; gate-level runs pass | run R10, sign-off |
+| UE to retiring | goal at most 4 cycles | 4 cycles (`bench_ue_retire_cycles`) | run R10, sign-off goals |
+| Cell count | goal at most 43,950 placed | 43,510 (518 added, 96 removed, 283 resized, 0 moved) | run R10, sign-off goals and frozen |
+| Core clock | 0.937 ns at SS | **setup -161.6 ps at SS**, 26 endpoints in the ECO's cones | run R10, sign-off |
+| Hold | SS and FF | **func -19.1 ps, shift -24.4 ps at FF** | run R10, sign-off |
+| Signal slew | 320 ps | **12 pins over at SS, worst 346 ps** (clock gates' SE on `scan_en`) | run R10, sign-off |
+| Clock pin slew | at most 60 ps | 53.4 ps at TT | run R10, sign-off |
+| Static IR drop | at most 2% per rail | 1.53% | run R10, sign-off |
+| Outline, pins, placement | unchanged from the closed database | held; frozen passes with the 96 removed gates listed | frozen check on R10's ECO database |
+| DRC and LVS | no error beyond a stock block's | **219 deck markers, 9 opens and 5 shorts** | run R10, sign-off |
+| Equivalence | patched RTL | **`u_issue.walk_due` differs** | run R10, sign-off |
 
 ## Verification
 
@@ -106,32 +117,35 @@ The physical ECO (`make eco`) runs on the closed database: the patched
 netlist's new flops and changed cones are brought in by
 `eco/eco_netlist.py`, placed in free sites of the late change region with
 every other cell locked, and routed with every other wire held fixed
-(`eco/eco_hold.py`, `eco/eco_route.tcl`). On R9b's database the netlist
-stage added 518 cells (44 scan flops), removed 96 dead gates, reconnected
-46 flops, and moved no closed cell. **The ECO level is not signed off.**
-Its route does not converge yet: the first attempt, which routes the
-ECO's 918 nets and the 5,572 nets whose wires pass over a new cell, ended
-its ten iterations with 494 markers, and the second, which routes the 269
-nets that they name, ended five iterations with 1,477. Extraction, repair, GDS, the
-ECO's hand-off views and its sign-off have not been run on R9b. The trials
-are in records *E3, first trial of the ECO on run R7* and *E4, ECO trial
-on run R8 with held wiring*.
+(`eco/eco_hold.py`, `eco/eco_route.tcl`). Extraction, threshold-voltage
+swaps and GDS follow as in the closed flow. In run R10 the netlist stage
+added 518 cells (44 scan flops), removed 96 dead gates, reconnected 46
+flops, and moved no closed cell. The route converged in its second
+attempt, after the global router was made to count the held wires (record
+*R9F, the ECO route with the held wiring counted as usage*) and the clock
+nets of the last markers were routed without their double spacing. The
+scan shift simulation passes all 16 chains of the ECO database (7,130
+flops), and so do the reset, clock and Vt checks. Its sign-off fails, as
+listed above, and its picture is in the run's record.
 
 ## Open items
 
-- The late change's ECO on the closing database: route, extraction and
-  repair, GDS, `signoff run signoff/manaus_sf_eco.toml`, the ECO's
-  `[frozen]` exceptions printed from its change record (the committed list
-  is still the trial's on run R7), and its hand-off views. Release 1.0
-  (`make signoff` from a clean checkout for both levels and `signoff run
-  --release`) waits on it.
-- The ECO route does not converge with the held wiring on R9b: 494
-  markers after the first attempt's ten iterations (6,490 nets), and 1,477
-  after five iterations of the second (269 nets). Every marker left
-  involves a routed net, and the global route, which sees no held wire as
-  a used track, reports no overflow; its guides lead the nets through
-  tracks that the held wires fill (record *R9E, the late change on the
-  closing database*).
+- The ECO level fails sign-off in run R10 (`signoff/pending`):
+  - Setup -161.6 ps at SS and hold -24.4 ps at FF. The copied cones come
+    from synthesis unsized and unbuffered (one AND3x1 drives 18 fF at
+    233 ps of slew), and the ECO repairs only by threshold-voltage swaps,
+    which took the flow's setup figure from -281.2 to -133.8 ps. It needs
+    a sizing and buffering repair of the new cells before its route.
+  - Slew on `scan_en` at the way clock gates (346 ps), which the 44 new
+    flops loaded; the same repair is missing.
+  - Equivalence: `u_issue.walk_due` differs from the patched synthesis, and
+    the RTL comparison finds 101 registers and 16 macro inputs changed. The
+    netlist stage's own random simulation did not catch it.
+  - 9 open nets and 5 shorts, 219 deck markers (corner spacing on M2 and
+    M3, and markers at the shorts), 14 placement overlaps. Not yet traced.
+  - The route reroutes 191 clock nets, the roots of `clk` and `axi_clk`
+    among them, because their M1 and M2 wires pass over new cells.
+- Release 1.0 therefore signs off the closed design alone.
 - Mutant draws other than sign-off's default seed leave more survivors on
   the closed design (seed 2: 22 of 30, 13 of 20 in control), all in logic
   that the late change does not touch. Those survivors have no better test
@@ -193,7 +207,10 @@ flop has a scan input yet, and the functional mode's two exceptions on
 rebuilds both levels from an empty build folder: the closed design from
 synthesis to GDS, and the late change as an ECO on that database (`make
 eco`: patched synthesis, netlist stage, placement, route, extraction and
-repair, GDS). It writes the layout, timing and netlist views of each,
+repair, GDS). Once the closed database is built, the two levels go on side
+by side (`make -k -j2 signoff-closed signoff-eco`). An ECO route that runs
+out of attempts keeps its last database and resumes from it when make runs
+again. It writes the layout, timing and netlist views of each,
 runs `signoff run` on `signoff/manaus_sf.toml` and
 `signoff/manaus_sf_eco.toml`, and completes the hand-off sets in
 `build/handoff` and `build/handoff_eco` (GDS, LEF, Liberty at SS, TT and
