@@ -27,9 +27,10 @@ outline is fixed.
 **The late change's level, `manaus_sf_eco`, is not signed off.** In R10
 the ECO was built to GDS on the closed database for the first time, and
 `signoff run` gave SIGNOFF FAIL with 19 checks passed: setup -161.6 ps at
-SS and hold -24.4 ps at FF in the ECO's cones, 9 open nets and 5 shorts,
-slew on `scan_en`, a register that equivalence finds changed
-(`u_issue.walk_due`), and placement and corner spacing markers. Outline,
+SS in the ECO's cones and hold -24.4 ps at FF on scan inputs in the error
+isolation logic, 9 open nets and 5 shorts, slew on `scan_en`, a register
+that equivalence finds changed (`u_issue.walk_due`), and placement and
+corner spacing markers. Outline,
 pins, pin order and placement are held to the closed database (the frozen
 check passes with the 96 removed gates listed). Each miss stands in
 `signoff/pending` and under *Open items* below.
@@ -70,7 +71,7 @@ second table gives what has been measured on it.
 | UE to retiring | goal at most 4 cycles | 4 cycles (`bench_ue_retire_cycles`) | run R10, sign-off goals |
 | Cell count | goal at most 43,950 placed | 43,510 (518 added, 96 removed, 283 resized, 0 moved) | run R10, sign-off goals and frozen |
 | Core clock | 0.937 ns at SS | **setup -161.6 ps at SS**, 26 endpoints in the ECO's cones | run R10, sign-off |
-| Hold | SS and FF | **func -19.1 ps, shift -24.4 ps at FF** | run R10, sign-off |
+| Hold | SS and FF | **func -19.1 ps, shift -24.4 ps at FF**, the worst on scan inputs of `u_err_iso` flops | run R10, sign-off |
 | Signal slew | 320 ps | **12 pins over at SS, worst 346 ps** (clock gates' SE on `scan_en`) | run R10, sign-off |
 | Clock pin slew | at most 60 ps | 53.4 ps at TT | run R10, sign-off |
 | Static IR drop | at most 2% per rail | 1.53% | run R10, sign-off |
@@ -131,11 +132,12 @@ listed above, and its picture is in the run's record.
 ## Open items
 
 - The ECO level fails sign-off in run R10 (`signoff/pending`):
-  - Setup -161.6 ps at SS and hold -24.4 ps at FF. The copied cones come
-    from synthesis unsized and unbuffered (one AND3x1 drives 18 fF at
-    233 ps of slew), and the ECO repairs only by threshold-voltage swaps,
-    which took the flow's setup figure from -281.2 to -133.8 ps. It needs
-    a sizing and buffering repair of the new cells before its route.
+  - Setup -161.6 ps at SS, and hold -24.4 ps at FF on scan inputs of
+    `u_err_iso` flops. The copied cones come from synthesis unsized and
+    unbuffered (one AND3x1 drives 18 fF at 233 ps of slew), and the ECO
+    repairs only by threshold-voltage swaps, which took the flow's setup
+    figure from -281.2 to -133.8 ps. It needs a sizing and buffering
+    repair of the new cells before its route.
   - Slew on `scan_en` at the way clock gates (346 ps), which the 44 new
     flops loaded; the same repair is missing.
   - Equivalence: `u_issue.walk_due` differs from the patched synthesis, and
