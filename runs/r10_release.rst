@@ -206,4 +206,10 @@ the late change region west of the keep-out.
 The opens, shorts, overlaps and the equivalence miss were not traced
 before the record was written. The ECO needs a sizing and buffering
 repair of its new cells between placement and route. ``signoff run
---release`` was run on the closed level alone.
+--release`` on the ECO level, on commit 927f980's configuration, failed
+the same ten checks:
+
+.. code-block:: text
+
+   SIGNOFF FAIL manaus_sf_eco (not signed off): 20 passed; failed: equiv, rtl, frozen, placement,
+   routing, drc, lvs, parasitics, slack, electrical; not applicable: antenna, rebuilt, levels, faults

@@ -32,8 +32,9 @@ isolation logic, 9 open nets and 5 shorts, slew on `scan_en`, a register
 that equivalence finds changed (`u_issue.walk_due`), and placement and
 corner spacing markers. Outline,
 pins, pin order and placement are held to the closed database (the frozen
-check passes with the 96 removed gates listed). Each miss stands in
-`signoff/pending` and under *Open items* below.
+check passes with the 96 removed gates listed). `signoff run --release`
+fails on the same checks. Each miss stands in `signoff/pending` and under
+*Open items* below.
 
 ## Targets and results
 
