@@ -263,6 +263,44 @@ def rare_cones(netlist, values):
     return result
 
 
+def reads_flops(netlist, flops):
+    """Nets whose logic cone reads the output of one of the given flops."""
+    result = {}
+
+    def reads(start):
+        stack = [start]
+        while stack:
+            current = stack[-1]
+            if current in result:
+                stack.pop()
+                continue
+            source = netlist.driver.get(current)
+            if source is None or source[0] == "port":
+                result[current] = False
+                stack.pop()
+                continue
+            if source[0] in flops:
+                result[current] = True
+                stack.pop()
+                continue
+            if netlist.kind[source[0]] != "logic":
+                result[current] = False
+                stack.pop()
+                continue
+            inputs = [iterm.getNet().getName() for iterm in netlist.insts[source[0]].getITerms()
+                      if iterm.isInputSignal() and iterm.getNet() is not None
+                      and iterm.getNet().getSigType() not in ("POWER", "GROUND")]
+            missing = [name for name in inputs if name not in result]
+            if missing:
+                stack.extend(missing)
+                continue
+            result[current] = any(result[name] for name in inputs)
+            stack.pop()
+        return result[start]
+
+    return reads
+
+
 def match_unnamed_flops(closed, patched, held):
     """Gives the patched netlist's unnamed flops the closed names of the flops
     with the same data input."""
@@ -343,12 +381,17 @@ def main():
     if lost_flops:
         raise EcoError(f"{len(lost_flops)} flops of the closed database are not in the patched netlist: {lost_flops[:5]}")
 
+    # A flop whose patched data cone reads a new flop has changed, however
+    # rarely random patterns tell the two cones apart. In run R10 the data
+    # input of u_issue.walk_due differed only with no way retiring, which no
+    # pattern reached.
+    patched_reads_new = reads_flops(patched, set(new_flops))
     changed_flops = []
     uncertain = []
     for name in sorted(patched_flops & closed_flops):
         patched_word = patched_values.get(patched.pin_net(name, "D"), 0)
         closed_word = closed_values.get(closed.pin_net(name, "D"), 0)
-        if patched_word != closed_word:
+        if patched_word != closed_word or patched_reads_new(patched.pin_net(name, "D")):
             changed_flops.append(name)
         elif rare(patched_word):
             uncertain.append(name)
@@ -577,88 +620,19 @@ def main():
     for name in new_flops:
         flop_output(name)
 
-    # Insertion at closed nets. A patched net that depends on one new flop,
-    # and equals a closed net (or its inverse) while that flop is 0, is the
-    # changed version of that net. The closed net's loads move to a gate
-    # that adds the new term, and the closed logic behind and beyond it
-    # stays. The move is kept only if no other flop's data input changes.
-    cone = []
-    seen = set()
-    stack = [patched.pin_net(name, "D") for name in changed_flops]
-    while stack:
-        net = stack.pop()
-        if net in seen or net is None:
-            continue
-        seen.add(net)
-        source = patched.driver.get(net)
-        if source is None or source[0] == "port" or source[0] in new_flops or patched.kind[source[0]] != "logic":
-            continue
-        if patched_values[net] in by_word and not patched_rare.get(net, True):
-            continue
-        cone.append(net)
-        stack.extend(iterm.getNet().getName() for iterm in patched.insts[source[0]].getITerms()
-                     if iterm.isInputSignal() and iterm.getNet() is not None)
-
-    moves = []
-    moved_nets = set()
-    for net in cone:
-        if len(support(net)) != 1 or patched_rare.get(net, True) or rare(cleared[net]):
-            continue
-        if cleared[net] in by_word:
-            closed_net, target = by_word[cleared[net]], patched_values[net]
-        elif (~cleared[net] & MASK) in by_word:
-            closed_net, target = by_word[~cleared[net] & MASK], ~patched_values[net] & MASK
-        else:
-            continue
-        if closed_net in moved_nets:
-            continue
-        loads = [iterm for iterm in block.findNet(closed_net).getITerms()
-                 if iterm.isInputSignal() and iterm.getMTerm().getName() not in ("SI", "CLK")]
-        before = len(new_insts)
-        output = insert_gate(net, target)
-        if output is None:
-            continue
-        for iterm in loads:
-            iterm.disconnect()
-            iterm.connect(output)
-        moved_nets.add(closed_net)
-        moves.append((closed_net, loads, new_insts[before:]))
-
-    if moves:
-        closed = Netlist(block, library)
-        closed_values = simulate(closed, held)
-        still = [name for name in sorted(patched_flops & closed_flops)
-                 if patched_values.get(patched.pin_net(name, "D"), 0) != closed_values.get(closed.pin_net(name, "D"), 0)]
-        if set(still) <= set(changed_flops):
-            print(f"ECO netlist: {len(moves)} closed nets take the new term at their loads, "
-                  f"{len(changed_flops) - len(still)} changed flops need no copy")
-            for closed_net, loads, _ in moves:
-                touched_nets.add(closed_net)
-            changed_flops = still
-        else:
-            print(f"ECO netlist: insertion at closed nets undone, it changed {len(set(still) - set(changed_flops))} other flops")
-            for closed_net, loads, created in moves:
-                for iterm in loads:
-                    iterm.disconnect()
-                    iterm.connect(block.findNet(closed_net))
-                for inst_name, _, _ in created:
-                    inst = block.findInst(inst_name)
-                    for iterm in inst.getITerms():
-                        if iterm.isOutputSignal() and iterm.getNet() is not None:
-                            odb.dbNet_destroy(iterm.getNet())
-                    odb.dbInst_destroy(inst)
-                    new_insts.remove(next(entry for entry in new_insts if entry[0] == inst_name))
-            closed = Netlist(block, library)
-            closed_values = simulate(closed, held)
-        by_word = match_table()
-        inserted.clear()
+    # A changed net is not built by moving the loads of the closed net that
+    # it extends onto a gate that adds the new term: patterns cannot prove
+    # such a move right for every other load, and in run R10 one made
+    # u_issue.walk_due wrong in states that no pattern reached. The copies
+    # insert the new term themselves (insert_gate), and the closed net keeps
+    # its loads.
     copies = collections.Counter()
     for name in new_flops:
         before = len(new_insts)
         flop_insts[name].findITerm("D").connect(map_net(patched.pin_net(name, "D")))
         copies[re.sub(r"\\\[\d+\\\]", "", name)] += len(new_insts) - before
 
-    released = [block.findNet(closed_net) for closed_net in moved_nets if block.findNet(closed_net) is not None]
+    released = []
     for name in changed_flops:
         iterm = closed.insts[name].findITerm("D")
         released.append(iterm.getNet())
@@ -769,9 +743,13 @@ def main():
         if io_type == "OUTPUT" and not port.startswith("scan_out"):
             if result_values.get(result.ports[port][0], 0) != patched_values.get(net, 0):
                 mismatches.append(port)
+    result_reads_new = reads_flops(result, set(new_flops))
+    mismatches += [name for name in sorted(patched_flops)
+                   if result_reads_new(result.pin_net(name, "D")) != patched_reads_new(patched.pin_net(name, "D"))]
     if mismatches:
         raise EcoError(f"{len(mismatches)} data inputs or outputs differ from the patched netlist: {mismatches[:5]}")
-    print(f"ECO netlist: {len(patched_flops)} flops and every output simulate as in the patched netlist")
+    print(f"ECO netlist: {len(patched_flops)} flops and every output simulate as in the patched netlist "
+          f"and read the same new flops")
 
     write_chains(arguments.out_chains, chains)
     odb.write_db(closed_db, arguments.out_odb)
