@@ -88,16 +88,10 @@ ECO_CLOSED  ?= $(FLOW_BUILD)
 ECO_FLOW    ?= $(abspath build/eco_flow)
 ECO_RTL_PATCHED = $(patsubst rtl/%,$(abspath $(ECO_BUILD))/rtl/%,$(RTL_FILES))
 ECO_RTL        ?= $(ECO_RTL_PATCHED)
-ECO_ROUTE_ATTEMPTS ?= 5
-# Held wires cannot move, so a marker beside one stays until its net is
-# routed too. An attempt stops after 20 iterations (R9F's first went from 34
-# markers to 4 in its last two of 10), and the next routes the markers'
-# nets, clock nets without their non-default rule. ECO_ROUTE_RADIUS adds
-# every signal net with a wire within that many um of a marker. In run R10
-# a radius of 3 um left 15 markers where the markers' nets alone (0 um)
-# left none.
-ECO_ROUTE_ITERATIONS ?= 20
-ECO_ROUTE_RADIUS ?= 0
+# Each attempt after a DRT-1231 starts again from the placed database. The
+# closed route went from 15,334 markers to none in nine iterations.
+ECO_ROUTE_ATTEMPTS   ?= 3
+ECO_ROUTE_ITERATIONS ?= 40
 
 ECO_CLOSED_RESULTS = $(ECO_CLOSED)/results/asap7/manaus_sf/base
 ECO_RESULTS        = $(ECO_FLOW)/results/asap7/manaus_sf/base
@@ -149,7 +143,7 @@ $(ECO_RESULTS)/eco_2_netlist.odb: $(ECO_SYNTH) eco/eco_netlist.py $(ECO_CLOSED_R
 	    --closed $(ECO_RESULTS)/eco_0_closed.odb --patched $(ECO_SYNTH) \
 	    --chains $(ECO_CLOSED_RESULTS)/scan_chains.txt --liberty "$(ECO_LIBERTY)" \
 	    --out-odb $@.new --out-chains $(ECO_RESULTS)/scan_chains.txt \
-	    --changes $(ECO_RESULTS)/eco_changes.csv --nets $(ECO_RESULTS)/eco_nets.txt \
+	    --changes $(ECO_RESULTS)/eco_2_changes.csv --nets $(ECO_RESULTS)/eco_2_nets.txt \
 	    > $(ECO_RESULTS)/eco_2_netlist.log 2>&1 || { tail -n 20 $(ECO_RESULTS)/eco_2_netlist.log; exit 1; }
 	grep "^ECO netlist" $(ECO_RESULTS)/eco_2_netlist.log
 	mv $@.new $@
@@ -163,67 +157,39 @@ check-fails-eco-netlist: $(ECO_RESULTS)/eco_2_netlist.odb
 	    --out-odb $(CHECKS_BUILD)/eco_bad.odb --out-chains $(CHECKS_BUILD)/eco_bad_chains.txt \
 	    --changes $(CHECKS_BUILD)/eco_bad_changes.csv --nets $(CHECKS_BUILD)/eco_bad_nets.txt --break input)
 
-$(ECO_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/eco_2_netlist.odb eco/eco_place.tcl
+$(ECO_RESULTS)/eco_3_legal.odb: $(ECO_RESULTS)/eco_2_netlist.odb eco/eco_place.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_place.tcl) RUN_LOG_NAME_STEM=eco_3_place
 
-# Every wire that the ECO leaves is held as special wiring, and the router
-# routes the ECO's nets alone, with the nets whose wires pass over a new
-# cell. A route that stops on DRT-1231 names a pin in its log, and one that
-# leaves a marker keeps its database and report, numbered by attempt. The
-# next attempt routes the markers' signal nets and their neighbours on it.
-# A route that ends its attempts with markers left resumes from its last
-# database when make runs again, unless the placement has changed since.
+# The repair reads the closed design's extraction for every net that the
+# ECO leaves as it is, and placement estimates for the others. Both
+# corners share one set of RC rules.
+$(ECO_RESULTS)/eco_3_parasitics.spef: $(ECO_RESULTS)/eco_3_legal.odb eco/eco_parasitics.py $(ECO_CLOSED_RESULTS)/6_final.spef
+	$(PYTHON) eco/eco_parasitics.py --closed $(ECO_CLOSED_RESULTS)/6_final.spef \
+	    --estimated $(ECO_RESULTS)/eco_3_estimated_SS.spef --nets $(ECO_RESULTS)/eco_2_nets.txt --out $@
+
+$(ECO_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/eco_3_parasitics.spef eco/eco_repair.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_3_repair
+
+# The router routes the ECO's nets and every net that it must move for them.
+# A route that stops on DRT-1231 names a pin in its log, and the next
+# attempt routes that pin's net as well. A route that ends its iterations
+# with markers keeps its database (eco_4_partial.odb) and fails.
 ECO_ROUTE_LOG = $(ECO_FLOW)/logs/asap7/manaus_sf/base/eco_4_route
 ECO_ROUTE_DRC = $(ECO_FLOW)/reports/asap7/manaus_sf/base/eco_4_route_drc.rpt
 
-$(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb eco/eco_hold.py eco/eco_route.tcl
+$(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb eco/eco_route.tcl
 	rm -f $@ $(ECO_ROUTE_DRC) $(ECO_RESULTS)/eco_4_partial.odb
-	last=0; \
-	for number in $$(seq 1 $$(ls $(ECO_RESULTS)/eco_4_markers_*.rpt 2>/dev/null | wc -l)); do \
-	    if [ $(ECO_RESULTS)/eco_4_attempt_$$number.odb -nt $(ECO_RESULTS)/eco_3_place.odb \
-	         -a -f $(ECO_RESULTS)/eco_4_markers_$$number.rpt ]; then last=$$number; else break; fi; \
-	done; \
-	if [ $$last -eq 0 ]; then \
-	    rm -f $(ECO_RESULTS)/eco_4_attempt_*.odb $(ECO_RESULTS)/eco_4_markers_*.rpt \
-	        $(ECO_RESULTS)/eco_4_routed_*.txt $(ECO_RESULTS)/eco_route_attempts.txt; \
-	    : > $(ECO_RESULTS)/eco_access_pins.txt; \
-	else \
-	    echo "eco route: resumes after attempt $$last"; \
-	    for list in $(ECO_RESULTS)/eco_4_routed_*.txt; do \
-	        number=$${list##*_}; number=$${number%.txt}; \
-	        if [ $$number -gt $$last ]; then rm -f $$list; fi; \
-	    done; \
-	fi; \
-	for attempt in $$(seq $$((last + 1)) $$((last + $(ECO_ROUTE_ATTEMPTS)))); do \
-	    previous=$$((attempt - 1)); \
-	    if [ -f $(ECO_RESULTS)/eco_4_attempt_$$previous.odb -a -f $(ECO_RESULTS)/eco_4_markers_$$previous.rpt ]; then \
-	        start="--odb $(ECO_RESULTS)/eco_4_attempt_$$previous.odb --route /dev/null"; \
-	        start="$$start --markers $(ECO_RESULTS)/eco_4_markers_$$previous.rpt --radius $(ECO_ROUTE_RADIUS)"; \
-	    else \
-	        start="--odb $(ECO_RESULTS)/eco_3_place.odb --route $(ECO_RESULTS)/eco_nets.txt --changes $(ECO_RESULTS)/eco_changes.csv"; \
-	    fi; \
-	    openroad -python -exit eco/eco_hold.py $$start --access-pins $(ECO_RESULTS)/eco_access_pins.txt \
-	        --out $(ECO_RESULTS)/eco_4_held.odb --held $(ECO_RESULTS)/eco_held_nets.txt \
-	        --routed $(ECO_RESULTS)/eco_4_routed_$$attempt.txt \
-	        > $(ECO_RESULTS)/eco_4_hold_$$attempt.log 2>&1 \
-	        || { tail -n 5 $(ECO_RESULTS)/eco_4_hold_$$attempt.log; exit 1; }; \
-	    grep "^eco_hold:" $(ECO_RESULTS)/eco_4_hold_$$attempt.log; \
-	    rm -f $(ECO_ROUTE_DRC); \
+	: > $(ECO_RESULTS)/eco_access_pins.txt
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_4_route_$$attempt \
 	        DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) && break; \
+	    test -f $(ECO_RESULTS)/eco_4_partial.odb && exit 1; \
 	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_ROUTE_LOG)_$$attempt.log \
-	        | sort -u > $(ECO_RESULTS)/eco_access_pins.txt; \
-	    if [ -f $(ECO_ROUTE_DRC) -a -f $(ECO_RESULTS)/eco_4_partial.odb ]; then \
-	        cp $(ECO_ROUTE_DRC) $(ECO_RESULTS)/eco_4_markers_$$attempt.rpt; \
-	        mv $(ECO_RESULTS)/eco_4_partial.odb $(ECO_RESULTS)/eco_4_attempt_$$attempt.odb; \
-	    fi; \
-	    test -s $(ECO_RESULTS)/eco_access_pins.txt -o -f $(ECO_RESULTS)/eco_4_markers_$$attempt.rpt || exit 1; \
-	    { echo "attempt $$attempt"; cat $(ECO_RESULTS)/eco_access_pins.txt; \
-	      grep -h "srcs:" $(ECO_RESULTS)/eco_4_markers_$$attempt.rpt 2>/dev/null; } \
-	        >> $(ECO_RESULTS)/eco_route_attempts.txt; \
+	        | sort -u > $(ECO_RESULTS)/eco_access_pins_$$attempt.txt; \
+	    test -s $(ECO_RESULTS)/eco_access_pins_$$attempt.txt || exit 1; \
+	    cat $(ECO_RESULTS)/eco_access_pins_$$attempt.txt >> $(ECO_RESULTS)/eco_access_pins.txt; \
 	done
 	test -s $@
-	sort -u $(ECO_RESULTS)/eco_4_routed_*.txt > $(ECO_RESULTS)/eco_rerouted.txt
 
 # Extraction, repair and the swaps, in sessions of their own as in the flow
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_routed.odb flow/postroute_extract.tcl \
@@ -233,8 +199,12 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_routed.odb flow/postroute_extract
 	test -s $(ECO_RESULTS)/5_4_routed.spef
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_repair.tcl) RUN_LOG_NAME_STEM=5_4_postroute_repair
 	test -f $(ECO_RESULTS)/5_4_swaps.txt
+	awk '{ from = $$2; to = $$3; sub(/_ASAP7_75t_.*/, "", from); sub(/_ASAP7_75t_.*/, "", to) } from == to' \
+	    $(ECO_RESULTS)/5_4_swaps.txt > $(ECO_RESULTS)/5_4_swaps_vt.txt
+	mv $(ECO_RESULTS)/5_4_swaps_vt.txt $(ECO_RESULTS)/5_4_swaps.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_apply.tcl) RUN_LOG_NAME_STEM=5_4_postroute_apply
 	test -s $@
+	sed -i '/^resized,/d' $(ECO_RESULTS)/eco_changes.csv
 	sed 's/^\([^ ]*\) \([^ ]*\) \([^ ]*\)$$/resized,\1,\3,from \2/' $(ECO_RESULTS)/5_4_swaps.txt >> $(ECO_RESULTS)/eco_changes.csv
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb

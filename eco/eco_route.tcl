@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_4_held.odb 5_route.sdc
+load_design eco_3_place.odb 5_route.sdc
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 
 proc read_names {path} {
     set names {}
+    if {![file exists $path]} { return $names }
     set stream [open $path r]
     while {[gets $stream line] >= 0} {
         if {$line ne ""} { lappend names $line }
@@ -19,18 +20,18 @@ proc read_names {path} {
     return $names
 }
 
-proc wire_shapes {block names} {
+proc wire_shapes {block} {
     set shapes [dict create]
-    foreach name $names {
-        set wire [[$block findNet $name] getWire]
-        dict set shapes $name [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire count]"}]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        dict set shapes [$net getName] [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire count]"}]
     }
     return $shapes
 }
 
 # Fill goes before the route and comes back after it, as in the flow, since
 # the router's pin access met fill beside untouched flops and stopped with
-# DRT-1231 on their scan enable pins.
+# DRT-1231 on their scan enable pins (run E3).
 set fill_masters $::env(FILL_CELLS)
 set fill_count 0
 foreach inst [$block getInsts] {
@@ -41,58 +42,75 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 955 "eco_route: $fill_count fill cells removed"
 
-# eco_hold.py has made every other routed net special, with its wiring
-# copied into special wires.
-set held [read_names $::env(RESULTS_DIR)/eco_held_nets.txt]
-set before [wire_shapes $block $held]
-
-# ------------------------------------------------------------------------------
-#  Route
-# ------------------------------------------------------------------------------
-
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_4_congestion.rpt -verbose
-
-# The global router counts a net's regular wire as used tracks and ignores
-# the special wires of a signal net, so the held wires stay attached for
-# it. The detailed router destroys the regular wire of a special net, so
-# each held wire is detached for the detailed route and attached again
-# after it. Detached for both, the guides of run R9E led through full
-# tracks and the route stopped at 494 markers.
-set detached [dict create]
-foreach name $held {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        $wire detach
-        dict set detached $name $wire
+# The closed route's pin access, beside new cells that have none, made the
+# router crash when it wrote its own back (run E4: signal 11 in
+# dbITerm::setAccessPoint). It is cleared, so that the router computes every
+# pin's access afresh, as on a placed database.
+set last_index -1
+set masters [dict create]
+foreach inst [$block getInsts] {
+    set last_index [expr {max($last_index, [$inst getPinAccessIdx])}]
+    $inst setPinAccessIdx -1
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $masters {
+    for {set index 0} {$index <= $last_index} {incr index} {
+        $master clearPinAccess $index
     }
 }
+foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+}
 
+# The ECO's nets, and the nets of pins that an earlier attempt's DRT-1231
+# named
+set eco_nets [read_names $::env(RESULTS_DIR)/eco_nets.txt]
+foreach pin_name [read_names $::env(RESULTS_DIR)/eco_access_pins.txt] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 952 "eco_route: no net on pin $pin_name"
+    }
+    lappend eco_nets [[$iterm getNet] getName]
+}
+set eco_nets [lsort -unique $eco_nets]
+set before [wire_shapes $block]
+
+# ------------------------------------------------------------------------------
+#  Global route
+# ------------------------------------------------------------------------------
+
+# A net's wire is destroyed and one of its pins connected again, so that the
+# incremental router sees the net as changed.
+global_route -start_incremental
+set count 0
+foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 950 "eco_route: no net $name" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    incr count
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_4_congestion.rpt
+utl::info FLW 951 "eco_route: $count nets to route"
+
+# ------------------------------------------------------------------------------
+#  Detailed route
+# ------------------------------------------------------------------------------
+
+# Every other wire stays regular, so that the router checks the new wires
+# against it with every rule and may move it. Held as special wiring in run
+# R10, the closed wires met the new ones at 366 corner spacing markers, which
+# the router does not judge against special wiring.
 set drc_report $::env(REPORTS_DIR)/eco_4_route_drc.rpt
 detailed_route -output_drc $drc_report \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
-# ------------------------------------------------------------------------------
-#  Held nets back to regular wiring
-# ------------------------------------------------------------------------------
-
-foreach name $held {
-    set net [$block findNet $name]
-    foreach special [$net getSWires] {
-        odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-        utl::error FLW 959 "eco_route: held net $name was given a wire"
-    }
-    if {[dict exists $detached $name]} {
-        [dict get $detached $name] attach $net
-    }
-}
-
-# A marker that needs a held wire moved stops the stage. The database is
-# kept, make lists the markers' nets from the report, and the next attempt
-# routes those nets and every net near a marker on it.
 set markers 0
 set stream [open $drc_report r]
 while {[gets $stream line] >= 0} {
@@ -111,18 +129,20 @@ check_placement
 #  Record
 # ------------------------------------------------------------------------------
 
-set after [wire_shapes $block $held]
-set changed 0
+set after [wire_shapes $block]
+set listed [dict create]
+foreach name $eco_nets { dict set listed $name 1 }
+set stream [open $::env(RESULTS_DIR)/eco_rerouted.txt w]
+set others 0
 dict for {name shape} $after {
-    if {[dict get $before $name] ne $shape} {
-        utl::warn FLW 957 "eco_route: held net $name changed"
-        incr changed
+    if {[dict exists $listed $name]} {
+        puts $stream "$name eco"
+    } elseif {![dict exists $before $name] || [dict get $before $name] ne $shape} {
+        puts $stream "$name router"
+        incr others
     }
 }
-if {$changed > 0} {
-    utl::error FLW 958 "eco_route: $changed held nets changed"
-}
-
-utl::info FLW 954 "eco_route: [llength $held] held nets unchanged"
+close $stream
+utl::info FLW 954 "eco_route: [llength $eco_nets] ECO nets routed, $others other nets changed by the router"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_routed.odb

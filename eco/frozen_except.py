@@ -10,7 +10,7 @@ import sys
 
 REASONS = {
     "removed": "gates of the replaced data cones, dead once the copies drive their flops",
-    "moved":   "cells that legalization moved",
+    "moved":   "unchanged cells that the repair sized up for new loads, moved to legal sites",
 }
 
 

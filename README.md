@@ -118,9 +118,11 @@ goals check itself runs only in the whole sign-off run.
 The physical ECO (`make eco`) runs on the closed database: the patched
 netlist's new flops and changed cones are brought in by
 `eco/eco_netlist.py`, placed in free sites of the late change region with
-every other cell locked, and routed with every other wire held fixed
-(`eco/eco_hold.py`, `eco/eco_route.tcl`). Extraction, threshold-voltage
-swaps and GDS follow as in the closed flow. In run R10 the netlist stage
+every other cell locked (`eco/eco_place.tcl`), sized and buffered on the
+closed design's extraction (`eco/eco_repair.tcl`), and routed incrementally
+(`eco/eco_route.tcl`). Extraction, threshold-voltage swaps and GDS follow
+as in the closed flow. Run R10 used an earlier route, which held every
+other wire as special wiring, and had no repair before the route. In run R10 the netlist stage
 added 518 cells (44 scan flops), removed 96 dead gates, reconnected 46
 flops, and moved no closed cell. The route converged in its second
 attempt, after the global router was made to count the held wires (record
