@@ -33,37 +33,69 @@ eco  = "build/eco_flow"
 # that make eco writes (eco_changes.csv beside the ECO's database), a group
 # for each reason. Removed gates keep the closed synthesis's names, so the
 # list belongs to one closed database, and it is printed again when the
-# closed database changes. The list below is the ECO's in run R10.
+# closed database changes. The list below is the ECO's in run R11.
 [frozen]
 start  = "$flow/results/asap7/manaus_sf/base/6_final.odb"
 keep   = ["outline", "pins", "pin_order", "placement"]
 reason = "the late change adds cells beside the error isolation and control registers, and every other cell keeps its place"
 except = [
-    # gates of the replaced data cones, dead once the copies drive their flops (96)
-    "_45985_", "_46001_", "_46017_", "_46032_",
-    "_46036_", "_46048_", "_46064_", "_46080_",
-    "_46095_", "_46112_", "_46128_", "_46142_",
-    "_46160_", "_46177_", "_46191_", "_46207_",
-    "_46649_", "_46651_", "_46652_", "_46654_",
-    "_46655_", "_46656_", "_46657_", "_46659_",
-    "_46660_", "_46661_", "_46662_", "_46663_",
-    "_46664_", "_46665_", "_46666_", "_46667_",
-    "_46668_", "_46669_", "_46670_", "_46671_",
-    "_46672_", "_46673_", "_46674_", "_46675_",
-    "_46676_", "_46677_", "_46678_", "_46679_",
-    "_46680_", "_46681_", "_46682_", "_46683_",
-    "_46684_", "_46701_", "_46702_", "_46703_",
-    "_46704_", "_46706_", "_46707_", "_46709_",
-    "_46710_", "_46711_", "_46712_", "_46713_",
-    "_46714_", "_46715_", "_48482_", "_48485_",
-    "_48545_", "_48546_", "_48549_", "_48551_",
-    "_48553_", "_48554_", "_48556_", "_48557_",
-    "_48559_", "_48560_", "_48562_", "_48563_",
-    "_48565_", "_48566_", "_48568_", "_48569_",
-    "_48571_", "_48572_", "_48574_", "_48575_",
-    "_48577_", "_48578_", "_48580_", "_48581_",
-    "_48663_", "_48664_", "_48941_", "_48988_",
-    "_48989_", "_48990_", "place4174", "place4294",
+    # gates of the replaced data cones, dead once the copies drive their flops (194)
+    "_45546_", "_45583_", "_45613_", "_45614_",
+    "_45615_", "_45644_", "_45671_", "_45697_",
+    "_45698_", "_45699_", "_45731_", "_45754_",
+    "_45755_", "_45783_", "_45810_", "_45811_",
+    "_45839_", "_45868_", "_45869_", "_45890_",
+    "_45916_", "_45917_", "_45938_", "_45963_",
+    "_45964_", "_45965_", "_45966_", "_45971_",
+    "_45984_", "_45985_", "_45990_", "_46000_",
+    "_46001_", "_46006_", "_46016_", "_46017_",
+    "_46021_", "_46031_", "_46032_", "_46036_",
+    "_46037_", "_46047_", "_46048_", "_46053_",
+    "_46063_", "_46064_", "_46069_", "_46079_",
+    "_46080_", "_46084_", "_46094_", "_46095_",
+    "_46101_", "_46111_", "_46112_", "_46117_",
+    "_46127_", "_46128_", "_46131_", "_46141_",
+    "_46142_", "_46145_", "_46146_", "_46149_",
+    "_46159_", "_46160_", "_46162_", "_46163_",
+    "_46164_", "_46165_", "_46177_", "_46180_",
+    "_46190_", "_46191_", "_46192_", "_46193_",
+    "_46196_", "_46206_", "_46207_", "_46649_",
+    "_46651_", "_46652_", "_46654_", "_46655_",
+    "_46656_", "_46657_", "_46659_", "_46660_",
+    "_46661_", "_46662_", "_46663_", "_46664_",
+    "_46665_", "_46666_", "_46667_", "_46668_",
+    "_46669_", "_46670_", "_46671_", "_46672_",
+    "_46673_", "_46674_", "_46675_", "_46676_",
+    "_46677_", "_46678_", "_46679_", "_46680_",
+    "_46681_", "_46682_", "_46683_", "_46684_",
+    "_46685_", "_46687_", "_46688_", "_46689_",
+    "_46690_", "_46691_", "_46692_", "_46693_",
+    "_46694_", "_46695_", "_46696_", "_46697_",
+    "_46698_", "_46699_", "_46700_", "_46701_",
+    "_46702_", "_46703_", "_46704_", "_46706_",
+    "_46707_", "_46709_", "_46710_", "_46711_",
+    "_46712_", "_46713_", "_46714_", "_46715_",
+    "_48482_", "_48485_", "_48545_", "_48546_",
+    "_48549_", "_48551_", "_48553_", "_48554_",
+    "_48556_", "_48557_", "_48559_", "_48560_",
+    "_48562_", "_48563_", "_48565_", "_48566_",
+    "_48568_", "_48569_", "_48571_", "_48572_",
+    "_48574_", "_48575_", "_48577_", "_48578_",
+    "_48580_", "_48581_", "_48635_", "_48639_",
+    "_48640_", "_48641_", "_48642_", "_48643_",
+    "_48644_", "_48645_", "_48646_", "_48647_",
+    "_48648_", "_48649_", "_48650_", "_48651_",
+    "_48652_", "_48653_", "_48655_", "_48656_",
+    "_48657_", "_48663_", "_48664_", "_48941_",
+    "_48988_", "_48989_", "_48990_", "place4174",
+    "place4294", "place4368",
+    # unchanged cells that the repair sized up for new loads, moved to legal sites (23)
+    "_28532_", "_40165_", "_40183_", "_43415_",
+    "_43430_", "_43433_", "_43442_", "_43448_",
+    "_45096_", "_45133_", "_45171_", "_45218_",
+    "place4764", "place4810", "place5817", "place5819",
+    "place5821", "place5823", "place5826", "u_axi.reg_write$_SDFF_PN0_",
+    "u_csr.threshold*1*$_SDFF_PN0_", "u_csr.threshold*5*$_SDFF_PN0_", "u_csr.threshold*6*$_SDFF_PN1_",
 ]
 
 # ----------------------------------------------------------------------------
