@@ -172,14 +172,15 @@ $(ECO_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/eco_3_parasitics.spef eco/eco_rep
 
 # The router routes the ECO's nets and every net that it must move for them.
 # A route that stops on DRT-1231 names a pin in its log, and the next
-# attempt routes that pin's net as well. A route that ends its iterations
+# attempt routes that pin's net as well. The pins stay listed for later
+# routes of the same placement. A route that ends its iterations
 # with markers keeps its database (eco_4_partial.odb) and fails.
 ECO_ROUTE_LOG = $(ECO_FLOW)/logs/asap7/manaus_sf/base/eco_4_route
 ECO_ROUTE_DRC = $(ECO_FLOW)/reports/asap7/manaus_sf/base/eco_4_route_drc.rpt
 
 $(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb eco/eco_route.tcl
 	rm -f $@ $(ECO_ROUTE_DRC) $(ECO_RESULTS)/eco_4_partial.odb
-	: > $(ECO_RESULTS)/eco_access_pins.txt
+	test $(ECO_RESULTS)/eco_access_pins.txt -nt $(ECO_RESULTS)/eco_3_place.odb || : > $(ECO_RESULTS)/eco_access_pins.txt
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_4_route_$$attempt \
 	        DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) && break; \
@@ -204,7 +205,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_routed.odb flow/postroute_extract
 	mv $(ECO_RESULTS)/5_4_swaps_vt.txt $(ECO_RESULTS)/5_4_swaps.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_apply.tcl) RUN_LOG_NAME_STEM=5_4_postroute_apply
 	test -s $@
-	sed -i '/^resized,/d' $(ECO_RESULTS)/eco_changes.csv
+	sed -i '/^resized,.*,from [^ ]*$$/d' $(ECO_RESULTS)/eco_changes.csv
 	sed 's/^\([^ ]*\) \([^ ]*\) \([^ ]*\)$$/resized,\1,\3,from \2/' $(ECO_RESULTS)/5_4_swaps.txt >> $(ECO_RESULTS)/eco_changes.csv
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb

@@ -725,11 +725,17 @@ def main():
             if net is not None and net.getSigType() not in ("POWER", "GROUND"):
                 touched_nets.add(net.getName())
 
+    # The bad input must change a function: in run R11 the first copied
+    # gate's first input already equalled the flop's output, and the check
+    # passed it.
     if arguments.break_mode == "input":
         wrong = flop_insts[new_flops[0]].findITerm("QN").getNet()
         copied = [block.findInst(name) for name, _, _ in new_insts if name not in flop_insts]
+        values = simulate(Netlist(block, library), held)
+        word = values.get(wrong.getName(), 0)
         inputs = [iterm for inst in copied for iterm in inst.getITerms()
-                  if iterm.isInputSignal() and iterm.getNet() is not None and iterm.getNet() != wrong]
+                  if iterm.isInputSignal() and iterm.getNet() is not None and iterm.getNet() != wrong
+                  and values.get(iterm.getNet().getName(), 0) not in (word, ~word & MASK)]
         inputs[0].disconnect()
         inputs[0].connect(wrong)
         print(f"ECO netlist: bad input, {inputs[0].getInst().getName()} reads {new_flops[0]}")

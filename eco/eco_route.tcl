@@ -79,23 +79,20 @@ set before [wire_shapes $block]
 #  Global route
 # ------------------------------------------------------------------------------
 
-# A net's wire is destroyed and one of its pins connected again, so that the
-# incremental router sees the net as changed.
-global_route -start_incremental
+# The global route is a whole one. An incremental route gave no guide to the
+# nets that the netlist stage created (run R11: 554 nets left unrouted), as
+# it routes only nets that change after it starts. The detailed router keeps
+# the wires that remain and reroutes only what the new wires need.
 set count 0
 foreach name $eco_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} { utl::error FLW 950 "eco_route: no net $name" }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
     incr count
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_4_congestion.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_4_congestion.rpt -verbose
+
 utl::info FLW 951 "eco_route: $count nets to route"
 
 # ------------------------------------------------------------------------------
@@ -120,6 +117,22 @@ close $stream
 if {$markers > 0} {
     orfs_write_db $::env(RESULTS_DIR)/eco_4_partial.odb
     utl::error FLW 956 "eco_route: $markers markers left"
+}
+
+# A net that the router left without a wire is not a marker, so each one
+# is counted here.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        utl::warn FLW 953 "eco_route: net [$net getName] has no wire"
+        incr unrouted
+    }
+}
+if {$unrouted > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/eco_4_partial.odb
+    utl::error FLW 957 "eco_route: $unrouted nets without a wire"
 }
 
 filler_placement $fill_masters
