@@ -72,8 +72,12 @@ foreach net [$block getNets] {
 #  Slew, capacitance and setup
 # ------------------------------------------------------------------------------
 
+# Slew and capacitance are repaired with margins, since the estimates of the
+# ECO's nets run short of their routes. Without them the route of run R11
+# started from -9.3 ps, with a new AOI21x1 driving 17.5 fF at 235 ps, and
+# with them from +10.2 ps.
 timing_summary before
-repair_design -verbose
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 timing_summary setup
 report_checks -path_delay max -fields {cap slew} -digits 1
