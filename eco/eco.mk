@@ -173,14 +173,15 @@ $(ECO_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/eco_3_parasitics.spef eco/eco_rep
 # The router routes the ECO's nets and every net that it must move for them.
 # A route that stops on DRT-1231 names a pin in its log, and the next
 # attempt routes that pin's net as well. The pins stay listed for later
-# routes of the same placement. A route that ends its iterations
+# routes, since the same pin stopped the routes of both R11 builds in their
+# third iteration, on different placements. A route that ends its iterations
 # with markers keeps its database (eco_4_partial.odb) and fails.
 ECO_ROUTE_LOG = $(ECO_FLOW)/logs/asap7/manaus_sf/base/eco_4_route
 ECO_ROUTE_DRC = $(ECO_FLOW)/reports/asap7/manaus_sf/base/eco_4_route_drc.rpt
 
 $(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb eco/eco_route.tcl
 	rm -f $@ $(ECO_ROUTE_DRC) $(ECO_RESULTS)/eco_4_partial.odb
-	test $(ECO_RESULTS)/eco_access_pins.txt -nt $(ECO_RESULTS)/eco_3_place.odb || : > $(ECO_RESULTS)/eco_access_pins.txt
+	test -f $(ECO_RESULTS)/eco_access_pins.txt || : > $(ECO_RESULTS)/eco_access_pins.txt
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_4_route_$$attempt \
 	        DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) && break; \

@@ -6,6 +6,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_3_legal.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+# The flow's stages bar these cells themselves, and load_design does not.
+# Without it the repair of run R11 buffered with HB1xp67, which took 117 ps
+# for 11.7 fF once routed.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The ECO's nets carry placement estimates, and every other net the closed
 # design's extraction.
 read_spef $::env(RESULTS_DIR)/eco_3_parasitics.spef

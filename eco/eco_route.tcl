@@ -68,7 +68,8 @@ set eco_nets [read_names $::env(RESULTS_DIR)/eco_nets.txt]
 foreach pin_name [read_names $::env(RESULTS_DIR)/eco_access_pins.txt] {
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 952 "eco_route: no net on pin $pin_name"
+        utl::warn FLW 952 "eco_route: no net on pin $pin_name"
+        continue
     }
     lappend eco_nets [[$iterm getNet] getName]
 }
