@@ -33,7 +33,7 @@ eco  = "build/eco_flow"
 # that make eco writes (eco_changes.csv beside the ECO's database), a group
 # for each reason. Removed gates keep the closed synthesis's names, so the
 # list belongs to one closed database, and it is printed again when the
-# closed database changes. The list below is the ECO's in run R11.
+# closed database changes. The list below is the ECO's in run R11b.
 [frozen]
 start  = "$flow/results/asap7/manaus_sf/base/6_final.odb"
 keep   = ["outline", "pins", "pin_order", "placement"]
@@ -91,10 +91,10 @@ except = [
     "place4294", "place4368",
     # unchanged cells that the repair sized up for new loads, moved to legal sites (23)
     "_28532_", "_40165_", "_40183_", "_43415_",
-    "_43430_", "_43433_", "_43442_", "_43448_",
-    "_45096_", "_45133_", "_45171_", "_45218_",
-    "place4764", "place4810", "place5817", "place5819",
-    "place5821", "place5823", "place5826", "u_axi.reg_write$_SDFF_PN0_",
+    "_43420_", "_43424_", "_43425_", "_43430_",
+    "_43442_", "_43448_", "_45096_", "_45133_",
+    "_45171_", "_45218_", "place4764", "place5817",
+    "place5819", "place5821", "place5823", "place5826",
     "u_csr.threshold*1*$_SDFF_PN0_", "u_csr.threshold*5*$_SDFF_PN0_", "u_csr.threshold*6*$_SDFF_PN1_",
 ]
 
