@@ -73,17 +73,20 @@ where that tool is installed.
 1.2 Source of the views
 -----------------------
 
-The views of both levels were written by ``make signoff-record`` in run
-R10 (record *R10, the release run*) on commit 927f980, from each level's
-database and its sign-off. R10 repeated run R9b's closed database exactly.
-The ECO database fails sign-off, so its views serve a first look at the
-change and are not a hand-off of signed-off data.
+The closed level's views were written by ``make signoff-record`` in run
+R10 (record *R10, the release run*) on commit 927f980, from its database
+and its sign-off. R10 repeated run R9b's closed database exactly. The ECO
+level's views were written by ``make signoff-eco`` in run R11b (record
+*R11, the late change's ECO with repair and route*) on commit ed91c4d, on
+R10's closed database. The ECO database fails sign-off on setup, so its
+views serve a first look at the change and are not a hand-off of
+signed-off data.
 
 =============== ========================= =====================
 Level           Run                       Commit
 =============== ========================= =====================
 manaus_sf       R10, SIGNOFF PASS         927f980
-manaus_sf_eco   R10, SIGNOFF FAIL         927f980
+manaus_sf_eco   R11b, SIGNOFF FAIL        ed91c4d
 =============== ========================= =====================
 
 The kit has one set of extraction rules, so sign-off's SPEF files of the
@@ -415,8 +418,9 @@ off bucket retirement alone.
 
 The change adds logic beside the error isolation logic and the control
 registers and leaves the ports as they are. Outline, pins, pin order and
-macro placement are unchanged, and every other cell keeps its place. The
-ECO level's sign-off holds these to the closed database under the same
+macro placement are unchanged. Every other cell keeps its place, except
+closed cells that drive new loads and were sized up, which the change
+record lists. The ECO level's sign-off holds these to the closed database under the same
 limits. The closed design provides a placement region for that logic
 (x 32.40 to 75.60 um, y 32.40 to 79.92 um) and 16 spare kits, eight in the
 region and one in each way channel, with their inputs tied low.
@@ -426,21 +430,23 @@ database. It has one row for each instance added, removed, reconnected,
 moved or swapped, with its master and the reason, and the ECO's frozen
 exceptions are printed from it by ``eco/frozen_except.py``. The route stage
 adds the list of nets that it routed again, ``eco_rerouted.txt``. The
-ECO's figures in run R10 are below.
+ECO's figures in run R11b are below.
 
 =============================== ==========================================
-Figure (ECO in run R10)         Value
+Figure (ECO in run R11b)        Value
 =============================== ==========================================
-Cells added                     518, of them 44 scan flops
-Cells removed                   96
-Cells resized                   283 (threshold-voltage swaps)
-Closed cells moved              0
-Flops with new data inputs      46
-Nets routed again               5,715
-Placed cells                    43,510
+Cells added                     570: 544 from the netlist (44 scan flops)
+                                and 26 repair buffers
+Cells removed                   194
+Closed cells resized            66 (sign-off's count): 40 sized up for
+                                new loads, the rest threshold-voltage swaps
+Closed cells moved              23, each sized up by the repair
+Flops with new data inputs      47
+Nets routed again               2,449
+Placed cells                    43,464
 =============================== ==========================================
 
-Outline, pins, pin order and placement match the closed database. The ECO
-database misses timing (setup -161.6 ps at SS, hold -24.4 ps at FF), has
-open and shorted nets, and fails equivalence on one register, so it is not
-signed off.
+Outline, pins, pin order and macro placement match the closed database,
+and every closed cell that moved is listed in the change record. The ECO
+database misses setup by 134.1 ps at SS in the ECO's copied cones and
+meets every other sign-off check, so it is not signed off.

@@ -77,6 +77,13 @@ R10   23529b4,  GDS,      +9.4    0.0     +5.6    0        0     6,390 cells
 R10E  R10 +     detailed  not     not     not     0        2     R10's +518
       2aaf3e5   route     read    read    read             (DRT  cells, -96
                 (ECO)                                      at.1)
+R11a  R10 +     GDS,      no      no      no      0        0,    R10's +554
+      22c02b8   sign-off  result  result  result           554   cells, -194
+                (ECO)                                      nets
+                                                           open
+R11b  R10 +     GDS,      -134.1  -1,080  +7.7    0        0     6,441 cells
+      ed91c4d   sign-off                                         (56%)
+                (ECO)
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and
@@ -114,7 +121,10 @@ count is the first attempt's markers. R10 is the release run: the closed
 stages built from an empty build folder on 23529b4 and signed off by
 ``make signoff-record`` on 5e4487e and again on 2aaf3e5, with sign-off's
 figures, which equal R9b's. R10E is the ECO in that run; its DRC count is
-the first attempt's markers after 20 iterations.
+the first attempt's markers after 20 iterations. R11a and R11b are the ECO
+built again on R10's closed database with the commits named (12 threads);
+their figures are sign-off's. R11a left 554 new nets without a wire, so its
+slack is not a result.
 
 2 Records
 =========
@@ -144,3 +154,4 @@ The runs that decided something have a record each.
 - *R9E, the late change on the closing database* (``r9e_eco.rst``)
 - *R9F, the ECO route with the held wiring counted as usage* (``r9f_eco_route.rst``)
 - *R10, the release run* (``r10_release.rst``)
+- *R11, the late change's ECO with repair and route* (``r11_eco.rst``)

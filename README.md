@@ -24,17 +24,16 @@ commits change only the late change's scripts, its configuration and the
 Makefile's sign-off targets. The RTL is frozen at commit 2df606b and the
 outline is fixed.
 
-**The late change's level, `manaus_sf_eco`, is not signed off.** In R10
-the ECO was built to GDS on the closed database for the first time, and
-`signoff run` gave SIGNOFF FAIL with 19 checks passed: setup -161.6 ps at
-SS in the ECO's cones and hold -24.4 ps at FF on scan inputs in the error
-isolation logic, 9 open nets and 5 shorts, slew on `scan_en`, a register
-that equivalence finds changed (`u_issue.walk_due`), and placement and
-corner spacing markers. Outline,
-pins, pin order and placement are held to the closed database (the frozen
-check passes with the 96 removed gates listed). `signoff run --release`
-fails on the same checks. Each miss stands in `signoff/pending` and under
-*Open items* below.
+**The late change's level, `manaus_sf_eco`, is not signed off.** Its
+best build is R11b (record *R11, the late change's ECO with repair and
+route*), made on R10's closed build folder with commit ed91c4d and signed
+off again on commit 479b4b9. It misses setup by 134.1 ps at SS on 16
+endpoints in the ECO's copied cones, and passes every other check:
+equivalence, the RTL comparison, placement, routing, DRC, LVS, slew,
+capacitance, hold at every corner, and the frozen check of outline, pins,
+pin order and placement. The fix of the setup miss (commit a76fdbb) had
+not been run to sign-off when this was written. The miss stands in
+`signoff/pending` and under *Open items* below.
 
 ## Targets and results
 
@@ -68,17 +67,17 @@ second table gives what has been measured on it.
 
 | Target | Specification | Late change level (`manaus_sf_eco`) | Source |
 |---|---|---|---|
-| Function | the change's rules (interface, sections 6.4 and 7) | bench 16 of 16 runs with the 12 cases of the change; lines 100%, branches 99.6%; mutants 30 of 30, 19 of 20 in control; gate-level runs pass | run R10, sign-off |
-| UE to retiring | goal at most 4 cycles | 4 cycles (`bench_ue_retire_cycles`) | run R10, sign-off goals |
-| Cell count | goal at most 43,950 placed | 43,510 (518 added, 96 removed, 283 resized, 0 moved) | run R10, sign-off goals and frozen |
-| Core clock | 0.937 ns at SS | **setup -161.6 ps at SS**, 26 endpoints in the ECO's cones | run R10, sign-off |
-| Hold | SS and FF | **func -19.1 ps, shift -24.4 ps at FF**, the worst on scan inputs of `u_err_iso` flops | run R10, sign-off |
-| Signal slew | 320 ps | **12 pins over at SS, worst 346 ps** (clock gates' SE on `scan_en`) | run R10, sign-off |
-| Clock pin slew | at most 60 ps | 53.4 ps at TT | run R10, sign-off |
-| Static IR drop | at most 2% per rail | 1.53% | run R10, sign-off |
-| Outline, pins, placement | unchanged from the closed database | held; frozen passes with the 96 removed gates listed | frozen check on R10's ECO database |
-| DRC and LVS | no error beyond a stock block's | **219 deck markers, 9 opens and 5 shorts** | run R10, sign-off |
-| Equivalence | patched RTL | **`u_issue.walk_due` differs** | run R10, sign-off |
+| Function | the change's rules (interface, sections 6.4 and 7) | bench 16 of 16 runs with the 12 cases of the change; lines 100%, branches 99.6%; mutants 30 of 30, 19 of 20 in control; gate-level runs pass | run R11b, sign-off |
+| UE to retiring | goal at most 4 cycles | 4 cycles (`bench_ue_retire_cycles`) | run R11b, sign-off goals |
+| Cell count | goal at most 43,950 placed | 43,464 (570 added, 194 removed, 66 resized, 23 moved) | run R11b, sign-off goals and frozen |
+| Core clock | 0.937 ns at SS | **setup -134.1 ps at SS**, 16 endpoints from `u_axi.reg_write` into the ECO's cones | run R11b, sign-off |
+| Hold | SS and FF | func and shift +7.7 ps at FF | run R11b, sign-off |
+| Signal slew and load | 320 ps (Liberty) | none over | run R11b, sign-off |
+| Clock pin slew | at most 60 ps | 38.3 ps at TT | run R11b, sign-off |
+| Static IR drop | at most 2% per rail | 1.53% | run R11b, sign-off |
+| Outline, pins, placement | unchanged from the closed database | held; frozen passes with the 194 removed and 23 moved cells of the change record listed | run R11b, sign-off on 479b4b9 |
+| DRC and LVS | no error beyond a stock block's | no router or deck marker; no open or short | run R11b, sign-off |
+| Equivalence | patched RTL | pass, and the RTL comparison passes | run R11b, sign-off |
 
 ## Verification
 
@@ -119,38 +118,35 @@ The physical ECO (`make eco`) runs on the closed database: the patched
 netlist's new flops and changed cones are brought in by
 `eco/eco_netlist.py`, placed in free sites of the late change region with
 every other cell locked (`eco/eco_place.tcl`), sized and buffered on the
-closed design's extraction (`eco/eco_repair.tcl`), and routed incrementally
+closed design's extraction with estimates for the ECO's own nets
+(`eco/eco_parasitics.py`, `eco/eco_repair.tcl`), and routed incrementally
 (`eco/eco_route.tcl`). Extraction, threshold-voltage swaps and GDS follow
-as in the closed flow. Run R10 used an earlier route, which held every
-other wire as special wiring, and had no repair before the route. In run R10 the netlist stage
-added 518 cells (44 scan flops), removed 96 dead gates, reconnected 46
-flops, and moved no closed cell. The route converged in its second
-attempt, after the global router was made to count the held wires (record
-*R9F, the ECO route with the held wiring counted as usage*) and the clock
-nets of the last markers were routed without their double spacing. The
-scan shift simulation passes all 16 chains of the ECO database (7,130
-flops), and so do the reset, clock and Vt checks. Its sign-off fails, as
-listed above, and its picture is in the run's record.
+as in the closed flow. In run R11b the netlist stage added 544 cells (44
+scan flops), removed 194 dead gates and reconnected 47 flops, and the
+repair added 26 buffers and sized up 40 closed cells that drive new loads,
+23 of which moved to legal sites. The route converged in its second
+attempt, after a DRT-1231 in the first. The scan shift simulation passes
+all 16 chains of the ECO database (7,130 flops), and so do the reset,
+clock and Vt checks. The ECO's picture, with its cells in red, is in the
+run's record.
 
 ## Open items
 
-- The ECO level fails sign-off in run R10 (`signoff/pending`):
-  - Setup -161.6 ps at SS, and hold -24.4 ps at FF on scan inputs of
-    `u_err_iso` flops. The copied cones come from synthesis unsized and
-    unbuffered (one AND3x1 drives 18 fF at 233 ps of slew), and the ECO
-    repairs only by threshold-voltage swaps, which took the flow's setup
-    figure from -281.2 to -133.8 ps. It needs a sizing and buffering
-    repair of the new cells before its route.
-  - Slew on `scan_en` at the way clock gates (346 ps), which the 44 new
-    flops loaded; the same repair is missing.
-  - Equivalence: `u_issue.walk_due` differs from the patched synthesis, and
-    the RTL comparison finds 101 registers and 16 macro inputs changed. The
-    netlist stage's own random simulation did not catch it.
-  - 9 open nets and 5 shorts, 219 deck markers (corner spacing on M2 and
-    M3, and markers at the shorts), 14 placement overlaps. Not yet traced.
-  - The route reroutes 191 clock nets, the roots of `clk` and `axi_clk`
-    among them, because their M1 and M2 wires pass over new cells.
-- Release 1.0 therefore signs off the closed design alone.
+- The ECO level fails sign-off in run R11b (`signoff/pending`) on setup
+  alone: -134.1 ps at SS on 16 endpoints, through two HB1xp67 buffers that
+  the ECO's repair inserted because its session did not apply the flow's
+  dont-use list. Commit a76fdbb applies it; on the same placement its
+  repair ends at -1.5 ps on the placement's parasitics, but that build
+  (R11c) had not been routed and signed off when this was written. The
+  post-route repair reaches +5.3 ps only by changing sizes, which the ECO
+  does not apply to a routed database. The ECO level is therefore not
+  signed off, and release 1.0 signs off the closed design alone.
+- The ECO route stops once on DRT-1231 at
+  `u_issue.tag_e4[27]$_DFF_P_/SE`, a pin that the ECO does not touch, in
+  the third iteration of its first attempt; the second attempt, with that
+  pin's net rerouted, converges. The cause in the router is not traced.
+- The closed stages' content stamps hash file names with their paths, so
+  a checkout at another path rebuilds the closed design.
 - Mutant draws other than sign-off's default seed leave more survivors on
   the closed design (seed 2: 22 of 30, 13 of 20 in control), all in logic
   that the late change does not touch. Those survivors have no better test
