@@ -41,8 +41,8 @@ macro ``ce_in`` pins             trigger term, and judged each move by random
                                  no pattern reached. ``walk_due`` was not
                                  copied, and the read enables of every way
                                  follow it.
-14 overlaps, 7 padding faults,   The post-route repair's ``repair_timing
-9 opens, 5 shorts                -sequence vt_swap`` also changed 14 sizes
+14 overlaps, 7 padding faults,   The post-route repair's
+9 opens, 5 shorts                ``repair_timing -sequence vt_swap`` also changed 14 sizes
                                  (for example ``u_csr.threshold[2]``
                                  SDFHx1 to SDFHx2, ``eco_gate_367`` AND3x1
                                  to AND3x2), and the swaps were applied to
@@ -176,7 +176,7 @@ Hold WNS at FF, func / shift    -19.1 / -24.4  +7.7 / +7.7 ps
 Signal slew and capacitance     13 pins over   none over
 Clock pin slew at TT            53.4 ps        38.3 ps
 Opens, shorts                   9, 5           0, 0
-Router and deck markers         219           0 (stock rules not judged)
+Router and deck markers         219            0 (stock rules not judged)
 Equivalence, RTL comparison     fail           pass
 Placement, frozen               fail, fail     pass, pass (on 479b4b9)
 Static IR drop                  1.53%          1.53%
