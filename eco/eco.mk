@@ -99,19 +99,28 @@ ECO_SYNTH_BUILD    = $(ECO_FLOW)/synth
 ECO_SYNTH          = $(ECO_SYNTH_BUILD)/results/asap7/manaus_sf/base/1_synth.odb
 ECO_LIBERTY        = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*
 
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_VARIANT=base \
+# The route and its repairs run in the variant base. The setup repair by
+# sizing on the routed database, and every stage after it, run in the
+# variant sized, which starts from a copy of the first route.
+ECO_SIZED_RESULTS  = $(ECO_FLOW)/results/asap7/manaus_sf/sized
+
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_VARIANT=$(1) \
            WORK_HOME=$(ECO_FLOW) FLOW_BUILD=$(ECO_FLOW) \
            DONT_USE_CELLS="$(ASAP7_DONT_USE)" NUM_CORES=$(ECO_JOBS)
+ECO_ORFS       = $(call eco_orfs,base)
+ECO_SIZED_ORFS = $(call eco_orfs,sized)
 
-.PHONY: eco eco-synth eco-netlist eco-place eco-route eco-repair eco-scan-sim test-eco-early check-fails-eco-netlist
+.PHONY: eco eco-synth eco-netlist eco-place eco-route eco-size eco-repair eco-scan-sim test-eco-early \
+        check-fails-eco-netlist
 
-eco: $(ECO_RESULTS)/6_final.gds
+eco: $(ECO_SIZED_RESULTS)/6_final.gds
 eco-synth: $(ECO_SYNTH)
 eco-netlist: $(ECO_RESULTS)/eco_2_netlist.odb
 eco-place: $(ECO_RESULTS)/eco_3_place.odb
 eco-route: $(ECO_RESULTS)/5_4_routed.odb
-eco-repair: $(ECO_RESULTS)/5_route.odb
+eco-size: $(ECO_SIZED_RESULTS)/5_4_routed.odb
+eco-repair: $(ECO_SIZED_RESULTS)/5_route.odb
 
 $(ECO_RTL_PATCHED): $(ECO_BUILD)/patched.stamp ;
 
@@ -175,47 +184,81 @@ $(ECO_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/eco_3_parasitics.spef eco/eco_rep
 # attempt routes that pin's net as well. The pins stay listed for later
 # routes, since the same pin stopped the routes of both R11 builds in their
 # third iteration, on different placements. A route that ends its iterations
-# with markers keeps its database (eco_4_partial.odb) and fails.
-ECO_ROUTE_LOG = $(ECO_FLOW)/logs/asap7/manaus_sf/base/eco_4_route
-ECO_ROUTE_DRC = $(ECO_FLOW)/reports/asap7/manaus_sf/base/eco_4_route_drc.rpt
+# with markers keeps its database (eco_4_partial.odb) and fails. The one
+# argument is the variant.
+define eco_route_attempts
+	rm -f $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/5_4_routed.odb \
+	    $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_4_partial.odb \
+	    $(ECO_FLOW)/reports/asap7/manaus_sf/$(1)/eco_4_route_drc.rpt
+	test -f $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins.txt || \
+	    : > $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins.txt
+	for attempt in $$$$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	    $(call eco_orfs,$(1)) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_4_route_$$$$attempt \
+	        DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) && break; \
+	    test -f $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_4_partial.odb && exit 1; \
+	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+	        $(ECO_FLOW)/logs/asap7/manaus_sf/$(1)/eco_4_route_$$$$attempt.log \
+	        | sort -u > $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins_$$$$attempt.txt; \
+	    test -s $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins_$$$$attempt.txt || exit 1; \
+	    cat $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins_$$$$attempt.txt \
+	        >> $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins.txt; \
+	done
+	test -s $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/5_4_routed.odb
+endef
 
 $(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb eco/eco_route.tcl
-	rm -f $@ $(ECO_ROUTE_DRC) $(ECO_RESULTS)/eco_4_partial.odb
-	test -f $(ECO_RESULTS)/eco_access_pins.txt || : > $(ECO_RESULTS)/eco_access_pins.txt
-	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_4_route_$$attempt \
-	        DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) && break; \
-	    test -f $(ECO_RESULTS)/eco_4_partial.odb && exit 1; \
-	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_ROUTE_LOG)_$$attempt.log \
-	        | sort -u > $(ECO_RESULTS)/eco_access_pins_$$attempt.txt; \
-	    test -s $(ECO_RESULTS)/eco_access_pins_$$attempt.txt || exit 1; \
-	    cat $(ECO_RESULTS)/eco_access_pins_$$attempt.txt >> $(ECO_RESULTS)/eco_access_pins.txt; \
-	done
+	$(call eco_route_attempts,base)
+
+# Extraction of the first route, for the setup repair by sizing
+$(ECO_RESULTS)/5_4_routed.spef: $(ECO_RESULTS)/5_4_routed.odb flow/postroute_extract.tcl
+	rm -f $@
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_extract.tcl) RUN_LOG_NAME_STEM=5_4_postroute_extract
 	test -s $@
+
+# The variant sized starts from a copy of the first route. Post-route swap
+# rows, which an earlier build of the variant base may have left in its
+# change record, go, since the copied database does not carry them.
+$(ECO_SIZED_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/5_4_routed.spef eco/eco_size.tcl
+	rm -rf $(ECO_SIZED_RESULTS)
+	mkdir -p $(ECO_SIZED_RESULTS)
+	cp $(ECO_RESULTS)/5_4_routed.odb $(ECO_RESULTS)/5_4_routed.spef $(ECO_RESULTS)/5_route.sdc \
+	    $(ECO_RESULTS)/scan_chains.txt $(ECO_RESULTS)/eco_access_pins.txt $(ECO_SIZED_RESULTS)/
+	sed '/^resized,.*,from [^ ]*$$/d' $(ECO_RESULTS)/eco_changes.csv > $(ECO_SIZED_RESULTS)/eco_changes.csv
+	$(ECO_SIZED_ORFS) run RUN_SCRIPT=$(abspath eco/eco_size.tcl) RUN_LOG_NAME_STEM=eco_5_size
+	test -s $@
+
+# The second route lists the nets of both routes, each under its first
+# reason.
+$(ECO_SIZED_RESULTS)/5_4_routed.odb: $(ECO_SIZED_RESULTS)/eco_3_place.odb eco/eco_route.tcl
+	$(call eco_route_attempts,sized)
+	awk '!seen[$$1]++' $(ECO_RESULTS)/eco_rerouted.txt $(ECO_SIZED_RESULTS)/eco_rerouted.txt \
+	    > $(ECO_SIZED_RESULTS)/eco_rerouted_both.txt
+	mv $(ECO_SIZED_RESULTS)/eco_rerouted_both.txt $(ECO_SIZED_RESULTS)/eco_rerouted.txt
 
 # Extraction, repair and the swaps, in sessions of their own as in the flow
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_4_routed.odb flow/postroute_extract.tcl \
-                            flow/postroute_repair.tcl flow/postroute_apply.tcl
-	rm -f $@ $(ECO_RESULTS)/5_4_routed.spef $(ECO_RESULTS)/5_4_swaps.txt
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_extract.tcl) RUN_LOG_NAME_STEM=5_4_postroute_extract
-	test -s $(ECO_RESULTS)/5_4_routed.spef
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_repair.tcl) RUN_LOG_NAME_STEM=5_4_postroute_repair
-	test -f $(ECO_RESULTS)/5_4_swaps.txt
+$(ECO_SIZED_RESULTS)/5_route.odb: $(ECO_SIZED_RESULTS)/5_4_routed.odb flow/postroute_extract.tcl \
+                                  flow/postroute_repair.tcl flow/postroute_apply.tcl
+	rm -f $@ $(ECO_SIZED_RESULTS)/5_4_routed.spef $(ECO_SIZED_RESULTS)/5_4_swaps.txt
+	$(ECO_SIZED_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_extract.tcl) RUN_LOG_NAME_STEM=5_4_postroute_extract
+	test -s $(ECO_SIZED_RESULTS)/5_4_routed.spef
+	$(ECO_SIZED_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_repair.tcl) RUN_LOG_NAME_STEM=5_4_postroute_repair
+	test -f $(ECO_SIZED_RESULTS)/5_4_swaps.txt
 	awk '{ from = $$2; to = $$3; sub(/_ASAP7_75t_.*/, "", from); sub(/_ASAP7_75t_.*/, "", to) } from == to' \
-	    $(ECO_RESULTS)/5_4_swaps.txt > $(ECO_RESULTS)/5_4_swaps_vt.txt
-	mv $(ECO_RESULTS)/5_4_swaps_vt.txt $(ECO_RESULTS)/5_4_swaps.txt
-	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_apply.tcl) RUN_LOG_NAME_STEM=5_4_postroute_apply
+	    $(ECO_SIZED_RESULTS)/5_4_swaps.txt > $(ECO_SIZED_RESULTS)/5_4_swaps_vt.txt
+	mv $(ECO_SIZED_RESULTS)/5_4_swaps_vt.txt $(ECO_SIZED_RESULTS)/5_4_swaps.txt
+	$(ECO_SIZED_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_apply.tcl) RUN_LOG_NAME_STEM=5_4_postroute_apply
 	test -s $@
-	sed -i '/^resized,.*,from [^ ]*$$/d' $(ECO_RESULTS)/eco_changes.csv
-	sed 's/^\([^ ]*\) \([^ ]*\) \([^ ]*\)$$/resized,\1,\3,from \2/' $(ECO_RESULTS)/5_4_swaps.txt >> $(ECO_RESULTS)/eco_changes.csv
+	sed -i '/^resized,.*,from [^ ]*$$/d' $(ECO_SIZED_RESULTS)/eco_changes.csv
+	sed 's/^\([^ ]*\) \([^ ]*\) \([^ ]*\)$$/resized,\1,\3,from \2/' $(ECO_SIZED_RESULTS)/5_4_swaps.txt \
+	    >> $(ECO_SIZED_RESULTS)/eco_changes.csv
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
-	$(ECO_ORFS) do-finish
+$(ECO_SIZED_RESULTS)/6_final.odb: $(ECO_SIZED_RESULTS)/5_route.odb
+	$(ECO_SIZED_ORFS) do-finish
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(ECO_ORFS) do-gds
+$(ECO_SIZED_RESULTS)/6_final.gds: $(ECO_SIZED_RESULTS)/6_final.odb
+	$(ECO_SIZED_ORFS) do-gds
 
-eco-scan-sim: $(ECO_RESULTS)/6_final.odb
+eco-scan-sim: $(ECO_SIZED_RESULTS)/6_final.odb
 	$(PYTHON) scripts/scan_shift_sim.py --odb $< --build $(ECO_FLOW)/scan_sim
 
 # ----------------------------------------------------------------------------
@@ -225,17 +268,17 @@ HANDOFF_ECO = build/handoff_eco
 
 .PHONY: handoff-eco-views handoff-eco eco-project-checks
 
-handoff-eco-views: $(ECO_RESULTS)/6_final.gds
-	$(call handoff_views,$(ECO_RESULTS),$(ECO_ORFS),$(HANDOFF_ECO))
-	cp $(ECO_RESULTS)/eco_changes.csv $(ECO_RESULTS)/eco_rerouted.txt $(HANDOFF_ECO)/
+handoff-eco-views: $(ECO_SIZED_RESULTS)/6_final.gds
+	$(call handoff_views,$(ECO_SIZED_RESULTS),$(ECO_SIZED_ORFS),$(HANDOFF_ECO))
+	cp $(ECO_SIZED_RESULTS)/eco_changes.csv $(ECO_SIZED_RESULTS)/eco_rerouted.txt $(HANDOFF_ECO)/
 
 handoff-eco:
-	$(call handoff_signoff,$(ECO_RESULTS),$(ECO_ORFS),$(HANDOFF_ECO),build/signoff/manaus_sf_eco)
+	$(call handoff_signoff,$(ECO_SIZED_RESULTS),$(ECO_SIZED_ORFS),$(HANDOFF_ECO),build/signoff/manaus_sf_eco)
 
 # The scan shift, reset, clock and Vt checks of the closed level, run on the
 # ECO's database and netlist
 eco-project-checks: check-fails-eco-netlist
 	$(MAKE) --no-print-directory -k scan-sim reset-sim clock-report vt-share \
-	    CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_BUILD=build/checks_eco \
+	    CHECKS_RESULTS=$(ECO_SIZED_RESULTS) CHECKS_BUILD=build/checks_eco \
 	    RESET_NETLIST=$(ECO_SYNTH_BUILD)/results/asap7/manaus_sf/base/1_2_yosys.v \
-	    FLOW_BUILD=$(ECO_FLOW) CLOCK_BUILD=$(abspath build/clock_eco)
+	    FLOW_BUILD=$(ECO_FLOW) FLOW_VARIANT=sized CLOCK_BUILD=$(abspath build/clock_eco)

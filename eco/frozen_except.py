@@ -10,7 +10,7 @@ import sys
 
 REASONS = {
     "removed": "gates of the replaced data cones, dead once the copies drive their flops",
-    "moved":   "unchanged cells that the repair sized up for new loads, moved to legal sites",
+    "moved":   "unchanged cells that a repair sized up, moved to legal sites",
 }
 
 
