@@ -192,15 +192,15 @@ define eco_route_attempts
 	    $(ECO_FLOW)/reports/asap7/manaus_sf/$(1)/eco_4_route_drc.rpt
 	test -f $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins.txt || \
 	    : > $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins.txt
-	for attempt in $$$$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-	    $(call eco_orfs,$(1)) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_4_route_$$$$attempt \
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	    $(call eco_orfs,$(1)) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_4_route_$$attempt \
 	        DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_ITERATIONS) && break; \
 	    test -f $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_4_partial.odb && exit 1; \
 	    sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
-	        $(ECO_FLOW)/logs/asap7/manaus_sf/$(1)/eco_4_route_$$$$attempt.log \
-	        | sort -u > $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins_$$$$attempt.txt; \
-	    test -s $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins_$$$$attempt.txt || exit 1; \
-	    cat $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins_$$$$attempt.txt \
+	        $(ECO_FLOW)/logs/asap7/manaus_sf/$(1)/eco_4_route_$$attempt.log \
+	        | sort -u > $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins_$$attempt.txt; \
+	    test -s $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins_$$attempt.txt || exit 1; \
+	    cat $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins_$$attempt.txt \
 	        >> $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_access_pins.txt; \
 	done
 	test -s $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/5_4_routed.odb
