@@ -25,21 +25,24 @@ def main():
 
     groups = collections.OrderedDict((key, []) for key in REASONS)
     with open(arguments.record) as stream:
-        for line in stream:
-            if line.startswith("#") or line.startswith("change,"):
-                continue
-            change, name, master = line.split(",")[:3]
-            # The frozen check judges the place of start cells alone, and a
-            # pattern that matches no change fails it. New cells, fill and
-            # threshold-voltage swaps matched nothing in run R10, so they
-            # are left out.
-            if change in ("reconnected", "added", "resized"):
-                continue
-            if master.startswith(("FILLER", "DECAP")):
-                continue
-            if change not in REASONS:
-                sys.exit(f"unknown change {change} in {arguments.record}")
-            groups[change].append(pattern(name))
+        rows = [line.split(",")[:3] for line in stream
+                if not line.startswith("#") and not line.startswith("change,")]
+    # A new cell that a later repair moved is not in the start database.
+    added = {name for change, name, _ in rows if change == "added"}
+    for change, name, master in rows:
+        if name in added:
+            continue
+        # The frozen check judges the place of start cells alone, and a
+        # pattern that matches no change fails it. New cells, fill and
+        # threshold-voltage swaps matched nothing in run R10, so they
+        # are left out.
+        if change in ("reconnected", "added", "resized"):
+            continue
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        if change not in REASONS:
+            sys.exit(f"unknown change {change} in {arguments.record}")
+        groups[change].append(pattern(name))
 
     print("except = [")
     for key, names in groups.items():

@@ -34,7 +34,7 @@ eco  = "build/eco_flow"
 # that make eco writes (eco_changes.csv beside the ECO's database), a group
 # for each reason. Removed gates keep the closed synthesis's names, so the
 # list belongs to one closed database, and it is printed again when the
-# closed database changes. The list below is the ECO's in run R11b.
+# closed database changes. The list below is the ECO's in run R11d.
 [frozen]
 start  = "$flow/results/asap7/manaus_sf/base/6_final.odb"
 keep   = ["outline", "pins", "pin_order", "placement"]
@@ -90,13 +90,12 @@ except = [
     "_48657_", "_48663_", "_48664_", "_48941_",
     "_48988_", "_48989_", "_48990_", "place4174",
     "place4294", "place4368",
-    # unchanged cells that the repair sized up for new loads, moved to legal sites (23)
+    # unchanged cells that a repair sized up, moved to legal sites (20)
     "_28532_", "_40165_", "_40183_", "_43415_",
-    "_43420_", "_43424_", "_43425_", "_43430_",
-    "_43442_", "_43448_", "_45096_", "_45133_",
-    "_45171_", "_45218_", "place4764", "place5817",
-    "place5819", "place5821", "place5823", "place5826",
-    "u_csr.threshold*1*$_SDFF_PN0_", "u_csr.threshold*5*$_SDFF_PN0_", "u_csr.threshold*6*$_SDFF_PN1_",
+    "_43424_", "_43425_", "_43430_", "_43433_",
+    "_43448_", "_45064_", "_45096_", "_45133_",
+    "_45171_", "place4764", "place5817", "place5819",
+    "place5820", "place5821", "place5823", "place5826",
 ]
 
 # ----------------------------------------------------------------------------
