@@ -124,7 +124,7 @@ picture-final: $(RESULTS)/6_final.gds
 	klayout -zz -r scripts/routing_picture.py -rd gds_file=$(RESULTS)/6_final.gds \
 	    -rd def_file=$(RESULTS)/6_final.def -rd out_file=build/final.png
 
-picture-eco: $(ECO_SIZED_RESULTS)/6_final.gds
-	klayout -zz -r scripts/routing_picture.py -rd gds_file=$(ECO_SIZED_RESULTS)/6_final.gds \
-	    -rd def_file=$(ECO_SIZED_RESULTS)/6_final.def -rd marked=$(ECO_SIZED_RESULTS)/eco_changes.csv \
+picture-eco: $(ECO_FINAL_RESULTS)/6_final.gds
+	klayout -zz -r scripts/routing_picture.py -rd gds_file=$(ECO_FINAL_RESULTS)/6_final.gds \
+	    -rd def_file=$(ECO_FINAL_RESULTS)/6_final.def -rd marked=$(ECO_FINAL_RESULTS)/eco_changes.csv \
 	    -rd out_file=build/eco_final.png

@@ -100,9 +100,12 @@ ECO_SYNTH          = $(ECO_SYNTH_BUILD)/results/asap7/manaus_sf/base/1_synth.odb
 ECO_LIBERTY        = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*
 
 # The route and its repairs run in the variant base. The setup repair by
-# sizing on the routed database, and every stage after it, run in the
-# variant sized, which starts from a copy of the first route.
+# sizing on the routed database and its route run in the variant sized,
+# which starts from a copy of the first route; the buffering round, and
+# every stage after it, in the variant buffered, which starts from a copy
+# of the second.
 ECO_SIZED_RESULTS  = $(ECO_FLOW)/results/asap7/manaus_sf/sized
+ECO_FINAL_RESULTS  = $(ECO_FLOW)/results/asap7/manaus_sf/buffered
 
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_VARIANT=$(1) \
@@ -110,17 +113,19 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DONT_USE_CELLS="$(ASAP7_DONT_USE)" NUM_CORES=$(ECO_JOBS)
 ECO_ORFS       = $(call eco_orfs,base)
 ECO_SIZED_ORFS = $(call eco_orfs,sized)
+ECO_FINAL_ORFS = $(call eco_orfs,buffered)
 
-.PHONY: eco eco-synth eco-netlist eco-place eco-route eco-size eco-repair eco-scan-sim test-eco-early \
+.PHONY: eco eco-synth eco-netlist eco-place eco-route eco-size eco-buffer eco-repair eco-scan-sim test-eco-early \
         check-fails-eco-netlist
 
-eco: $(ECO_SIZED_RESULTS)/6_final.gds
+eco: $(ECO_FINAL_RESULTS)/6_final.gds
 eco-synth: $(ECO_SYNTH)
 eco-netlist: $(ECO_RESULTS)/eco_2_netlist.odb
 eco-place: $(ECO_RESULTS)/eco_3_place.odb
 eco-route: $(ECO_RESULTS)/5_4_routed.odb
 eco-size: $(ECO_SIZED_RESULTS)/5_4_routed.odb
-eco-repair: $(ECO_SIZED_RESULTS)/5_route.odb
+eco-buffer: $(ECO_FINAL_RESULTS)/5_4_routed.odb
+eco-repair: $(ECO_FINAL_RESULTS)/5_route.odb
 
 $(ECO_RTL_PATCHED): $(ECO_BUILD)/patched.stamp ;
 
@@ -235,30 +240,53 @@ $(ECO_SIZED_RESULTS)/5_4_routed.odb: $(ECO_SIZED_RESULTS)/eco_3_place.odb eco/ec
 	    > $(ECO_SIZED_RESULTS)/eco_rerouted_both.txt
 	mv $(ECO_SIZED_RESULTS)/eco_rerouted_both.txt $(ECO_SIZED_RESULTS)/eco_rerouted.txt
 
-# Extraction, repair and the swaps, in sessions of their own as in the flow
-$(ECO_SIZED_RESULTS)/5_route.odb: $(ECO_SIZED_RESULTS)/5_4_routed.odb flow/postroute_extract.tcl \
-                                  flow/postroute_repair.tcl flow/postroute_apply.tcl
-	rm -f $@ $(ECO_SIZED_RESULTS)/5_4_routed.spef $(ECO_SIZED_RESULTS)/5_4_swaps.txt
+# Extraction of the second route, for the buffering round
+$(ECO_SIZED_RESULTS)/5_4_routed.spef: $(ECO_SIZED_RESULTS)/5_4_routed.odb flow/postroute_extract.tcl
+	rm -f $@
 	$(ECO_SIZED_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_extract.tcl) RUN_LOG_NAME_STEM=5_4_postroute_extract
-	test -s $(ECO_SIZED_RESULTS)/5_4_routed.spef
-	$(ECO_SIZED_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_repair.tcl) RUN_LOG_NAME_STEM=5_4_postroute_repair
-	test -f $(ECO_SIZED_RESULTS)/5_4_swaps.txt
-	awk '{ from = $$2; to = $$3; sub(/_ASAP7_75t_.*/, "", from); sub(/_ASAP7_75t_.*/, "", to) } from == to' \
-	    $(ECO_SIZED_RESULTS)/5_4_swaps.txt > $(ECO_SIZED_RESULTS)/5_4_swaps_vt.txt
-	mv $(ECO_SIZED_RESULTS)/5_4_swaps_vt.txt $(ECO_SIZED_RESULTS)/5_4_swaps.txt
-	$(ECO_SIZED_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_apply.tcl) RUN_LOG_NAME_STEM=5_4_postroute_apply
 	test -s $@
-	sed -i '/^resized,.*,from [^ ]*$$/d' $(ECO_SIZED_RESULTS)/eco_changes.csv
-	sed 's/^\([^ ]*\) \([^ ]*\) \([^ ]*\)$$/resized,\1,\3,from \2/' $(ECO_SIZED_RESULTS)/5_4_swaps.txt \
-	    >> $(ECO_SIZED_RESULTS)/eco_changes.csv
 
-$(ECO_SIZED_RESULTS)/6_final.odb: $(ECO_SIZED_RESULTS)/5_route.odb
-	$(ECO_SIZED_ORFS) do-finish
+# The variant buffered starts from a copy of the second route, puts buffers
+# at the drivers of long nets on the worst paths, and routes their nets.
+$(ECO_FINAL_RESULTS)/eco_3_place.odb: $(ECO_SIZED_RESULTS)/5_4_routed.spef eco/eco_buffer.tcl eco/eco_spef_buffer.py
+	rm -rf $(ECO_FINAL_RESULTS)
+	mkdir -p $(ECO_FINAL_RESULTS)
+	cp $(ECO_SIZED_RESULTS)/5_4_routed.odb $(ECO_SIZED_RESULTS)/5_4_routed.spef $(ECO_SIZED_RESULTS)/5_route.sdc \
+	    $(ECO_SIZED_RESULTS)/scan_chains.txt $(ECO_SIZED_RESULTS)/eco_access_pins.txt $(ECO_FINAL_RESULTS)/
+	sed '/^resized,.*,from [^ ]*$$/d' $(ECO_SIZED_RESULTS)/eco_changes.csv > $(ECO_FINAL_RESULTS)/eco_changes.csv
+	$(ECO_FINAL_ORFS) run RUN_SCRIPT=$(abspath eco/eco_buffer.tcl) RUN_LOG_NAME_STEM=eco_6_buffer
+	test -s $@
 
-$(ECO_SIZED_RESULTS)/6_final.gds: $(ECO_SIZED_RESULTS)/6_final.odb
-	$(ECO_SIZED_ORFS) do-gds
+$(ECO_FINAL_RESULTS)/5_4_routed.odb: $(ECO_FINAL_RESULTS)/eco_3_place.odb eco/eco_route.tcl
+	$(call eco_route_attempts,buffered)
+	awk '!seen[$$1]++' $(ECO_SIZED_RESULTS)/eco_rerouted.txt $(ECO_FINAL_RESULTS)/eco_rerouted.txt \
+	    > $(ECO_FINAL_RESULTS)/eco_rerouted_all.txt
+	mv $(ECO_FINAL_RESULTS)/eco_rerouted_all.txt $(ECO_FINAL_RESULTS)/eco_rerouted.txt
 
-eco-scan-sim: $(ECO_SIZED_RESULTS)/6_final.odb
+# Extraction, repair and the swaps, in sessions of their own as in the flow
+$(ECO_FINAL_RESULTS)/5_route.odb: $(ECO_FINAL_RESULTS)/5_4_routed.odb flow/postroute_extract.tcl \
+                                  flow/postroute_repair.tcl flow/postroute_apply.tcl
+	rm -f $@ $(ECO_FINAL_RESULTS)/5_4_routed.spef $(ECO_FINAL_RESULTS)/5_4_swaps.txt
+	$(ECO_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_extract.tcl) RUN_LOG_NAME_STEM=5_4_postroute_extract
+	test -s $(ECO_FINAL_RESULTS)/5_4_routed.spef
+	$(ECO_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_repair.tcl) RUN_LOG_NAME_STEM=5_4_postroute_repair
+	test -f $(ECO_FINAL_RESULTS)/5_4_swaps.txt
+	awk '{ from = $$2; to = $$3; sub(/_ASAP7_75t_.*/, "", from); sub(/_ASAP7_75t_.*/, "", to) } from == to' \
+	    $(ECO_FINAL_RESULTS)/5_4_swaps.txt > $(ECO_FINAL_RESULTS)/5_4_swaps_vt.txt
+	mv $(ECO_FINAL_RESULTS)/5_4_swaps_vt.txt $(ECO_FINAL_RESULTS)/5_4_swaps.txt
+	$(ECO_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_apply.tcl) RUN_LOG_NAME_STEM=5_4_postroute_apply
+	test -s $@
+	sed -i '/^resized,.*,from [^ ]*$$/d' $(ECO_FINAL_RESULTS)/eco_changes.csv
+	sed 's/^\([^ ]*\) \([^ ]*\) \([^ ]*\)$$/resized,\1,\3,from \2/' $(ECO_FINAL_RESULTS)/5_4_swaps.txt \
+	    >> $(ECO_FINAL_RESULTS)/eco_changes.csv
+
+$(ECO_FINAL_RESULTS)/6_final.odb: $(ECO_FINAL_RESULTS)/5_route.odb
+	$(ECO_FINAL_ORFS) do-finish
+
+$(ECO_FINAL_RESULTS)/6_final.gds: $(ECO_FINAL_RESULTS)/6_final.odb
+	$(ECO_FINAL_ORFS) do-gds
+
+eco-scan-sim: $(ECO_FINAL_RESULTS)/6_final.odb
 	$(PYTHON) scripts/scan_shift_sim.py --odb $< --build $(ECO_FLOW)/scan_sim
 
 # ----------------------------------------------------------------------------
@@ -268,17 +296,17 @@ HANDOFF_ECO = build/handoff_eco
 
 .PHONY: handoff-eco-views handoff-eco eco-project-checks
 
-handoff-eco-views: $(ECO_SIZED_RESULTS)/6_final.gds
-	$(call handoff_views,$(ECO_SIZED_RESULTS),$(ECO_SIZED_ORFS),$(HANDOFF_ECO))
-	cp $(ECO_SIZED_RESULTS)/eco_changes.csv $(ECO_SIZED_RESULTS)/eco_rerouted.txt $(HANDOFF_ECO)/
+handoff-eco-views: $(ECO_FINAL_RESULTS)/6_final.gds
+	$(call handoff_views,$(ECO_FINAL_RESULTS),$(ECO_FINAL_ORFS),$(HANDOFF_ECO))
+	cp $(ECO_FINAL_RESULTS)/eco_changes.csv $(ECO_FINAL_RESULTS)/eco_rerouted.txt $(HANDOFF_ECO)/
 
 handoff-eco:
-	$(call handoff_signoff,$(ECO_SIZED_RESULTS),$(ECO_SIZED_ORFS),$(HANDOFF_ECO),build/signoff/manaus_sf_eco)
+	$(call handoff_signoff,$(ECO_FINAL_RESULTS),$(ECO_FINAL_ORFS),$(HANDOFF_ECO),build/signoff/manaus_sf_eco)
 
 # The scan shift, reset, clock and Vt checks of the closed level, run on the
 # ECO's database and netlist
 eco-project-checks: check-fails-eco-netlist
 	$(MAKE) --no-print-directory -k scan-sim reset-sim clock-report vt-share \
-	    CHECKS_RESULTS=$(ECO_SIZED_RESULTS) CHECKS_BUILD=build/checks_eco \
+	    CHECKS_RESULTS=$(ECO_FINAL_RESULTS) CHECKS_BUILD=build/checks_eco \
 	    RESET_NETLIST=$(ECO_SYNTH_BUILD)/results/asap7/manaus_sf/base/1_2_yosys.v \
-	    FLOW_BUILD=$(ECO_FLOW) FLOW_VARIANT=sized CLOCK_BUILD=$(abspath build/clock_eco)
+	    FLOW_BUILD=$(ECO_FLOW) FLOW_VARIANT=buffered CLOCK_BUILD=$(abspath build/clock_eco)

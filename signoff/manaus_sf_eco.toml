@@ -14,12 +14,12 @@ related_clocks = [["clk", "axi_clk"]]
 # Built files
 # ----------------------------------------------------------------------------
 # make eco writes the ECO's build folder from the closed level's; its final
-# stages run in the variant sized. The synthesized netlist is the patched
+# stages run in the variant buffered. The synthesized netlist is the patched
 # RTL's, which the ECO's cones copy.
 [files]
 synth = "$eco/synth/results/asap7/manaus_sf/base/1_2_yosys.v"
-odb   = "$eco/results/asap7/manaus_sf/sized/6_final.odb"
-gds   = "$eco/results/asap7/manaus_sf/sized/6_final.gds"
+odb   = "$eco/results/asap7/manaus_sf/buffered/6_final.odb"
+gds   = "$eco/results/asap7/manaus_sf/buffered/6_final.gds"
 
 # The closed level's build folder and the ECO's, which a run may name with
 # -D flow=FOLDER -D eco=FOLDER
