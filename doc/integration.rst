@@ -76,8 +76,8 @@ where that tool is installed.
 The closed level's views were written by ``make signoff-record`` in run
 R10 (record *R10, the release run*) on commit 927f980, from its database
 and its sign-off. R10 repeated run R9b's closed database exactly. The ECO
-level's views were written by ``make signoff-eco`` in run R11b (record
-*R11, the late change's ECO with repair and route*) on commit ed91c4d, on
+level's views were written by ``make signoff-eco`` in run R11e (record
+*R11, the late change's ECO with repair and route*) on commit 6b8afa0, on
 R10's closed database. The ECO database fails sign-off on setup, so its
 views serve a first look at the change and are not a hand-off of
 signed-off data.
@@ -86,7 +86,7 @@ signed-off data.
 Level           Run                       Commit
 =============== ========================= =====================
 manaus_sf       R10, SIGNOFF PASS         927f980
-manaus_sf_eco   R11b, SIGNOFF FAIL        ed91c4d
+manaus_sf_eco   R11e, SIGNOFF OPEN        6b8afa0
 =============== ========================= =====================
 
 The kit has one set of extraction rules, so sign-off's SPEF files of the
@@ -429,24 +429,27 @@ The ECO script writes a change record, ``eco_changes.csv``, beside the ECO
 database. It has one row for each instance added, removed, reconnected,
 moved or swapped, with its master and the reason, and the ECO's frozen
 exceptions are printed from it by ``eco/frozen_except.py``. The route stage
-adds the list of nets that it routed again, ``eco_rerouted.txt``. The
-ECO's figures in run R11b are below.
+adds the list of nets that it routed again, ``eco_rerouted.txt``; the
+routes of the sizing and buffering rounds add theirs. The ECO's figures in
+run R11e are below.
 
 =============================== ==========================================
-Figure (ECO in run R11b)        Value
+Figure (ECO in run R11e)        Value
 =============================== ==========================================
-Cells added                     570: 544 from the netlist (44 scan flops)
-                                and 26 repair buffers
+Cells added                     591 (sign-off's count): 544 from the
+                                netlist (44 scan flops), 34 repair buffers
+                                and 13 buffers of the buffering round
 Cells removed                   194
-Closed cells resized            66 (sign-off's count): 40 sized up for
-                                new loads, the rest threshold-voltage swaps
-Closed cells moved              23, each sized up by the repair
+Closed cells resized            188 (sign-off's count), most of them
+                                threshold-voltage swaps
+Closed cells moved              20, each sized up by a repair
 Flops with new data inputs      47
-Nets routed again               2,449
-Placed cells                    43,464
+Nets routed again               3,109
+Placed cells                    43,485
 =============================== ==========================================
 
 Outline, pins, pin order and macro placement match the closed database,
 and every closed cell that moved is listed in the change record. The ECO
-database misses setup by 134.1 ps at SS in the ECO's copied cones and
-meets every other sign-off check, so it is not signed off.
+database misses setup by 10.4 ps at SS on two endpoints in the ECO's
+copied cones and meets every other sign-off check, so it is not signed
+off.

@@ -12,7 +12,7 @@ not touched (the closed level stays as R10 signed it off). The closed
 database, its SPEF and the patched synthesis were R10's. Each build was
 ``make eco ECO_JOBS=12`` followed by ``make signoff-eco
 SIGNOFF_ARGS=--record JOBS=12`` in one checkout, whose build folder was
-R10's.
+R10's; R11c to R11e named their ECO folder with ``ECO_FLOW``.
 
 =========== ========== =======================================================
 Build       Commit     What ran
@@ -22,6 +22,15 @@ R11a        22c02b8    the ECO from its netlist stage, sign-off, hand-off
 R11b        ed91c4d    the same from the netlist stage, with the fixes of
                        section 3; ``signoff run --record`` again on 479b4b9,
                        whose frozen exceptions are R11b's
+R11c        a76fdbb    the ECO from the repair stage on R11b's netlist and
+                       placement stages, in a folder of its own; sign-off
+                       without ``--record``
+R11d        cd37fca,   R11c's folder copied, and the sizing round on R11c's
+            f10b24f    route with its own route (variant ``sized``);
+                       ``signoff run --record`` on dd650e4
+R11e        6b8afa0    R11d's folder, and the buffering round on R11d's
+                       second route with its own route (variant
+                       ``buffered``)
 =========== ========== =======================================================
 
 1 Causes of R10's misses
@@ -201,6 +210,9 @@ must.
 
    SIGNOFF OPEN manaus_sf_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
 
+.. image:: r11b_eco.png
+   :alt: Layout of R11b: cells, macros, the keep-out and the wires on M2 to M7, with the ECO's added cells in red
+
 The setup misses all run from ``u_axi.reg_write`` into the copied cones
 of ``u_csr.capture_set`` and ``capture_way``. Two of the repair's buffers
 on that path are HB1xp67 cells, which the flow bars: ``load_design`` does
@@ -222,12 +234,185 @@ parasitics, with 34 cells added (a scratch session, not a build). It also
 keeps the pins of DRT-1231 for later routes, since the same pin stopped
 both builds.
 
-5 Not run
+5 Third build, R11c
+===================
+
+The repair, now with the flow's dont-use list, and the route:
+
+.. code-block:: text
+
+   ECO repair before  setup WNS  -271.5 ps  hold WNS    6.4 ps
+   ECO repair setup   setup WNS    -1.5 ps  hold WNS    6.4 ps
+   ECO repair hold    setup WNS    -1.5 ps  hold WNS    8.2 ps
+   [INFO FLW-0962] eco_repair: 34 cells added, 34 unchanged cells sized, 13 swapped to another threshold voltage, 19 moved
+   [INFO FLW-0954] eco_route: 1036 ECO nets routed, 1047 other nets changed by the router
+
+With the DRT-1231 pin listed from the start, the route converged in its
+first attempt, in 93 minutes at 12 threads (5,576; 1,851; 1,715; 83; 24;
+19; 18; 18; 0 markers). The post-route repair read -34.1 ps at SS, -23.6
+ps after its threshold-voltage phase, and +0.9 ps only with the size
+changes that the ECO does not apply. Sign-off on a76fdbb, without
+``--record``, gave SIGNOFF FAIL with 27 checks passed: setup -23.6 ps at
+SS (``u_axi.reg_write`` to ``u_err_iso.retire_refused[8]``, 8 endpoints,
+78.7 ps in all), and ``frozen``, whose except list was R11b's while R11c's
+repair moved other cells (``_43433_``, ``_45064_``, ``place5820`` and
+more). The worst paths end in new gates that drive long single-load wires:
+``eco_gate_374``, an AND2x2, drove 18.2 fF, and ``eco_gate_420``, an
+AOI21x1, 12.6 fF at 151 ps of slew. The placement estimates of the repair
+had put this path at -1.5 ps.
+
+6 Fourth build, R11d: sizing on the route
+=========================================
+
+``eco/eco_size.tcl`` reads R11c's route with its extraction, runs
+``repair_timing -setup -setup_margin 20`` without buffering, cloning or
+buffer removal, legalizes the cells that changed size with every other
+cell locked, and lists the nets of every changed cell and every net whose
+wire the repair took. ``eco/eco_route.tcl`` routes them in the variant
+``sized``; extraction, threshold-voltage swaps, finish and GDS follow
+there.
+
+.. code-block:: text
+
+   ECO sizing before  setup WNS   -34.1 ps  TNS   -298.7 ps  hold WNS    7.6 ps
+   ECO sizing setup   setup WNS    16.1 ps  TNS      0.0 ps  hold WNS    7.6 ps
+   [INFO FLW-0973] eco_size: 15 cells sized, 139 swapped to another threshold voltage, 8 moved, 12 with inputs swapped; 373 nets to route (359 unwired by the repair)
+   [INFO FLW-0954] eco_route: 374 ECO nets routed, 642 other nets changed by the router
+   Post-route before  setup WNS   -15.0 ps  TNS    -32.3 ps  hold WNS    4.3 ps
+
+The route converged in its first attempt in 52 minutes at 12 threads
+(3,559; 783; 696; 30; 9; 9; 1; 0 markers). The repair's estimate of +16.1
+ps came out at -15.0 ps once its nets were routed again and extracted.
+On the path to ``u_csr.capture_way[1]`` the flop's data arrived 7 ps later
+than in R11c; ``eco_gate_4`` had its inputs swapped and its output slew
+rose from 74.5 to 86.0 ps. The repair estimates the nets that it changes
+again, and those estimates are not the routed extraction; the cause was
+not traced further.
+
+Sign-off on dd650e4 (``make signoff-eco SIGNOFF_ARGS=--record``, with R11d's
+frozen exceptions):
+
+.. code-block:: text
+
+   SIGNOFF OPEN manaus_sf_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+=============================== ============== ==============================
+Figure (sign-off's)             R11b           R11d
+=============================== ============== ==============================
+Setup WNS at SS, func           -134.1 ps      **-15.0 ps** (3 endpoints,
+                                               25.9 ps in all)
+Hold WNS at FF, func / shift    +7.7 / +7.7    +8.2 / +8.2 ps
+Clock pin slew at TT            38.3 ps        38.6 ps
+Opens, shorts, markers          0, 0, 0        0, 0, 0
+Equivalence, RTL comparison     pass           pass
+Placement, frozen               pass, pass     pass, pass (214 exceptions)
+Static IR drop                  1.53%          1.53%
+Cells added / removed           570 / 194      578 / 194
+Cells resized / moved           66 / 23        189 / 20
+Nets routed again               2,449          3,005
+Placed cells                    43,464         43,472
+=============================== ============== ==============================
+
+.. image:: r11d_eco.png
+   :alt: Layout of R11d: cells, macros, the keep-out and the wires on M2 to M7, with the ECO's added cells in red
+
+The three endpoints are ``u_csr.capture_way[1]`` (-15.0 ps),
+``capture_way[2]`` (-7.7 ps) and ``u_err_iso.retire_refused[8]`` (-3.2
+ps). The first two are reached from ``u_axi.reg_write``, whose clock
+arrives 402 ps after the edge against 347 ps at the capturing flop, and
+the path ends in ``eco_gate_95``, an AOI21x1 at its largest size, which
+drives 8.2 fF over about 50 um at 111 ps of slew. The project's checks
+passed on the ECO database: scan shift 16 of 16 chains (7,130 flops), the
+reset simulation, the clock report at every corner and mode, SLVT 0%, and
+``check-fails-eco-netlist`` failed as it must.
+
+A sizer of the project's own was also tried in a scratch session on
+R11c's route: each trial a ``replace_cell``, which keeps the extracted
+parasitics, judged by incremental timing. After a few trials and their
+reversals the timer's figures went wrong (the worst setup slack read
+-1,133 ps, and an endpoint's slack stopped changing between trials), so it
+was not used.
+
+7 Fifth build, R11e: buffers on the route
+=========================================
+
+``eco/eco_buffer.tcl`` reads R11d's second route with its extraction. On
+the paths below 20 ps it tries a buffer (BUFx6f, BUFx10 or BUFx12f) beside
+each new gate of the change record, weaker than x6, that drives at least
+5 fF of wire to at most 8 loads. For each trial,
+``eco/eco_spef_buffer.py`` moves the old net's extracted network to the
+buffer's output net and leaves a short wire (0.4 fF, 10 ohms) between the
+driver and the buffer's input, and the trial is read with ``read_spef`` on
+top of the extraction. A trial is kept if it gains more than 1 ps at its
+endpoint, does not lower the worst setup slack and keeps hold at or above
+its floor; otherwise the loads go back to the old net and its network is
+read back. Unchanged cells stay where they are; the buffers are legalized
+alone.
+
+.. code-block:: text
+
+   ECO buffering before  setup WNS   -15.0 ps  TNS    -32.3 ps  hold WNS    4.3 ps
+   ECO buffering pass 1  setup WNS    -0.3 ps  TNS     -0.3 ps  hold WNS    4.3 ps
+   [INFO FLW-0985] eco_buffer: 13 of 23 trials kept; 26 nets to route
+   [INFO FLW-0954] eco_route: 27 ECO nets routed, 297 other nets changed by the router
+   Post-route before  setup WNS   -10.4 ps  TNS    -15.1 ps  hold WNS    4.2 ps
+
+A BUFx6f or BUFx12f beside a weak driver (AOI21x1, NAND2x2, NOR2x2,
+AO21x1 or BUFx2) that drove 5.5 to 12.5 fF gained 4.5 to 18.2 ps at its
+endpoint. Ten of the 23 nets kept no
+buffer, among them those of ``eco_gate_9`` (INVx4), ``eco_gate_58``
+(INVx5) and ``eco_gate_105`` (AO21x2), where every buffer lost slack. The route converged in
+its first attempt in about 40 minutes at 12 threads (586; 454; 459; 4; 0
+markers). The estimate of -0.3 ps came out at -10.4 ps once routed. On
+the path to ``u_csr.capture_way[1]`` the net from ``eco_gate_95`` to its
+buffer carries 2.2 fF with the pins, where the trial gave it 0.4 fF of
+wire, and the buffer's output net 9.4 fF, where the old net had 8.2 fF; the
+other nets of the path were not compared.
+
+Sign-off on 6b8afa0 (``make signoff-eco SIGNOFF_ARGS=--record``, the frozen
+exceptions of R11d, since the round moves no unchanged cell):
+
+.. code-block:: text
+
+   SIGNOFF OPEN manaus_sf_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+=============================== ============== ==============================
+Figure (sign-off's)             R11d           R11e
+=============================== ============== ==============================
+Setup WNS at SS, func           -15.0 ps       **-10.4 ps** (2 endpoints,
+                                               15.0 ps in all)
+Hold WNS at FF, func / shift    +8.2 / +8.2    +8.2 / +8.2 ps
+Clock pin slew at TT            38.6 ps        38.6 ps
+Opens, shorts, markers          0, 0, 0        0, 0, 0
+Equivalence, RTL comparison     pass           pass
+Placement, frozen               pass, pass     pass, pass (214 exceptions)
+Static IR drop                  1.53%          1.53%
+Cells added / removed           578 / 194      591 / 194
+Cells resized / moved           189 / 20       188 / 20
+Nets routed again               3,005          3,109
+Placed cells                    43,472         43,485
+=============================== ============== ==============================
+
+.. image:: r11e_eco.png
+   :alt: Layout of R11e: cells, macros, the keep-out and the wires on M2 to M7, with the ECO's added cells in red
+
+Both endpoints, ``u_csr.capture_way[1]`` (-10.4 ps) and ``capture_way[2]``
+(-4.6 ps), are reached from ``u_axi.reg_write``, whose clock arrives at 402
+ps against 347 and 341 ps at the capturing flops. The closed logic takes the
+path to 687 ps at ``place4810``, and ``eco_gate_4``, an AND3x4 at its
+largest size, then drives 21.6 fF to 7 loads in 99 ps. Its buffer trials
+lost slack (-1.5 ps at best, with a BUFx12f that takes all 7 loads). The
+project's checks passed on the ECO database as for R11d.
+
+Next steps, not run: a buffer that takes only the loads off the critical
+path of a net such as ``eco_gate_4``'s, judged on an estimate of the split
+wires; and placing the new cells nearer their loads in the netlist stage,
+since the worst nets are single-load wires of 40 to 50 um between new
+gates and new flops.
+
+8 Not run
 =========
 
-- Build R11c, the ECO with commit a76fdbb, was started on R11b's netlist
-  and placement stages (``make eco ECO_FLOW=<build>/eco_flow_r11c``) and
-  had not ended when this record was written. Its result is not known.
 - The closed level was not built again. A checkout at another path gives
   the closed stages other content stamps, because the stamps hash file
   names with their paths, and a ``make eco`` from such a checkout began to
@@ -237,9 +422,13 @@ both builds.
 - The incremental route visits the whole block in each of its first
   iterations (about 12 minutes each at 12 threads), as the flow's route
   does; it is not faster than a route of the whole block.
-- ``signoff run --release`` was not run on R11b, since the level fails.
-- The hand-off set of R11b (``build/handoff_eco``) holds the report of the
-  first sign-off on ed91c4d, not that of the run on 479b4b9.
+- ``signoff run --release`` was not run on any ECO build, since the level
+  fails.
+- The hand-off set (``build/handoff_eco``) holds R11e's views and report;
+  R11b's and R11d's were written over.
+- The sizing round's own estimate (+16.1 ps) was not compared net by net
+  with the second route's extraction; only the path to
+  ``u_csr.capture_way[1]`` was read.
 - The structural comparison that ``eco/eco_netlist.py`` adds to its final
   check was not run on a bad input of its own. The bad input of
   ``check-fails-eco-netlist`` fails the pattern comparison first.

@@ -84,6 +84,15 @@ R11a  R10 +     GDS,      no      no      no      0        0,    R10's +554
 R11b  R10 +     GDS,      -134.1  -1,080  +7.7    0        0     6,441 cells
       ed91c4d   sign-off                                         (56%)
                 (ECO)
+R11c  R10 +     GDS,      -23.6   -78.7   +7.6    0        0     6,443 cells
+      a76fdbb   sign-off                                         (56%)
+                (ECO)
+R11d  R11c +    GDS,      -15.0   -25.9   +8.2    0        0     6,443 cells
+      f10b24f   sign-off                                         (56%)
+                (ECO)
+R11e  R11d +    GDS,      -10.4   -15.0   +8.2    0        0     6,446 cells
+      6b8afa0   sign-off                                         (56%)
+                (ECO)
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and
@@ -124,7 +133,11 @@ figures, which equal R9b's. R10E is the ECO in that run; its DRC count is
 the first attempt's markers after 20 iterations. R11a and R11b are the ECO
 built again on R10's closed database with the commits named (12 threads);
 their figures are sign-off's. R11a left 554 new nets without a wire, so its
-slack is not a result.
+slack is not a result. R11c repeats R11b's ECO from the repair stage with
+the flow's dont-use list; its sign-off ran without ``--record`` and failed
+``frozen`` as well, on R11b's except list. R11d adds the sizing round and
+its route to R11c's route, and R11e the buffering round and its route to
+R11d's; both were signed off with ``--record``.
 
 2 Records
 =========

@@ -25,14 +25,14 @@ Makefile's sign-off targets. The RTL is frozen at commit 2df606b and the
 outline is fixed.
 
 **The late change's level, `manaus_sf_eco`, is not signed off.** Its
-best build is R11b (record *R11, the late change's ECO with repair and
-route*), made on R10's closed build folder with commit ed91c4d and signed
-off again on commit 479b4b9. It misses setup by 134.1 ps at SS on 16
-endpoints in the ECO's copied cones, and passes every other check:
-equivalence, the RTL comparison, placement, routing, DRC, LVS, slew,
-capacitance, hold at every corner, and the frozen check of outline, pins,
-pin order and placement. The fix of the setup miss (commit a76fdbb) had
-not been run to sign-off when this was written. The miss stands in
+best build is R11e (record *R11, the late change's ECO with repair and
+route*, section 7), made on R10's closed build folder with commit 6b8afa0:
+the ECO's repair and route, then a sizing round and a buffering round on
+the routed extraction, each with a route of its own. It misses setup by
+10.4 ps at SS on two endpoints in the ECO's copied cones, and passes every
+other check: equivalence, the RTL comparison, placement, routing, DRC,
+LVS, slew, capacitance, hold at every corner, and the frozen check of
+outline, pins, pin order and placement. The miss stands in
 `signoff/pending` and under *Open items* below.
 
 ## Targets and results
@@ -67,17 +67,17 @@ second table gives what has been measured on it.
 
 | Target | Specification | Late change level (`manaus_sf_eco`) | Source |
 |---|---|---|---|
-| Function | the change's rules (interface, sections 6.4 and 7) | bench 16 of 16 runs with the 12 cases of the change; lines 100%, branches 99.6%; mutants 30 of 30, 19 of 20 in control; gate-level runs pass | run R11b, sign-off |
-| UE to retiring | goal at most 4 cycles | 4 cycles (`bench_ue_retire_cycles`) | run R11b, sign-off goals |
-| Cell count | goal at most 43,950 placed | 43,464 (570 added, 194 removed, 66 resized, 23 moved) | run R11b, sign-off goals and frozen |
-| Core clock | 0.937 ns at SS | **setup -134.1 ps at SS**, 16 endpoints from `u_axi.reg_write` into the ECO's cones | run R11b, sign-off |
-| Hold | SS and FF | func and shift +7.7 ps at FF | run R11b, sign-off |
-| Signal slew and load | 320 ps (Liberty) | none over | run R11b, sign-off |
-| Clock pin slew | at most 60 ps | 38.3 ps at TT | run R11b, sign-off |
-| Static IR drop | at most 2% per rail | 1.53% | run R11b, sign-off |
-| Outline, pins, placement | unchanged from the closed database | held; frozen passes with the 194 removed and 23 moved cells of the change record listed | run R11b, sign-off on 479b4b9 |
-| DRC and LVS | no error beyond a stock block's | no router or deck marker; no open or short | run R11b, sign-off |
-| Equivalence | patched RTL | pass, and the RTL comparison passes | run R11b, sign-off |
+| Function | the change's rules (interface, sections 6.4 and 7) | bench 16 of 16 runs with the 12 cases of the change; lines 100%, branches 99.6%; mutants 30 of 30, 19 of 20 in control; gate-level runs pass | run R11e, sign-off |
+| UE to retiring | goal at most 4 cycles | 4 cycles (`bench_ue_retire_cycles`) | run R11e, sign-off goals |
+| Cell count | goal at most 43,950 placed | 43,485 (591 added, 194 removed, 188 resized, 20 moved) | run R11e, sign-off goals and frozen |
+| Core clock | 0.937 ns at SS | **setup -10.4 ps at SS**, 2 endpoints from `u_axi.reg_write` into the ECO's cones (R11b -134.1, R11c -23.6, R11d -15.0) | run R11e, sign-off |
+| Hold | SS and FF | func and shift +8.2 ps at FF | run R11e, sign-off |
+| Signal slew and load | 320 ps (Liberty) | none over | run R11e, sign-off |
+| Clock pin slew | at most 60 ps | 38.6 ps at TT | run R11e, sign-off |
+| Static IR drop | at most 2% per rail | 1.53% | run R11e, sign-off |
+| Outline, pins, placement | unchanged from the closed database | held; frozen passes with the 194 removed and 20 moved cells of the change record listed | run R11e, sign-off |
+| DRC and LVS | no error beyond a stock block's | no router or deck marker; no open or short | run R11e, sign-off |
+| Equivalence | patched RTL | pass, and the RTL comparison passes | run R11e, sign-off |
 
 ## Verification
 
@@ -120,31 +120,44 @@ netlist's new flops and changed cones are brought in by
 every other cell locked (`eco/eco_place.tcl`), sized and buffered on the
 closed design's extraction with estimates for the ECO's own nets
 (`eco/eco_parasitics.py`, `eco/eco_repair.tcl`), and routed incrementally
-(`eco/eco_route.tcl`). Extraction, threshold-voltage swaps and GDS follow
-as in the closed flow. In run R11b the netlist stage added 544 cells (44
-scan flops), removed 194 dead gates and reconnected 47 flops, and the
-repair added 26 buffers and sized up 40 closed cells that drive new loads,
-23 of which moved to legal sites. The route converged in its second
-attempt, after a DRT-1231 in the first. The scan shift simulation passes
-all 16 chains of the ECO database (7,130 flops), and so do the reset,
-clock and Vt checks. The ECO's picture, with its cells in red, is in the
-run's record.
+(`eco/eco_route.tcl`). Two rounds then work on the routed extraction, each
+with a route of its own: a sizing round (`eco/eco_size.tcl`, variant
+`sized`), and a buffering round (`eco/eco_buffer.tcl`, variant
+`buffered`), which puts buffers beside new gates that drive long wires and
+judges each one on the extraction with the old net's network moved to the
+buffer's output (`eco/eco_spef_buffer.py`). Extraction, threshold-voltage
+swaps and GDS follow as in the closed flow. In run R11e the netlist stage added 544 cells (44
+scan flops), removed 194 dead gates and reconnected 47 flops; the repair
+added 34 buffers and sized up 34 closed cells, 19 of which moved to legal
+sites; the sizing round sized 15 cells, swapped the threshold voltage of
+139 and the inputs of 12, and moved 8; the buffering round added 13
+buffers. Each route converged in its first attempt. The scan shift
+simulation passes all 16 chains of the ECO database (7,130 flops), and so
+do the reset, clock and Vt checks. The ECO's picture, with its cells in
+red, is in the run's record.
 
 ## Open items
 
-- The ECO level fails sign-off in run R11b (`signoff/pending`) on setup
-  alone: -134.1 ps at SS on 16 endpoints, through two HB1xp67 buffers that
-  the ECO's repair inserted because its session did not apply the flow's
-  dont-use list. Commit a76fdbb applies it; on the same placement its
-  repair ends at -1.5 ps on the placement's parasitics, but that build
-  (R11c) had not been routed and signed off when this was written. The
-  post-route repair reaches +5.3 ps only by changing sizes, which the ECO
-  does not apply to a routed database. The ECO level is therefore not
-  signed off, and release 1.0 signs off the closed design alone.
-- The ECO route stops once on DRT-1231 at
-  `u_issue.tag_e4[27]$_DFF_P_/SE`, a pin that the ECO does not touch, in
-  the third iteration of its first attempt; the second attempt, with that
-  pin's net rerouted, converges. The cause in the router is not traced.
+- The ECO level fails sign-off in run R11e (`signoff/pending`) on setup
+  alone: -10.4 ps at SS on 2 endpoints (`u_csr.capture_way[1]` and
+  `[2]`). The paths start at `u_axi.reg_write`, whose clock arrives 55 to
+  61 ps after the capturing flops', pass closed logic to 687 ps, and end
+  in new gates: `eco_gate_4`, an AND3x4 at its largest size, drives 21.6 fF
+  to 7 loads in 99 ps, and no buffer that takes all its loads gains slack.
+  Three attempts each gained but did not close: the repair before the
+  route with the flow's dont-use list (R11c, -23.6 ps), a sizing round on
+  the route whose own estimate of +16.1 ps came out at -15.0 ps once
+  routed (R11d), and a buffering round judged on the moved extraction,
+  whose -0.3 ps came out at -10.4 ps (R11e). Not yet tried: a buffer for
+  the loads off the critical path alone, and placing new cells nearer
+  their loads in the netlist stage, since the worst nets are single-load
+  wires of 40 to 50 um. The ECO level is therefore not signed off, and
+  release 1.0 signs off the closed design alone.
+- The ECO route stopped on DRT-1231 at `u_issue.tag_e4[27]$_DFF_P_/SE`,
+  a pin that the ECO does not touch, in the third iteration of the first
+  attempt of R11a and R11b. Since commit a76fdbb that pin's net is routed
+  from the start, and every later route converged in its first attempt.
+  The cause in the router is not traced.
 - The closed stages' content stamps hash file names with their paths, so
   a checkout at another path rebuilds the closed design.
 - Mutant draws other than sign-off's default seed leave more survivors on
@@ -171,7 +184,7 @@ run's record.
 | `scripts/` | floorplan check, scan shift and reset simulations, clock report, worst paths, Vt share, layout pictures, tool installation |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, model checking |
-| `eco/` | the late change: RTL and bench patches, the ECO's netlist, placement and route scripts, the frozen exceptions' printer, and their make targets |
+| `eco/` | the late change: RTL and bench patches, the ECO's netlist, placement, repair, sizing, buffering and route scripts, the frozen exceptions' printer, and their make targets |
 | `runs/` | run table, run records and the recorded sign-off figures |
 | `tests/cases/` | the trace that the reference model writes for the testbench |
 
@@ -207,11 +220,12 @@ flop has a scan input yet, and the functional mode's two exceptions on
 
 rebuilds both levels from an empty build folder: the closed design from
 synthesis to GDS, and the late change as an ECO on that database (`make
-eco`: patched synthesis, netlist stage, placement, route, extraction and
-repair, GDS). Once the closed database is built, the two levels go on side
-by side (`make -k -j2 signoff-closed signoff-eco`). An ECO route that runs
-out of attempts keeps its last database and resumes from it when make runs
-again. It writes the layout, timing and netlist views of each,
+eco`: patched synthesis, netlist stage, placement, repair, route, the
+sizing and buffering rounds with their routes, extraction and repair,
+GDS). Once the closed database is built, the two levels go on side by side
+(`make -k -j2 signoff-closed signoff-eco`). An ECO route that ends its
+iterations with markers keeps its database (`eco_4_partial.odb`) and fails;
+the next `make` routes again from the placed database. It writes the layout, timing and netlist views of each,
 runs `signoff run` on `signoff/manaus_sf.toml` and
 `signoff/manaus_sf_eco.toml`, and completes the hand-off sets in
 `build/handoff` and `build/handoff_eco` (GDS, LEF, Liberty at SS, TT and
