@@ -103,7 +103,8 @@ ECO_LIBERTY        = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm
 # sizing on the routed database and its route run in the variant sized,
 # which starts from a copy of the first route; the buffering round, and
 # every stage after it, in the variant buffered, which starts from a copy
-# of the second.
+# of the second. Its post-route stages end with SLVT swaps on the worst
+# paths (eco/eco_slvt.tcl), which keep every wire.
 ECO_SIZED_RESULTS  = $(ECO_FLOW)/results/asap7/manaus_sf/sized
 ECO_FINAL_RESULTS  = $(ECO_FLOW)/results/asap7/manaus_sf/buffered
 
@@ -114,6 +115,8 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ECO_ORFS       = $(call eco_orfs,base)
 ECO_SIZED_ORFS = $(call eco_orfs,sized)
 ECO_FINAL_ORFS = $(call eco_orfs,buffered)
+# The SLVT round and every stage after it read the SLVT views as well.
+ECO_FINAL_POST_ORFS = $(ECO_FINAL_ORFS) ASAP7_USE_VT="LVT RVT SLVT"
 
 .PHONY: eco eco-synth eco-netlist eco-place eco-route eco-size eco-buffer eco-repair eco-scan-sim test-eco-early \
         check-fails-eco-netlist
@@ -265,7 +268,7 @@ $(ECO_FINAL_RESULTS)/5_4_routed.odb: $(ECO_FINAL_RESULTS)/eco_3_place.odb eco/ec
 
 # Extraction, repair and the swaps, in sessions of their own as in the flow
 $(ECO_FINAL_RESULTS)/5_route.odb: $(ECO_FINAL_RESULTS)/5_4_routed.odb flow/postroute_extract.tcl \
-                                  flow/postroute_repair.tcl flow/postroute_apply.tcl
+                                  flow/postroute_repair.tcl flow/postroute_apply.tcl eco/eco_slvt.tcl
 	rm -f $@ $(ECO_FINAL_RESULTS)/5_4_routed.spef $(ECO_FINAL_RESULTS)/5_4_swaps.txt
 	$(ECO_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_extract.tcl) RUN_LOG_NAME_STEM=5_4_postroute_extract
 	test -s $(ECO_FINAL_RESULTS)/5_4_routed.spef
@@ -279,12 +282,13 @@ $(ECO_FINAL_RESULTS)/5_route.odb: $(ECO_FINAL_RESULTS)/5_4_routed.odb flow/postr
 	sed -i '/^resized,.*,from [^ ]*$$/d' $(ECO_FINAL_RESULTS)/eco_changes.csv
 	sed 's/^\([^ ]*\) \([^ ]*\) \([^ ]*\)$$/resized,\1,\3,from \2/' $(ECO_FINAL_RESULTS)/5_4_swaps.txt \
 	    >> $(ECO_FINAL_RESULTS)/eco_changes.csv
+	$(ECO_FINAL_POST_ORFS) run RUN_SCRIPT=$(abspath eco/eco_slvt.tcl) RUN_LOG_NAME_STEM=eco_7_slvt
 
 $(ECO_FINAL_RESULTS)/6_final.odb: $(ECO_FINAL_RESULTS)/5_route.odb
-	$(ECO_FINAL_ORFS) do-finish
+	$(ECO_FINAL_POST_ORFS) do-finish
 
 $(ECO_FINAL_RESULTS)/6_final.gds: $(ECO_FINAL_RESULTS)/6_final.odb
-	$(ECO_FINAL_ORFS) do-gds
+	$(ECO_FINAL_POST_ORFS) do-gds
 
 eco-scan-sim: $(ECO_FINAL_RESULTS)/6_final.odb
 	$(PYTHON) scripts/scan_shift_sim.py --odb $< --build $(ECO_FLOW)/scan_sim
@@ -297,11 +301,11 @@ HANDOFF_ECO = build/handoff_eco
 .PHONY: handoff-eco-views handoff-eco eco-project-checks
 
 handoff-eco-views: $(ECO_FINAL_RESULTS)/6_final.gds
-	$(call handoff_views,$(ECO_FINAL_RESULTS),$(ECO_FINAL_ORFS),$(HANDOFF_ECO))
+	$(call handoff_views,$(ECO_FINAL_RESULTS),$(ECO_FINAL_POST_ORFS),$(HANDOFF_ECO))
 	cp $(ECO_FINAL_RESULTS)/eco_changes.csv $(ECO_FINAL_RESULTS)/eco_rerouted.txt $(HANDOFF_ECO)/
 
 handoff-eco:
-	$(call handoff_signoff,$(ECO_FINAL_RESULTS),$(ECO_FINAL_ORFS),$(HANDOFF_ECO),build/signoff/manaus_sf_eco)
+	$(call handoff_signoff,$(ECO_FINAL_RESULTS),$(ECO_FINAL_POST_ORFS),$(HANDOFF_ECO),build/signoff/manaus_sf_eco)
 
 # The scan shift, reset, clock and Vt checks of the closed level, run on the
 # ECO's database and netlist
@@ -309,4 +313,5 @@ eco-project-checks: check-fails-eco-netlist
 	$(MAKE) --no-print-directory -k scan-sim reset-sim clock-report vt-share \
 	    CHECKS_RESULTS=$(ECO_FINAL_RESULTS) CHECKS_BUILD=build/checks_eco \
 	    RESET_NETLIST=$(ECO_SYNTH_BUILD)/results/asap7/manaus_sf/base/1_2_yosys.v \
-	    FLOW_BUILD=$(ECO_FLOW) FLOW_VARIANT=buffered CLOCK_BUILD=$(abspath build/clock_eco)
+	    FLOW_BUILD=$(ECO_FLOW) FLOW_VARIANT=buffered ASAP7_USE_VT="LVT RVT SLVT" \
+	    CLOCK_BUILD=$(abspath build/clock_eco)
