@@ -76,17 +76,16 @@ where that tool is installed.
 The closed level's views were written by ``make signoff-record`` in run
 R10 (record *R10, the release run*) on commit 927f980, from its database
 and its sign-off. R10 repeated run R9b's closed database exactly. The ECO
-level's views were written by ``make signoff-eco`` in run R11e (record
-*R11, the late change's ECO with repair and route*) on commit 6b8afa0, on
-R10's closed database. The ECO database fails sign-off on setup, so its
-views serve a first look at the change and are not a hand-off of
-signed-off data.
+level's views were written by ``make signoff-eco`` in run R11f (record
+*R11, the late change's ECO with repair and route*) on commit e9497fb, on
+R10's closed database, which the ECO does not change; the ECO database
+gives SIGNOFF PASS.
 
 =============== ========================= =====================
 Level           Run                       Commit
 =============== ========================= =====================
 manaus_sf       R10, SIGNOFF PASS         927f980
-manaus_sf_eco   R11e, SIGNOFF OPEN        6b8afa0
+manaus_sf_eco   R11f, SIGNOFF PASS        e9497fb
 =============== ========================= =====================
 
 The kit has one set of extraction rules, so sign-off's SPEF files of the
@@ -431,17 +430,18 @@ moved or swapped, with its master and the reason, and the ECO's frozen
 exceptions are printed from it by ``eco/frozen_except.py``. The route stage
 adds the list of nets that it routed again, ``eco_rerouted.txt``; the
 routes of the sizing and buffering rounds add theirs. The ECO's figures in
-run R11e are below.
+run R11f are below.
 
 =============================== ==========================================
-Figure (ECO in run R11e)        Value
+Figure (ECO in run R11f)        Value
 =============================== ==========================================
 Cells added                     591 (sign-off's count): 544 from the
                                 netlist (44 scan flops), 34 repair buffers
                                 and 13 buffers of the buffering round
 Cells removed                   194
-Closed cells resized            188 (sign-off's count), most of them
-                                threshold-voltage swaps
+Closed cells resized            190 (sign-off's count), most of them
+                                threshold-voltage swaps; 19 cells of the
+                                worst path (4 closed) are SLVT
 Closed cells moved              20, each sized up by a repair
 Flops with new data inputs      47
 Nets routed again               3,109
@@ -450,6 +450,5 @@ Placed cells                    43,485
 
 Outline, pins, pin order and macro placement match the closed database,
 and every closed cell that moved is listed in the change record. The ECO
-database misses setup by 10.4 ps at SS on two endpoints in the ECO's
-copied cones and meets every other sign-off check, so it is not signed
-off.
+database meets every sign-off check (setup +16.9 ps at SS, hold +8.2 ps at
+FF).

@@ -31,6 +31,9 @@ R11d        cd37fca,   R11c's folder copied, and the sizing round on R11c's
 R11e        6b8afa0    R11d's folder, and the buffering round on R11d's
                        second route with its own route (variant
                        ``buffered``)
+R11f        af242fb    R11e's folder, with the SLVT round after the
+                       variant ``buffered``'s post-route stages;
+                       ``signoff run --record`` and ``--release`` on e9497fb
 =========== ========== =======================================================
 
 1 Causes of R10's misses
@@ -404,13 +407,67 @@ largest size, then drives 21.6 fF to 7 loads in 99 ps. Its buffer trials
 lost slack (-1.5 ps at best, with a BUFx12f that takes all 7 loads). The
 project's checks passed on the ECO database as for R11d.
 
-Next steps, not run: a buffer that takes only the loads off the critical
-path of a net such as ``eco_gate_4``'s, judged on an estimate of the split
-wires; and placing the new cells nearer their loads in the netlist stage,
-since the worst nets are single-load wires of 40 to 50 um between new
-gates and new flops.
+8 Sixth build, R11f: SLVT swaps
+===============================
 
-8 Not run
+An SLVT cell of ASAP7 has its LVT twin's footprint and pins, so a swap
+keeps every wire and the routed extraction holds for every net; the design
+had no SLVT cell, against the specification's limit of 25%. A scratch
+session on R11e's routed database swapped the 23 combinational LVT cells of
+the paths below 5 ps and read -10.4 ps to +16.9 ps, with hold unchanged.
+``eco/eco_slvt.tcl`` now ends the post-route stages of the variant
+``buffered``: each round swaps the combinational LVT cells of the worst
+path below 15 ps to SLVT, the stage fails if hold falls below its floor,
+and the swaps join the change record. The stages after it read the SLVT
+views (``ASAP7_USE_VT`` on their command line alone). ``make eco`` on
+af242fb ran R11e's post-route stages again, then the round, finish and GDS:
+
+.. code-block:: text
+
+   ECO SLVT before  setup WNS   -10.4 ps  TNS    -15.1 ps  hold WNS    8.1 ps
+   ECO SLVT round 1 setup WNS    16.9 ps  TNS      0.0 ps  hold WNS    8.1 ps
+   [INFO FLW-0993] eco_slvt: 19 cells swapped from LVT to SLVT
+
+The 19 cells are the combinational LVT cells of the worst path, from
+``place6183`` to ``eco_sizing_buffer_6`` ahead of ``u_csr.capture_way[1]``:
+4 closed cells and 15 new ones. Sign-off on
+e9497fb, with the pending list empty:
+
+.. code-block:: text
+
+   SIGNOFF PASS manaus_sf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=============================== ============== ==============================
+Figure (sign-off's)             R11e           R11f
+=============================== ============== ==============================
+Setup WNS at SS, func           -10.4 ps       **+16.9 ps**
+Hold WNS at FF, func / shift    +8.2 / +8.2    +8.2 / +8.2 ps
+Clock pin slew at TT            38.6 ps        38.6 ps
+Opens, shorts, markers          0, 0, 0        0, 0, 0
+Equivalence, RTL comparison     pass           pass
+Placement, frozen               pass, pass     pass, pass (214 exceptions)
+Static IR drop                  1.53%          1.53%
+Cells added / removed           591 / 194      591 / 194
+Cells resized / moved           188 / 20       190 / 20
+Nets routed again               3,109          3,109
+Placed cells                    43,485         43,485
+=============================== ============== ==============================
+
+R11f's layout is R11e's: the swaps change no shape that the picture draws.
+
+``signoff run signoff/manaus_sf_eco.toml --release`` on the same database
+and commit (8 threads, its own output folder) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS manaus_sf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's checks passed on R11f's database: scan shift 16 of 16
+chains (7,130 flops), the reset simulations, the clock report at every
+corner and mode, SLVT 19 cells (0.04%, against 25%), and
+``check-fails-eco-netlist`` failed as it must.
+
+9 Not run
 =========
 
 - The closed level was not built again. A checkout at another path gives
@@ -422,10 +479,15 @@ gates and new flops.
 - The incremental route visits the whole block in each of its first
   iterations (about 12 minutes each at 12 threads), as the flow's route
   does; it is not faster than a route of the whole block.
-- ``signoff run --release`` was not run on any ECO build, since the level
-  fails.
-- The hand-off set (``build/handoff_eco``) holds R11e's views and report;
-  R11b's and R11d's were written over.
+- ``signoff run --release`` was run on R11f alone; the earlier builds
+  failed setup.
+- The hand-off set (``build/handoff_eco``) holds R11f's views and report;
+  those of R11b, R11d and R11e were written over.
+- Not tried, since the SLVT round closed setup: a buffer that takes only
+  the loads off the critical path of a net such as ``eco_gate_4``'s, and
+  placing the new cells nearer their loads in the netlist stage (the worst
+  nets are single-load wires of 40 to 50 um between new gates and new
+  flops).
 - The sizing round's own estimate (+16.1 ps) was not compared net by net
   with the second route's extraction; only the path to
   ``u_csr.capture_way[1]`` was read.

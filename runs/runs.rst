@@ -93,6 +93,9 @@ R11d  R11c +    GDS,      -15.0   -25.9   +8.2    0        0     6,443 cells
 R11e  R11d +    GDS,      -10.4   -15.0   +8.2    0        0     6,446 cells
       6b8afa0   sign-off                                         (56%)
                 (ECO)
+R11f  R11e +    GDS,      +16.9   0.0     +8.2    0        0     6,446 cells
+      af242fb   sign-off                                         (56%)
+                (ECO)
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and
@@ -137,7 +140,9 @@ slack is not a result. R11c repeats R11b's ECO from the repair stage with
 the flow's dont-use list; its sign-off ran without ``--record`` and failed
 ``frozen`` as well, on R11b's except list. R11d adds the sizing round and
 its route to R11c's route, and R11e the buffering round and its route to
-R11d's; both were signed off with ``--record``.
+R11d's; both were signed off with ``--record``. R11f adds the SLVT round
+to R11e's post-route stages and gives SIGNOFF PASS for the ECO level
+(signed off on e9497fb).
 
 2 Records
 =========

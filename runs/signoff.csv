@@ -29,8 +29,8 @@ manaus_sf_eco,hold_slack_ns,0.008161
 manaus_sf_eco,lookup_rate_glps,1.06724
 manaus_sf_eco,max_delays_ns,0.5
 manaus_sf_eco,period_ns,0.937
-manaus_sf_eco,power_mw,109.419
-manaus_sf_eco,setup_slack_ns,-0.010429
+manaus_sf_eco,power_mw,109.42
+manaus_sf_eco,setup_slack_ns,0.016851
 manaus_sf_eco,synth_cells,32304
 manaus_sf_eco,timed_endpoints,31792
 manaus_sf_eco,wire_length_um,408665

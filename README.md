@@ -24,16 +24,16 @@ commits change only the late change's scripts, its configuration and the
 Makefile's sign-off targets. The RTL is frozen at commit 2df606b and the
 outline is fixed.
 
-**The late change's level, `manaus_sf_eco`, is not signed off.** Its
-best build is R11e (record *R11, the late change's ECO with repair and
-route*, section 7), made on R10's closed build folder with commit 6b8afa0:
-the ECO's repair and route, then a sizing round and a buffering round on
-the routed extraction, each with a route of its own. It misses setup by
-10.4 ps at SS on two endpoints in the ECO's copied cones, and passes every
-other check: equivalence, the RTL comparison, placement, routing, DRC,
-LVS, slew, capacitance, hold at every corner, and the frozen check of
-outline, pins, pin order and placement. The miss stands in
-`signoff/pending` and under *Open items* below.
+**The late change's level, `manaus_sf_eco`, gives SIGNOFF PASS** in run
+R11f (record *R11, the late change's ECO with repair and route*, section
+8), made on R10's closed build folder with commit af242fb and signed off on
+commit e9497fb: the ECO's repair and route, a sizing round and a buffering
+round on the routed extraction, each with a route of its own, and SLVT
+swaps on the worst path, which keep every wire. Setup is met by 16.9 ps at
+SS and hold by 8.2 ps at FF; equivalence, the RTL comparison, placement,
+routing, DRC, LVS and the frozen check of outline, pins, pin order and
+placement pass. `signoff run --release` on the same database and commit
+gives SIGNOFF PASS as well (30 checks passed).
 
 ## Targets and results
 
@@ -67,17 +67,18 @@ second table gives what has been measured on it.
 
 | Target | Specification | Late change level (`manaus_sf_eco`) | Source |
 |---|---|---|---|
-| Function | the change's rules (interface, sections 6.4 and 7) | bench 16 of 16 runs with the 12 cases of the change; lines 100%, branches 99.6%; mutants 30 of 30, 19 of 20 in control; gate-level runs pass | run R11e, sign-off |
-| UE to retiring | goal at most 4 cycles | 4 cycles (`bench_ue_retire_cycles`) | run R11e, sign-off goals |
-| Cell count | goal at most 43,950 placed | 43,485 (591 added, 194 removed, 188 resized, 20 moved) | run R11e, sign-off goals and frozen |
-| Core clock | 0.937 ns at SS | **setup -10.4 ps at SS**, 2 endpoints from `u_axi.reg_write` into the ECO's cones (R11b -134.1, R11c -23.6, R11d -15.0) | run R11e, sign-off |
-| Hold | SS and FF | func and shift +8.2 ps at FF | run R11e, sign-off |
-| Signal slew and load | 320 ps (Liberty) | none over | run R11e, sign-off |
-| Clock pin slew | at most 60 ps | 38.6 ps at TT | run R11e, sign-off |
-| Static IR drop | at most 2% per rail | 1.53% | run R11e, sign-off |
-| Outline, pins, placement | unchanged from the closed database | held; frozen passes with the 194 removed and 20 moved cells of the change record listed | run R11e, sign-off |
-| DRC and LVS | no error beyond a stock block's | no router or deck marker; no open or short | run R11e, sign-off |
-| Equivalence | patched RTL | pass, and the RTL comparison passes | run R11e, sign-off |
+| Function | the change's rules (interface, sections 6.4 and 7) | bench 16 of 16 runs with the 12 cases of the change; lines 100%, branches 99.6%; mutants 30 of 30, 19 of 20 in control; gate-level runs pass | run R11f, sign-off |
+| UE to retiring | goal at most 4 cycles | 4 cycles (`bench_ue_retire_cycles`) | run R11f, sign-off goals |
+| Cell count | goal at most 43,950 placed | 43,485 (591 added, 194 removed, 190 resized, 20 moved) | run R11f, sign-off goals and frozen |
+| Core clock | 0.937 ns at SS | setup +16.9 ps at SS (R11b -134.1, R11c -23.6, R11d -15.0, R11e -10.4) | run R11f, sign-off |
+| Hold | SS and FF | func and shift +8.2 ps at FF | run R11f, sign-off |
+| Signal slew and load | 320 ps (Liberty) | none over | run R11f, sign-off |
+| Clock pin slew | at most 60 ps | 38.6 ps at TT | run R11f, sign-off |
+| SLVT share | at most 25% of cells | 19 cells (0.04%) | run R11f, `scripts/vt_share.py` |
+| Static IR drop | at most 2% per rail | 1.53% | run R11f, sign-off |
+| Outline, pins, placement | unchanged from the closed database | held; frozen passes with the 194 removed and 20 moved cells of the change record listed | run R11f, sign-off |
+| DRC and LVS | no error beyond a stock block's | no router or deck marker; no open or short | run R11f, sign-off |
+| Equivalence | patched RTL | pass, and the RTL comparison passes | run R11f, sign-off |
 
 ## Verification
 
@@ -125,34 +126,25 @@ with a route of its own: a sizing round (`eco/eco_size.tcl`, variant
 `sized`), and a buffering round (`eco/eco_buffer.tcl`, variant
 `buffered`), which puts buffers beside new gates that drive long wires and
 judges each one on the extraction with the old net's network moved to the
-buffer's output (`eco/eco_spef_buffer.py`). Extraction, threshold-voltage
-swaps and GDS follow as in the closed flow. In run R11e the netlist stage added 544 cells (44
-scan flops), removed 194 dead gates and reconnected 47 flops; the repair
-added 34 buffers and sized up 34 closed cells, 19 of which moved to legal
-sites; the sizing round sized 15 cells, swapped the threshold voltage of
-139 and the inputs of 12, and moved 8; the buffering round added 13
-buffers. Each route converged in its first attempt. The scan shift
-simulation passes all 16 chains of the ECO database (7,130 flops), and so
-do the reset, clock and Vt checks. The ECO's picture, with its cells in
-red, is in the run's record.
+buffer's output (`eco/eco_spef_buffer.py`). Extraction and
+threshold-voltage swaps follow as in the closed flow, then SLVT swaps on
+the worst path (`eco/eco_slvt.tcl`), finish and GDS. In run R11f the
+netlist stage added 544 cells (44 scan flops), removed 194 dead gates and
+reconnected 47 flops; the repair added 34 buffers and sized up 34 closed
+cells, 19 of which moved to legal sites; the sizing round sized 15 cells,
+swapped the threshold voltage of 139 and the inputs of 12, and moved 8;
+the buffering round added 13 buffers; the SLVT round swapped 19 cells.
+Each route converged in its first attempt. The scan shift simulation
+passes all 16 chains of the ECO database (7,130 flops), and so do the
+reset, clock and Vt checks. The ECO's picture, with its cells in red, is
+in the run's record.
 
 ## Open items
 
-- The ECO level fails sign-off in run R11e (`signoff/pending`) on setup
-  alone: -10.4 ps at SS on 2 endpoints (`u_csr.capture_way[1]` and
-  `[2]`). The paths start at `u_axi.reg_write`, whose clock arrives 55 to
-  61 ps after the capturing flops', pass closed logic to 687 ps, and end
-  in new gates: `eco_gate_4`, an AND3x4 at its largest size, drives 21.6 fF
-  to 7 loads in 99 ps, and no buffer that takes all its loads gains slack.
-  Three attempts each gained but did not close: the repair before the
-  route with the flow's dont-use list (R11c, -23.6 ps), a sizing round on
-  the route whose own estimate of +16.1 ps came out at -15.0 ps once
-  routed (R11d), and a buffering round judged on the moved extraction,
-  whose -0.3 ps came out at -10.4 ps (R11e). Not yet tried: a buffer for
-  the loads off the critical path alone, and placing new cells nearer
-  their loads in the netlist stage, since the worst nets are single-load
-  wires of 40 to 50 um. The ECO level is therefore not signed off, and
-  release 1.0 signs off the closed design alone.
+- The ECO's estimates on the routed database missed the routed result by
+  31 ps (the sizing round, R11d) and 10 ps (the buffering round, R11e);
+  only the worst path of each was read. The SLVT round keeps every wire,
+  so its estimate is the extraction's.
 - The ECO route stopped on DRT-1231 at `u_issue.tag_e4[27]$_DFF_P_/SE`,
   a pin that the ECO does not touch, in the third iteration of the first
   attempt of R11a and R11b. Since commit a76fdbb that pin's net is routed
