@@ -481,6 +481,10 @@ corner and mode, SLVT 19 cells (0.04%, against 25%), and
   does; it is not faster than a route of the whole block.
 - ``signoff run --release`` was run on R11f alone; the earlier builds
   failed setup.
+- ``make signoff`` from an empty build folder was not run with the ECO's
+  final stages; R11f's stages come from R11b (netlist and placement), R11c
+  (repair and route), R11d (sizing round), R11e (buffering round) and
+  R11f (SLVT round), in one build folder.
 - The hand-off set (``build/handoff_eco``) holds R11f's views and report;
   those of R11b, R11d and R11e were written over.
 - Not tried, since the SLVT round closed setup: a buffer that takes only

@@ -141,6 +141,13 @@ in the run's record.
 
 ## Open items
 
+- `make signoff` from an empty build folder has not been run with the
+  ECO's final stages. R11f was built in steps on R10's closed build folder:
+  R11b's netlist and placement stages, R11c's repair and route, R11d's
+  sizing round, R11e's buffering round and the SLVT round, each stage with
+  the scripts that it reads at their last committed version. Release 1.0
+  therefore stays commit 927f980, which signs off the closed level, until
+  one such run records both levels.
 - The ECO's estimates on the routed database missed the routed result by
   31 ps (the sizing round, R11d) and 10 ps (the buffering round, R11e);
   only the worst path of each was read. The SLVT round keeps every wire,
