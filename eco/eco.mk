@@ -5,6 +5,9 @@
 ECO_BUILD  := build/eco
 ECO_CONFIG := signoff/manaus_sf_eco.toml
 ECO_JOBS   ?= 6
+# Threads of the physical ECO's OpenROAD stages. The router's result
+# depends on its thread count, and runs R11c to R11f ran these stages at 12.
+ECO_FLOW_JOBS ?= 12
 
 .PHONY: eco-sources test-eco-function eco-cases-frozen
 
@@ -111,7 +114,7 @@ ECO_FINAL_RESULTS  = $(ECO_FLOW)/results/asap7/manaus_sf/buffered
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_VARIANT=$(1) \
            WORK_HOME=$(ECO_FLOW) FLOW_BUILD=$(ECO_FLOW) \
-           DONT_USE_CELLS="$(ASAP7_DONT_USE)" NUM_CORES=$(ECO_JOBS)
+           DONT_USE_CELLS="$(ASAP7_DONT_USE)" NUM_CORES=$(ECO_FLOW_JOBS)
 ECO_ORFS       = $(call eco_orfs,base)
 ECO_SIZED_ORFS = $(call eco_orfs,sized)
 ECO_FINAL_ORFS = $(call eco_orfs,buffered)
@@ -151,9 +154,9 @@ test-eco-early: $(ECO_FLOORPLAN)
 
 # New flops, the copied cones and the swept gates, checked by simulation
 # against the patched netlist
-$(ECO_RESULTS)/eco_2_netlist.odb: $(ECO_SYNTH) eco/eco_netlist.py $(ECO_CLOSED_RESULTS)/6_final.odb
+$(ECO_RESULTS)/eco_2_netlist.odb: $(ECO_SYNTH) eco/eco_netlist.py eco/access_pins.txt $(ECO_CLOSED_RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/eco_access_pins.txt
+	sed '/^#/d' eco/access_pins.txt > $(ECO_RESULTS)/eco_access_pins.txt
 	cp $(ECO_CLOSED_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_closed.odb
 	cp $(ECO_CLOSED_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	openroad -python -exit eco/eco_netlist.py \
@@ -191,9 +194,10 @@ $(ECO_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/eco_3_parasitics.spef eco/eco_rep
 # A route that stops on DRT-1231 names a pin in its log, and the next
 # attempt routes that pin's net as well. The pins stay listed for later
 # routes, since the same pin stopped the routes of both R11 builds in their
-# third iteration, on different placements. A route that ends its iterations
-# with markers keeps its database (eco_4_partial.odb) and fails. The one
-# argument is the variant.
+# third iteration, on different placements; eco/access_pins.txt lists it
+# from the start, as the routes of runs R11c to R11f had it listed. A route
+# that ends its iterations with markers keeps its database
+# (eco_4_partial.odb) and fails. The one argument is the variant.
 define eco_route_attempts
 	rm -f $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/5_4_routed.odb \
 	    $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_4_partial.odb \
