@@ -39,7 +39,9 @@ Layout                  manaus_sf.gds             final GDS with the kit's
 Abstract                manaus_sf.lef             outline, pins, obstructions
 Timing                  manaus_sf_SS.lib,         Liberty at SS, TT and FF,
                         manaus_sf_TT.lib,         each written in a session of
-                        manaus_sf_FF.lib          its own, each an estimate
+                        manaus_sf_FF.lib          its own without the ports'
+                                                  driving cell, each an
+                                                  estimate
 Netlist                 manaus_sf.v               final netlist, scan stitched
 Parasitics              manaus_sf_SS.spef,        sign-off's extraction at each
                         manaus_sf_TT.spef,        corner
@@ -62,6 +64,10 @@ Change record (ECO)     eco_changes.csv,          instances added, removed,
 Both SRAM macros have a typical Liberty view only. The flow and sign-off
 read it at every corner with a 10% derate on top of the 5% of every cell,
 so each Liberty view and every timing figure in these notes is an estimate.
+The timing views are written from the flow's final SDC with its
+``set_driving_cell`` lines removed. The timing model generator otherwise
+counts the driving cell's delay into every arc from a clock pin, and the
+integrating level drives the pins with cells of its own.
 The kit has no GDS for the replacement store (``fakeregfile_64x64``),
 and the GDS holds an empty cell of that name where the macro is placed.
 

@@ -189,6 +189,9 @@ FORCE:
 
 # Each corner's timing view is written in a session of its own. With several
 # corners loaded, the fast view takes the slow corner's clock-to-output.
+# The views read a copy of the final database as stage 6_views, whose SDC
+# has no set_driving_cell, because write_timing_model adds the port driver's
+# delay into every arc and the integrating level drives the pins itself.
 # The SPEF of each corner and the report come from the sign-off run, so
 # handoff needs that run's folder. $(1) is the results folder, $(2) the
 # ORFS command, $(3) the hand-off folder and $(4) the sign-off folder.
@@ -196,9 +199,15 @@ HANDOFF         = build/handoff
 HANDOFF_CORNERS = SS TT FF
 
 define handoff_views
+	rm -f $(1)/6_views.odb $(1)/6_views.sdc $(1)/6_views.spef
+	ln -s 6_final.odb $(1)/6_views.odb
+	if [ -f $(1)/6_final.spef ]; then ln -s 6_final.spef $(1)/6_views.spef; fi
+	sed '/^set_driving_cell /d' $(1)/6_final.sdc > $(1)/6_views.sdc
+	! grep -q driving_cell $(1)/6_views.sdc || { echo "handoff: driving cell left in $(1)/6_views.sdc"; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
-	    $(2) do-generate_abstract CORNERS=$$corner || exit 1; \
+	    $(2) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
 	done
+	rm -f $(1)/6_views.odb $(1)/6_views.sdc $(1)/6_views.spef
 	rm -rf $(3)
 	mkdir -p $(3)
 	cp $(1)/6_final.gds  $(3)/manaus_sf.gds
