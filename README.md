@@ -96,10 +96,25 @@ second table gives what has been measured on it.
 | Pipeline model | no error in 1,719,467 states, 153 s, at a cut-down size | `make model`, 2 threads |
 | Floorplan check | 11 of 11, with the late change's region and spares | `scripts/check_floorplan.py`, in CI |
 
-The one surviving mutant (`rtl/sf_issue.sv`, the guard that delays a scrub
-while the walk holds its set) changes no port behaviour that the
-specification fixes: the set hold already orders the walk's next read
-behind the scrub's write. It is listed here as a known survivor.
+R10's one surviving mutant (`rtl/sf_issue.sv`, the guard that delays a
+scrub while the walk holds its set) is caught since commit b443001 by the
+case `upper_ways_retire` of the retire run. The walk there finds an
+uncorrectable entry, whose scrub must wait for the set, and a lookup that
+waits behind the scrub issues at an edge that the guard decides. The table
+gives `signoff run --only mutants` at three draws on commit b443001, with
+the counts before it in parentheses. The remaining survivors are listed
+under open items.
+
+| Draw | All modules | Control logic |
+|---|---|---|
+| default seed | 30 of 30 | 20 of 20 (19) |
+| `--seed 2` | 30 of 30 (22) | 19 of 20 (13) |
+| `--seed 3` | 29 of 30 (24) | 19 of 20 (19) |
+
+On the same commit the late change's level catches 30 of 30 and 20 of 20
+at the default seed, with 100% of lines and 99.6% of branches. The twelve
+runs take 1.9 s of simulation on the closed level (1.6 s before) and 2.3 s
+on the late change's level (1.7 s before).
 
 ## Late change
 
@@ -159,10 +174,18 @@ in the run's record.
   The cause in the router is not traced.
 - The closed stages' content stamps hash file names with their paths, so
   a checkout at another path rebuilds the closed design.
-- Mutant draws other than sign-off's default seed leave more survivors on
-  the closed design (seed 2: 22 of 30, 13 of 20 in control), all in logic
-  that the late change does not touch. Those survivors have no better test
-  yet.
+- Three mutants of sign-off's draws at seeds 2 and 3 survive on the closed
+  design. At seed 2, the saturation of ALLOC_FAIL (`rtl/sf_err_iso.sv`
+  line 100, `count == 16'hFFFF` stuck at 0) needs 65,535 failed
+  allocates, about 131,000 cycles, which would more than double the
+  longest run (54,000 cycles). At seed 3, the replacement store's read
+  enabled by an allocate at the queue head that does not issue
+  (`rtl/sf_issue.sv` line 283) gives data that the read at its issue
+  overwrites before use. Also at seed 3, the CSR handshake that performs a
+  request again one clk cycle later (`rtl/sf_csr.sv` line 98) changes only
+  a W1C bit that the core sets in that cycle, and the interface does not
+  time a write's commit against the AXI channels closely enough for a test
+  to find it.
 - The pipeline model no longer reaches the case of review row P3 (status
   taken at compare), which rests on its bench case alone (*Manaus-SF model
   checking*).
