@@ -186,6 +186,12 @@ in the run's record.
   a W1C bit that the core sets in that cycle, and the interface does not
   time a write's commit against the AXI channels closely enough for a test
   to find it.
+- In the model that sign-off's mutant check simulates, `rst_n` falling in
+  the low phase of `clk` did not clear the reset synchronizer's second
+  stage at once, so the case `transfers_across_core_reset` drops `rst_n` a
+  quarter period after a rising edge. The cause in that model is not
+  traced. The run `reset_both` draws the phase of each core reset at
+  random and passes on the RTL and in gate simulation.
 - The pipeline model no longer reaches the case of review row P3 (status
   taken at compare), which rests on its bench case alone (*Manaus-SF model
   checking*).
