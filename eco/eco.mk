@@ -111,7 +111,7 @@ ECO_LIBERTY        = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm
 ECO_SIZED_RESULTS  = $(ECO_FLOW)/results/asap7/manaus_sf/sized
 ECO_FINAL_RESULTS  = $(ECO_FLOW)/results/asap7/manaus_sf/buffered
 
-eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_VARIANT=$(1) \
            WORK_HOME=$(ECO_FLOW) FLOW_BUILD=$(ECO_FLOW) \
            DONT_USE_CELLS="$(ASAP7_DONT_USE)" NUM_CORES=$(ECO_FLOW_JOBS)

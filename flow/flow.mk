@@ -35,7 +35,9 @@ ORFS_SETTINGS = DESIGN_CONFIG=$(abspath flow/config.mk) \
                 RTL_FILES="$(abspath $(RTL_FILES))" \
                 DONT_USE_CELLS="$(ASAP7_DONT_USE)"
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
+# ORFS steps named together depend on each other through files, so they run
+# one at a time even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
 
 .PHONY: synth floorplan place check-floorplan cts grt route final gds handoff-views FORCE
 synth: $(RESULTS)/1_synth.odb
