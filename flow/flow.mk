@@ -151,6 +151,10 @@ $(RESULTS)/5_route.odb: $(STAMPS)/repair.key | $(RESULTS)/5_4_routed.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/final.key | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
+# The final stage writes its extraction beside the database.
+$(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
+	test -s $@
+
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
