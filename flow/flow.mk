@@ -56,10 +56,12 @@ gds: $(RESULTS)/6_final.gds
 
 # A stamp holds a hash of its stage's input files and settings and is
 # rewritten only when that hash changes, so a stage reruns on new content and
-# never on a new date.
+# never on a new date. Paths are hashed relative to the checkout, so that a
+# checkout elsewhere keeps the stamps of a build folder that it is given.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(ORFS_SETTINGS) $(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(subst $(CURDIR)/,,$(ORFS_SETTINGS)) $(2)'; \
+	   sha256sum $(1) | sed 's|  $(CURDIR)/|  |'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 

@@ -172,8 +172,6 @@ in the run's record.
   attempt of R11a and R11b. Since commit a76fdbb that pin's net is routed
   from the start, and every later route converged in its first attempt.
   The cause in the router is not traced.
-- The closed stages' content stamps hash file names with their paths, so
-  a checkout at another path rebuilds the closed design.
 - Three mutants of sign-off's draws at seeds 2 and 3 survive on the closed
   design. At seed 2, the saturation of ALLOC_FAIL (`rtl/sf_err_iso.sv`
   line 100, `count == 16'hFFFF` stuck at 0) needs 65,535 failed
