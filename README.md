@@ -24,6 +24,12 @@ commits change only the late change's scripts, its configuration and the
 Makefile's sign-off targets. The RTL is frozen at commit 2df606b and the
 outline is fixed.
 
+Run R12 (record *R12, both levels from an empty build folder*) is `make
+signoff-record` from a clean checkout and an empty build folder, on
+commits 486a4a0 to 60a138a. Its closed design repeated R10's database and
+gave SIGNOFF PASS, and `signoff run --release` on commit 60a138a passed
+(29 checks). Its ECO was still running when this was written.
+
 **The late change's level, `manaus_sf_eco`, gives SIGNOFF PASS** in run
 R11f (record *R11, the late change's ECO with repair and route*, section
 8), made on R10's closed build folder with commit af242fb and signed off on
@@ -156,13 +162,13 @@ in the run's record.
 
 ## Open items
 
-- `make signoff` from an empty build folder has not been run with the
-  ECO's final stages. R11f was built in steps on R10's closed build folder:
-  R11b's netlist and placement stages, R11c's repair and route, R11d's
-  sizing round, R11e's buffering round and the SLVT round, each stage with
-  the scripts that it reads at their last committed version. Release 1.0
-  therefore stays commit 927f980, which signs off the closed level, until
-  one such run records both levels.
+- `make signoff` from an empty build folder has not yet given both levels.
+  R11f was built in steps on R10's closed build folder: R11b's netlist and
+  placement stages, R11c's repair and route, R11d's sizing round, R11e's
+  buffering round and the SLVT round. Run R12 has built and signed off the
+  closed level from an empty folder, and its ECO was running when this was
+  written. Release 1.0 stays commit 927f980, which signs off the closed
+  level, until one such run records both levels.
 - The ECO's estimates on the routed database missed the routed result by
   31 ps (the sizing round, R11d) and 10 ps (the buffering round, R11e);
   only the worst path of each was read. The SLVT round keeps every wire,
