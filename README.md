@@ -177,7 +177,12 @@ in the run's record.
   a pin that the ECO does not touch, in the third iteration of the first
   attempt of R11a and R11b. Since commit a76fdbb that pin's net is routed
   from the start, and every later route converged in its first attempt.
-  The cause in the router is not traced.
+  Record *D1, DRT-1231 at a kept scan-enable wire* traces the cause to a
+  closed M2 wire split on a worker boundary of the router's third
+  iteration, and finds the same hazard at three more pins of the closed
+  database (`scripts/drt1231/scan_hazards.py`). The one listed pin is
+  enough for this ECO; the route stage does not yet destroy the wires of
+  every net that the scan lists, which would follow the cause.
 - Three mutants of sign-off's draws at seeds 2 and 3 survive on the closed
   design. At seed 2, the saturation of ALLOC_FAIL (`rtl/sf_err_iso.sv`
   line 100, `count == 16'hFFFF` stuck at 0) needs 65,535 failed
