@@ -80,17 +80,20 @@ where that tool is installed.
 -----------------------
 
 The closed level's views were written by ``make signoff-record`` in run
-R10 (record *R10, the release run*) on commit 927f980, from its database
-and its sign-off. R10 repeated run R9b's closed database exactly. The ECO
-level's views were written by ``make signoff-eco`` in run R11f (record
-*R11, the late change's ECO with repair and route*) on commit e9497fb, on
-R10's closed database, which the ECO does not change; the ECO database
-gives SIGNOFF PASS.
+R12 (record *R12, both levels from an empty build folder*) on commit
+60a138a, from its database and its sign-off. R12 repeated the closed
+database of runs R9b and R10 exactly, and its timing views are the first
+written without the ports' driving cell. The ECO level's views were
+written by ``make signoff-eco`` in run R11f (record *R11, the late
+change's ECO with repair and route*) on commit e9497fb, on R10's closed
+database, which the ECO does not change. Those timing views still count
+the driving cell's delay into the arcs from each clock pin (11 to 17 ps of
+clock-to-output at SS on the closed database, record R12, section 2).
 
 =============== ========================= =====================
 Level           Run                       Commit
 =============== ========================= =====================
-manaus_sf       R10, SIGNOFF PASS         927f980
+manaus_sf       R12, SIGNOFF PASS         60a138a
 manaus_sf_eco   R11f, SIGNOFF PASS        e9497fb
 =============== ========================= =====================
 
