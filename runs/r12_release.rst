@@ -112,8 +112,36 @@ database is R10's:
    [INFO FLW-0940] eco_place: 544 new cells
 
 Its first route converged in its first attempt (5,570; 1,805; ... 7; 7;
-0 markers), with the DRT-1231 pin's net routed from the start. The rest of
-the ECO was still running when this record was written.
+0 markers), with the DRT-1231 pin's net routed from the start. The sizing
+round and its route, and the buffering round, gave:
+
+.. code-block:: text
+
+   ECO sizing before  setup WNS   -38.4 ps  TNS   -319.7 ps  hold WNS    7.4 ps
+   ECO sizing setup   setup WNS    18.6 ps  TNS      0.0 ps  hold WNS    7.4 ps
+   [INFO FLW-0973] eco_size: 17 cells sized, 146 swapped to another threshold voltage, 8 moved, 16 with inputs swapped; 397 nets to route (381 unwired by the repair)
+   ECO buffering before  setup WNS   -25.4 ps  TNS    -52.3 ps  hold WNS    6.7 ps
+   ECO buffering buffered setup WNS     9.4 ps  TNS      0.0 ps  hold WNS    6.7 ps
+   [INFO FLW-0985] eco_buffer: 15 of 22 trials kept; 30 nets to route
+
+The figures differ from R11c to R11e, whose stages were built one at a
+time with the scripts of their own commits. The sizing round's estimate
+missed its routed result by 44 ps (R11d: 31 ps). The buffering round's
+route was running when this record was written, and the SLVT round,
+sign-off, hand-off and checks of the ECO level were still to come.
+
+=============================== ============== ==============================
+Figure                          R11 series     R12
+=============================== ============== ==============================
+First route, setup at SS        -34.1 ps       -38.4 ps
+Sizing round, estimate          +16.1 ps       +18.6 ps
+Sizing round, routed            -15.0 ps       -25.4 ps
+Buffering round, estimate       not recorded   +9.4 ps
+=============================== ============== ==============================
+
+The setup figures are the ECO sessions' own, on the routed extraction at
+SS; the R11 column is R11c's post-route repair and R11d's sign-off and
+sizing estimate.
 
 4 Not run
 =========
@@ -122,3 +150,7 @@ the ECO was still running when this record was written.
   two faults above, and their fixes came in before step 3.
 - The closed level's sign-off in step 3 did not compare the lock (see
   above); the ``--release`` run did.
+- The ECO level was not finished in this run when this record was
+  written, so release 1.0 stays commit 927f980.
+- The sizing round's estimate was not compared with its routed result net
+  by net.

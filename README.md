@@ -171,8 +171,9 @@ in the run's record.
   written. Release 1.0 stays commit 927f980, which signs off the closed
   level, until one such run records both levels.
 - The ECO's estimates on the routed database missed the routed result by
-  31 ps (the sizing round, R11d) and 10 ps (the buffering round, R11e);
-  only the worst path of each was read. The SLVT round keeps every wire,
+  31 ps (the sizing round, R11d) and 10 ps (the buffering round, R11e),
+  and by 44 ps in R12's sizing round (+18.6 ps estimated, -25.4 ps
+  routed); only the worst path of each was read. The SLVT round keeps every wire,
   so its estimate is the extraction's.
 - The ECO route stopped on DRT-1231 at `u_issue.tag_e4[27]$_DFF_P_/SE`,
   a pin that the ECO does not touch, in the third iteration of the first
