@@ -96,6 +96,8 @@ R11e  R11d +    GDS,      -10.4   -15.0   +8.2    0        0     6,446 cells
 R11f  R11e +    GDS,      +16.9   0.0     +8.2    0        0     6,446 cells
       af242fb   sign-off                                         (56%)
                 (ECO)
+R12   486a4a0,  GDS,      +9.4    0.0     +5.6    0        0     6,390 cells
+      60a138a   sign-off                  (shift)                (56%)
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and
@@ -142,7 +144,9 @@ the flow's dont-use list; its sign-off ran without ``--record`` and failed
 its route to R11c's route, and R11e the buffering round and its route to
 R11d's; both were signed off with ``--record``. R11f adds the SLVT round
 to R11e's post-route stages and gives SIGNOFF PASS for the ECO level
-(signed off on e9497fb).
+(signed off on e9497fb). R12 is ``make signoff-record`` from an empty build folder in
+three steps on the commits named; its closed figures are sign-off's and
+equal R10's, and its ECO was still running when the table was written.
 
 2 Records
 =========
@@ -173,3 +177,5 @@ The runs that decided something have a record each.
 - *R9F, the ECO route with the held wiring counted as usage* (``r9f_eco_route.rst``)
 - *R10, the release run* (``r10_release.rst``)
 - *R11, the late change's ECO with repair and route* (``r11_eco.rst``)
+- *D1, DRT-1231 at a kept scan-enable wire* (``d1_drt1231.rst``)
+- *R12, both levels from an empty build folder* (``r12_release.rst``)
