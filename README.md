@@ -91,9 +91,9 @@ second table gives what has been measured on it.
 
 | Check | Result | Source |
 |---|---|---|
-| Testbench, 16 runs, RTL and netlists | all pass | run R10, sign-off bench and gatesim |
-| Line and branch coverage | 100% of lines, 99.6% of branches | run R10, sign-off coverage |
-| Mutants | 30 of 30, 19 of 20 in control logic | run R10, sign-off mutants |
+| Testbench, 16 runs, RTL and netlists | all pass | run R12, sign-off bench and gatesim |
+| Line and branch coverage | 100% of lines, 99.6% of branches | run R12, sign-off coverage |
+| Mutants | 30 of 30, 20 of 20 in control logic (R10: 19 of 20) | run R12, sign-off mutants |
 | Equivalence, RTL to netlists | pass | run R10, sign-off equiv |
 | Clock-domain crossings | pass, with the reset crossings listed | run R10, sign-off crossings |
 | Scan shift, 16 chains | all pass, 7,086 flops | run R10, `scripts/scan_shift_sim.py` |
