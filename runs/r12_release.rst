@@ -127,8 +127,9 @@ round and its route, and the buffering round, gave:
 The figures differ from R11c to R11e, whose stages were built one at a
 time with the scripts of their own commits. The sizing round's estimate
 missed its routed result by 44 ps (R11d: 31 ps). The buffering round's
-route was running when this record was written, and the SLVT round,
-sign-off, hand-off and checks of the ECO level were still to come.
+route converged as well (684; 470; 461; ... 22; 0 markers). The post-route
+repair, the SLVT round, GDS, sign-off, hand-off and checks of the ECO level
+had not run when this record was written.
 
 =============================== ============== ==============================
 Figure                          R11 series     R12
