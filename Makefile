@@ -19,6 +19,7 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/clock.mk
 include eco/eco.mk
+include flow/grade_1g2.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

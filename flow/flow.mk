@@ -13,9 +13,19 @@ PYTHON       ?= python3
 # synthesis at 52% utilization.
 OUTLINE      ?= 259.74 129.87
 
-# Settings shared with config.mk, read from it rather than included, so that
-# its exports stay out of the recipes of an including Makefile
-flow_setting = $(shell sed -n 's/^\(export \)\?$(1) *= *//p' flow/config.mk)
+# The level's ORFS settings and constraints. The speed grade's settings file
+# includes config.mk and sets its own values after it.
+FLOW_CONFIG       ?= flow/config.mk
+FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
+FLOW_SDC          ?= constraints/manaus_sf_flow.sdc
+FUNC_SDC          ?= constraints/manaus_sf_func.sdc
+SHIFT_SDC         ?= constraints/manaus_sf_shift.sdc
+COMMON_SDC         = constraints/manaus_sf_common.sdc
+
+# Settings shared with the settings files, read from them rather than
+# included, so that their exports stay out of the recipes of an including
+# Makefile. The last file to set a value wins, as in ORFS.
+flow_setting = $(shell sed -n 's/^\(export \)\?$(1) *= *//p' flow/config.mk $(FLOW_CONFIG) | tail -n 1)
 
 ASAP7_DONT_USE = $(call flow_setting,ASAP7_DONT_USE)
 STRAP          = $(foreach name,WIDTH SPACING PITCH OFFSET,$(call flow_setting,STRAP_$(name)))
@@ -28,7 +38,7 @@ STAMPS     = $(FLOW_BUILD)/stamps/$(FLOW_VARIANT)
 PLACED_ODB = $(RESULTS)/3_place.odb
 PLACED_DEF = $(RESULTS)/3_place.def
 
-ORFS_SETTINGS = DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS_SETTINGS = DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
                 FLOW_VARIANT=$(FLOW_VARIANT) \
                 WORK_HOME=$(FLOW_BUILD) \
                 FLOW_BUILD=$(FLOW_BUILD) \
@@ -38,6 +48,12 @@ ORFS_SETTINGS = DESIGN_CONFIG=$(abspath flow/config.mk) \
 # ORFS steps named together depend on each other through files, so they run
 # one at a time even under make -j.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
+
+# A level may pin the detailed route to more threads than its other stages
+# (ROUTE_CORES in its settings file), since the route is the one stage that
+# uses them all.
+ROUTE_CORES = $(call flow_setting,ROUTE_CORES)
+ROUTE_ORFS  = $(ORFS)$(if $(ROUTE_CORES), NUM_CORES=$(ROUTE_CORES))
 
 .PHONY: synth floorplan place check-floorplan cts grt route final gds handoff-views FORCE
 synth: $(RESULTS)/1_synth.odb
@@ -65,14 +81,13 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-SYNTH_INPUTS     = $(RTL_FILES) flow/config.mk \
-                   constraints/manaus_sf_flow.sdc constraints/manaus_sf_func.sdc \
-                   constraints/manaus_sf_common.sdc
+SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_CONFIG_FILES) \
+                   $(FLOW_SDC) $(FUNC_SDC) $(COMMON_SDC)
 FLOORPLAN_INPUTS = $(STAMPS)/synth.key flow/floorplan.py flow/macro_place.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/io_place.tcl \
                    flow/global_connect.tcl flow/eco_region.tcl flow/spare_cells.tcl
-CHECK_INPUTS     = constraints/manaus_sf_shift.sdc flow/check_place.tcl
+CHECK_INPUTS     = $(SHIFT_SDC) flow/check_place.tcl
 CTS_INPUTS       = $(STAMPS)/place.key flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS       = $(STAMPS)/cts.key flow/grt_pre.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt.key
@@ -138,7 +153,8 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key | $(RESULTS)/4_cts.odb
 # swaps against them, and the swaps are made on the routed database to give
 # the 5_route.odb that the final stage reads.
 $(RESULTS)/5_4_routed.odb: $(STAMPS)/route.key | $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_ORFS) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	mv $(RESULTS)/5_route.odb $@
 
 $(RESULTS)/5_route.odb: $(STAMPS)/repair.key | $(RESULTS)/5_4_routed.odb
@@ -170,16 +186,16 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 $(STAMPS)/place.checked: $(STAMPS)/check.key $(PLACED_ODB)
 	@rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_check_flow \
-	    CHECK_SDC=constraints/manaus_sf_flow.sdc CHECK_FULL=1 CHECK_DEF=$(PLACED_DEF)
+	    CHECK_SDC=$(FLOW_SDC) CHECK_FULL=1 CHECK_DEF=$(PLACED_DEF)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_check_func \
-	    CHECK_SDC=constraints/manaus_sf_func.sdc
+	    CHECK_SDC=$(FUNC_SDC)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_check_shift \
-	    CHECK_SDC=constraints/manaus_sf_shift.sdc
+	    CHECK_SDC=$(SHIFT_SDC)
 	@touch $@
 
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py \
                   --stat $(REPORTS)/synth_stat.txt \
-                  --config flow/config.mk \
+                  $(addprefix --config ,$(FLOW_CONFIG_FILES)) \
                   --macro-lef $(MACRO_DIR)/lef/fakeram_256x64.lef \
                   --macro-lef $(MACRO_DIR)/lef/fakeregfile_64x64.lef \
                   $(addprefix --cell-lef ,$(wildcard $(MACRO_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef))
@@ -225,8 +241,7 @@ define handoff_views
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp $(1)/manaus_sf_$$corner.lib $(3)/ || exit 1; \
 	done
-	cp constraints/manaus_sf_func.sdc constraints/manaus_sf_shift.sdc \
-	   constraints/manaus_sf_common.sdc $(3)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) $(3)/
 endef
 
 define handoff_signoff

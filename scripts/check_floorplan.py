@@ -192,11 +192,13 @@ def read_cell_area(stat_file, macros):
     return area
 
 
-def read_config(path):
+def read_config(paths):
     settings = {}
-    text = re.sub(r"\\\n", " ", Path(path).read_text())
-    for match in re.finditer(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", text, re.M):
-        settings[match[1]] = " ".join(match[2].split())
+    for path in paths:
+        text = re.sub(r"\\\n", " ", Path(path).read_text())
+        for match in re.finditer(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", text, re.M):
+            settings[match[1]] = " ".join(match[2].split())
+    path = paths[-1]
     for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V",
                 "ECO_REGION", "SPARE_KIT", "SPARE_REGION_KITS"):
         if key not in settings:
@@ -533,7 +535,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--stat", required=True, help="Yosys synth_stat.txt")
-    parser.add_argument("--config", required=True, help="flow/config.mk")
+    parser.add_argument("--config", action="append", required=True,
+                        help="ORFS settings file; a later file overrides an earlier one")
     parser.add_argument("--macro-lef", action="append", required=True)
     parser.add_argument("--cell-lef", action="append", required=True, help="standard cell LEF")
     args = parser.parse_args()

@@ -1,0 +1,23 @@
+# ==============================================================================
+#  config_1g2.mk -- ORFS settings for the 1.2 GHz grade (manaus_sf_1g2)
+# ==============================================================================
+#  The grade is built from the same floorplan and hooks as manaus_sf. Only the
+#  values below differ, so they are set after config.mk.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# ------------------------------------------------------------------------------
+#  Threads
+# ------------------------------------------------------------------------------
+
+# Seven threads let the grade's stages run beside the closed level's eight.
+# The detailed route runs alone and takes fourteen.
+export NUM_CORES = 7
+ROUTE_CORES      = 14
+
+# ------------------------------------------------------------------------------
+#  Constraints and synthesis
+# ------------------------------------------------------------------------------
+
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/manaus_sf_1g2_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 833

@@ -1,0 +1,63 @@
+# ==============================================================================
+#  grade_1g2.mk -- the 1.2 GHz grade, level manaus_sf_1g2
+# ==============================================================================
+
+G12_CONFIG := signoff/manaus_sf_1g2.toml
+G12_BUILD  := build/1g2
+G12_JOBS   ?= 7
+G12_FLOW   ?= $(abspath build/flow_1g2)
+
+# The grade implements release 1.0's function as shipped, the frozen RTL
+# with the late change, so it reads the patched copy that eco-sources writes.
+G12_RTL = $(ECO_RTL_PATCHED)
+
+G12_SETTINGS = FLOW_BUILD=$(G12_FLOW) \
+               FLOW_CONFIG=flow/config_1g2.mk \
+               FLOW_CONFIG_FILES="flow/config.mk flow/config_1g2.mk" \
+               FLOW_SDC=constraints/manaus_sf_1g2_flow.sdc \
+               FUNC_SDC=constraints/manaus_sf_1g2_func.sdc \
+               RTL_FILES="$(G12_RTL)"
+G12_MAKE     = $(MAKE) --no-print-directory -f flow/flow.mk $(G12_SETTINGS)
+
+G12_RESULTS    = $(G12_FLOW)/results/asap7/manaus_sf/base
+G12_FLOORPLAN  = $(G12_RESULTS)/2_floorplan.odb
+
+.PHONY: sources-1g2 synth-1g2 floorplan-1g2 place-1g2 cts-1g2 grt-1g2 route-1g2 final-1g2 gds-1g2 \
+        test-1g2-function test-1g2-early
+
+# ------------------------------------------------------------------------------
+#  Sources
+# ------------------------------------------------------------------------------
+
+# The design JSON names the patched copy, and the grade's clocks and flow.
+sources-1g2: $(G12_BUILD)/design.json
+
+$(G12_BUILD)/design.json: $(ECO_BUILD)/design.json
+	mkdir -p $(G12_BUILD)
+	$(PYTHON) -c 'import json, sys; \
+	design = json.load(open(sys.argv[1])); \
+	periods = {"clk": 0.833, "axi_clk": 1.666}; \
+	assert sorted(c["port"] for c in design["clocks"]) == sorted(periods), design["clocks"]; \
+	[c.update(period_ns=periods[c["port"]], target_ns=periods[c["port"]]) for c in design["clocks"]]; \
+	design["flow"] = {"config": "flow/config_1g2.mk", "sdc": ["constraints/manaus_sf_1g2_func.sdc"]}; \
+	json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@.new
+	mv $@.new $@
+
+# ------------------------------------------------------------------------------
+#  Flow stages
+# ------------------------------------------------------------------------------
+
+synth-1g2 floorplan-1g2 place-1g2 cts-1g2 grt-1g2 route-1g2 final-1g2 gds-1g2: $(G12_BUILD)/design.json
+	$(G12_MAKE) $(@:-1g2=)
+
+# ------------------------------------------------------------------------------
+#  Continuous integration
+# ------------------------------------------------------------------------------
+
+test-1g2-function: $(G12_BUILD)/design.json
+	$(SIGNOFF) run $(G12_CONFIG) -j $(G12_JOBS) --only lock,design --out build/signoff/ci_1g2_function
+
+# The early run reads the netlist after the floorplan's scan swap, as the
+# ECO level's does.
+test-1g2-early: floorplan-1g2
+	$(SIGNOFF) run $(G12_CONFIG) -j $(G12_JOBS) --early $(G12_FLOORPLAN) --out build/signoff/ci_1g2_early
