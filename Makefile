@@ -24,7 +24,8 @@ include flow/grade_1g2.mk
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-test: test-model test-function test-eco-function test-place test-check-fails test-early test-eco-early test-sim
+test: test-model test-function test-eco-function test-1g2-function test-place test-check-fails test-early \
+      test-eco-early test-1g2-early test-sim
 
 test-model:
 	$(PYTHON) -m pytest -q model

@@ -9,9 +9,12 @@ Manaus-SF design review
 1 Scope
 =======
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it. Each row below is a fault shown by a concrete case, the fix that the
-plan or the specification took, and the test or run that covers it. A row
+The plan was read against the requirements, with concrete cases worked
+through it step by step: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans and the
+design's own hazards. Each row below is a fault shown by such a case, the
+fix that the plan or the specification took, and the test or run that
+covers it. A row
 is closed only when its test exists and passes, and its status then names
 the run that showed it.
 
@@ -141,10 +144,11 @@ the interface specification before the RTL was written.
 4 Review of the late change
 ===========================
 
-The late change (plan, section 11) was reviewed with the specification and
-the built design by a reviewer who had no part in it. L2 is a fault of the
-closed design that the change makes easy to reach, so it is fixed before
-the design closes. The other rows belong to the late change.
+The late change (plan, section 11) was read against the requirements, the
+specification and the built design's RTL, and each row's case was worked
+through the RTL cycle by cycle before the fix was taken. L2 is a fault of
+the closed design that the change makes easy to reach, so it is fixed
+before the design closes. The other rows belong to the late change.
 
 .. list-table::
    :header-rows: 1

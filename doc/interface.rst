@@ -689,3 +689,29 @@ THRESHOLD 0                  turns all retirement off     turns bucket retiremen
                                                           off
 UE_CAPTURE (0x048)           reads 0, writes ignored      section 7
 ============================ ============================ ======================
+
+12 Speed grade 1.2 GHz
+======================
+
+The 1.2 GHz grade has the ports, field maps, registers, ordering and resets
+of this document and counts every time in the same ``clk`` cycles. Only
+its clocks and port timing differ, as the table gives. Budgets are counted
+from the mean clock arrival at the block's registers.
+
+==================================== ============ =============================
+Item                                 Value        Notes
+==================================== ============ =============================
+``clk``                              0.833 ns     1.2 GHz
+``axi_clk``                          1.666 ns     rising on every other ``clk``
+                                                  rising edge
+Scan shift, both pins                10 ns
+``req_valid``, ``req_data`` in       334.1 ps     40.1% of ``clk``
+``req_ready``, ``resp_*`` out        374.1 ps     44.9% of ``clk``
+``binv_*`` out, ``binv_credit``,     418.2 ps     50.2% of ``clk``
+``bcmp_*`` in
+``s_axi_*`` in and out               801.4 ps     48.1% of ``axi_clk``
+==================================== ============ =============================
+
+The drain interval and the other counts in ``clk`` cycles are 11% shorter
+in time than on the 1.067 GHz part, so software programs them for the
+grade's clock.

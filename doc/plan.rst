@@ -462,3 +462,102 @@ ue_retire_cycles         at most 4, from the issue of the read that finds
                          an uncorrectable error to the edge from which its
                          way is retiring (late change only)
 ======================== ================================================
+
+13 Speed grade 1.2 GHz
+======================
+
+13.1 The part
+-------------
+
+A second part runs the slice at 1.2 GHz, for processors with DDR5-7200
+memory, whose core clock is a third of the 3.6 GHz memory clock. It is a
+new implementation from RTL of the function as shipped in release 1.0, the
+frozen RTL with the late change, and it is signed off as the level
+``manaus_sf_1g2``. The levels ``manaus_sf`` and ``manaus_sf_eco`` stay as
+they are and rebuild to the same databases. The grade's targets are those
+of section 2 except as the table gives.
+
+==================================== ==========================================
+Target                               Value
+==================================== ==========================================
+Core clock ``clk``                   1.2 GHz (0.833 ns)
+AXI clock ``axi_clk``                600 MHz (1.666 ns), divided from ``clk``,
+                                     synchronous
+Request input delay                  40.1% of ``clk``, 334.1 ps, west edge
+Request ready and response output    44.9% of ``clk``, 374.1 ps, west edge
+delay
+Back-invalidate, completion and      50.2% of ``clk``, 418.2 ps, north edge
+credit delay
+AXI4-Lite delay                      48.1% of ``axi_clk``, 801.4 ps, south edge
+Lookup rate                          1 a cycle, 1.2 G lookups/s
+Macro power for the IR drop          2.82 mW per 256x64 way, 1.69 mW for the
+                                     64x64 store
+==================================== ==========================================
+
+Scan shift (10 ns on both pins), uncertainty (28 ps setup, 8 ps hold), the
+latency and walk bounds, the outline, keep-out, pins and pin order, the
+layers, the SLVT share and the IR drop limit are those of ``manaus_sf``.
+The late change's bound of 4 cycles from the read that finds an
+uncorrectable error to its way retiring is a goal of the grade too.
+
+Each port budget keeps ``manaus_sf``'s share of the period (375, 420 and
+470 ps of 0.937 ns, 900 ps of 1.874 ns), rounded up to 0.1%, because the
+home agent, the mesh stop and the AXI master of this part run on the same
+faster clocks. The SDC computes each delay from its share and the period
+and rounds it up to 0.1 ps, so that no budget falls under its share.
+
+13.2 Cycle timing
+-----------------
+
+The grade keeps release 1.0's cycle timing: a lookup latency of 6 cycles,
+4 cycles from the read that finds an uncorrectable error to its way
+retiring, and a walk set in max(16, 4 + n) cycles for n retiring ways. No
+pipeline stage is added. A seventh stage would answer a lookup after 7
+cycles, where the testbench checks 6 and the issue edges of the walk cases,
+and a stage between a walk read and its tracker fill would take the 15-way
+walk from 256 x 19 = 4,864 cycles to 256 x 20 = 5,120, over the bound of
+5,000.
+
+13.3 Where the time comes from
+------------------------------
+
+The period falls by 937 - 833 = 104 ps, and every register-to-register path
+loses that much. A port path loses less, because its budget scales with the
+period and only the rest of the cycle inside the block shrinks. The table
+gives what is left inside the block after the budget and 28 ps of setup
+uncertainty.
+
+=============================== ============ ============ ===========
+Interface                       manaus_sf    Grade        Lost
+=============================== ============ ============ ===========
+Request in                      534.0 ps     470.9 ps     63.1 ps
+Request ready, response out     489.0 ps     430.9 ps     58.1 ps
+Back-invalidate and completion  439.0 ps     386.8 ps     52.2 ps
+AXI4-Lite (on ``axi_clk``)      946.0 ps     836.6 ps     109.4 ps
+=============================== ============ ============ ===========
+
+The late change's signed-off database meets 0.937 ns with 15.4 ps to spare
+at SS and 20 SLVT cells, so the grade starts about 89 ps short on its worst
+class. The time is found with these levers, in this order and each from the
+placed paths:
+
+1. Synthesis and placement against 0.833 ns, with the scan flops, clock
+   gates, derates and uncertainty in from the first run.
+2. Logic inside the stages: restructuring a cone, moving logic across a
+   register with the cycle kept, or duplicating a high-fanout register.
+   Each change keeps every cycle of the bench and is checked by equivalence
+   where the registers are unchanged.
+3. Threshold voltage as a planned stage: LVT where ``manaus_sf`` uses it,
+   then SLVT on the paths that still fail after placement and after the
+   tree, within the 25% limit. Hold at FF is what SLVT costs most here.
+4. The floorplan inside the fixed outline: the spine's width, where issue,
+   select and the tracker sit, the clock gates' places, and the macros'
+   positions where a path or the congestion map shows the cause.
+
+13.4 Power
+----------
+
+The macros take 16 x 2.82 + 1.69 = 46.8 mW at the grade's clock, against
+41.5 mW, and the logic's switching power rises with the clock too. With
+``manaus_sf``'s straps about 1.72% of static IR drop is expected against the
+2% limit, so the grid is checked against the grade's power before routing.

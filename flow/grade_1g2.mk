@@ -23,7 +23,7 @@ G12_RESULTS    = $(G12_FLOW)/results/asap7/manaus_sf/base
 G12_FLOORPLAN  = $(G12_RESULTS)/2_floorplan.odb
 
 .PHONY: sources-1g2 synth-1g2 floorplan-1g2 place-1g2 cts-1g2 grt-1g2 route-1g2 final-1g2 gds-1g2 \
-        test-1g2-function test-1g2-early
+        test-1g2-function test-1g2-early path-classes-1g2
 
 # ------------------------------------------------------------------------------
 #  Sources
@@ -61,3 +61,30 @@ test-1g2-function: $(G12_BUILD)/design.json
 # ECO level's does.
 test-1g2-early: floorplan-1g2
 	$(SIGNOFF) run $(G12_CONFIG) -j $(G12_JOBS) --early $(G12_FLOORPLAN) --out build/signoff/ci_1g2_early
+
+# ------------------------------------------------------------------------------
+#  Timing triage
+# ------------------------------------------------------------------------------
+
+# Setup endpoints at SS of a stage's database (PATHS_STAGE, a file name in
+# the grade's results without .odb) with less than PATHS_SLACK_MAX ps of
+# slack, by path class and zone. Before the tree the clocks are ideal; from
+# 4_cts on they are propagated. With PATHS_REPAIR=1 the flow's setup repair
+# is tried first on a copy in memory.
+PATHS_STAGE     ?= 3_place
+PATHS_SLACK_MAX ?= 150
+PATHS_REPAIR    ?= 0
+G12_PATHS    = $(G12_FLOW)/reports/asap7/manaus_sf/base/paths_$(PATHS_STAGE)$(if $(filter 1,$(PATHS_REPAIR)),_repaired)
+
+path-classes-1g2:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(abspath flow/config_1g2.mk) FLOW_VARIANT=base \
+	    FLOW_BUILD=$(G12_FLOW) WORK_HOME=$(G12_FLOW)/triage NUM_CORES=$(G12_JOBS) \
+	    DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
+	    run RUN_SCRIPT=$(abspath scripts/path_classes.tcl) RUN_LOG_NAME_STEM=$(notdir $(G12_PATHS)) \
+	    PATHS_DB=$(G12_RESULTS)/$(PATHS_STAGE).odb PATHS_SDC=constraints/manaus_sf_1g2_func.sdc \
+	    PATHS_IDEAL_CLOCKS=$(if $(filter 1_% 2_% 3_%,$(PATHS_STAGE)),1,0) PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
+	    PATHS_REPAIR=$(PATHS_REPAIR) \
+	    PATHS_OUT=$(G12_PATHS).tsv
+	$(PYTHON) scripts/path_classes.py --paths $(G12_PATHS).tsv \
+	    --floorplan $(G12_FLOW)/floorplan/floorplan.json | tee $(G12_PATHS).txt
