@@ -74,11 +74,13 @@ test-sim: place
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both levels from synthesis to GDS, the closed design and the late change's
-# ECO on its database, the signoff command on each, their hand-off views and
-# the project's own checks. The two levels run side by side once the closed
-# database is built. Every check runs even after an earlier one fails, and
-# the target fails if any did.
+# Every level from synthesis to GDS, the signoff command on each, their
+# hand-off views and the project's own checks: release 1.0's closed design
+# and the late change's ECO on its database, side by side once the closed
+# database is built, then the 1.2 GHz grade alone, whose route takes most of
+# the cores. Every check runs even after an earlier one fails, and the
+# target fails if any did. Every stage is held by content stamps, so a make
+# that was stopped resumes at the first stage whose inputs changed.
 PROJECT_CHECKS = scan-sim reset-sim clock-report vt-share check-fails-sim check-fails-clock worst-paths
 
 # $(1) configuration, $(2) level, $(3) folder definitions
@@ -91,11 +93,14 @@ endef
 .PHONY: signoff-closed signoff-eco
 
 signoff:
-	$(MAKE) --no-print-directory -k -j2 signoff-closed signoff-eco
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff-closed signoff-eco || status=1; \
+	$(MAKE) --no-print-directory -k signoff-1g2 || status=1; \
+	exit $$status
 
 # Renews runs/signoff.csv, the figures that later runs are held to.
 signoff-record:
-	$(MAKE) --no-print-directory -k -j2 signoff-closed signoff-eco SIGNOFF_ARGS=--record
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--record
 
 signoff-closed: handoff-views
 	status=0; \

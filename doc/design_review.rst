@@ -190,3 +190,77 @@ before the design closes. The other rows belong to the late change.
      - Bits 31 and 30 are separate W1C bits; a trigger while bit 31 is 0, or in its clear cycle, loads set and way (interface, section 7).
      - ECO level bench run errors, cases ue_capture_clear_cycle and ue_capture_read_then_clear; each fails on the frozen RTL
      - closed, ECO level bench run errors (0ba341c)
+
+5 Review of the 1.2 GHz grade
+=============================
+
+Section 13 of the plan, the grade's locked limits, the released constraints
+and flow settings and the locked testbench were read against each other,
+and each budget of the plan was computed again from the period and the
+shares. Each row below was checked against the files that it names. S1 and
+S2 changed the plan's levers, and the minor rows its text and settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - serious
+     - A seventh pipeline stage, the plan's spare latency cycle, answers a lookup after 7 cycles. The locked bench checks 6 (``idle_lookup_latency``), takes the walk cases' issue edge as the sample edge minus 5 and requires 4 cycles from the read to retiring (``ue_retires_at_once``), so bench, gate simulation and mutants fail.
+     - The grade keeps release 1.0's cycle timing and adds no stage. Closure rests on synthesis, logic within the stages, threshold voltage and the floorplan (plan, section 13.2).
+     - the locked bench, unchanged, on the grade's RTL and netlists
+     - RTL: passes at 0.833 ns, latency 6, 4 cycles to retiring (commit 436e63c); netlists open
+   * - S2
+     - serious
+     - A walk set takes max(16, 4 + n) cycles, 256 x 19 = 4,864 for 15 ways. One more stage between a walk read and its tracker fill gives 256 x 20 = 5,120 against 5,000.
+     - As S1, no stage is added.
+     - the retire run's 9- and 15-way cases on the grade
+     - RTL: 4,116 and 4,884 cycles at 0.833 ns (commit 436e63c); netlists open
+   * - M1
+     - minor
+     - The plan's picosecond budgets were the shares rounded down, 1 ps or less under the share that the limits require.
+     - The plan says "at least", and the SDC computes each delay from its share and the period, rounded up to 0.1 ps.
+     - sign-off's sdc check of the grade, run by CI's early run
+     - closed: 21 of 21 sdc items pass on the grade's floorplan (commit 436e63c)
+   * - M2
+     - minor
+     - A 10% SLVT budget rested on leakage and IR drop, which SLVT barely moves in this kit at TT.
+     - The plan uses the 25% limit and names hold at FF as SLVT's cost.
+     - ``scripts/vt_share.py`` and sign-off's hold check on the grade's database
+     - open, no routed database yet
+   * - M3
+     - minor
+     - The plan had every path class lose 104 ps. A port path keeps its share of the period and loses 52 to 63 ps, an AXI port path 109 ps.
+     - Plan section 13.3 gives each interface's loss.
+     - the placement trial's path classes
+     - closed in the plan; trial in record G1
+   * - M4
+     - minor
+     - The late change's goal of at most 4 cycles from the read to retiring was only in the ECO level's configuration.
+     - The grade's configuration carries ``bench_ue_retire_cycles`` at most 4.
+     - the goals check of the grade's sign-off
+     - RTL bench gives 4 (commit 436e63c); goals check open
+   * - M5
+     - minor
+     - Nothing held the grade's pin order to ``manaus_sf``'s at sign-off.
+     - The grade's configuration has a ``[frozen]`` table that keeps outline, pins and pin order against ``manaus_sf``'s closed database.
+     - the frozen check of the grade's sign-off
+     - open, no routed database yet
+   * - M6
+     - minor
+     - The plan counted the grade's shortfall from the closed design's +9.4 ps, where the shipped function is the late change's database at +15.4 ps with 20 SLVT cells.
+     - Plan section 13.3 starts from the late change's database.
+     - the plan
+     - closed in the plan
+   * - M7
+     - minor
+     - The released flow carries 0.937 ns in the synthesis target, in the ECO level's bench period and in the flow SDC's shift cycles (ten ``clk`` periods for 10 ns).
+     - The grade's settings file gives an 833 ps target, its design JSON the bench's 0.833 ns, and its flow SDC the whole periods that fit in 10 ns (12 of ``clk``, 6 of ``axi_clk``).
+     - the grade's synthesis and placement checks
+     - closed: synthesis read 833 ps and the placed database passed the flow SDC's checks (record G1)

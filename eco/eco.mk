@@ -97,6 +97,42 @@ ECO_ROUTE_ATTEMPTS   ?= 3
 ECO_ROUTE_ITERATIONS ?= 40
 
 ECO_CLOSED_RESULTS = $(ECO_CLOSED)/results/asap7/manaus_sf/base
+
+# Each stage's scripts and settings are held in a content stamp, as the
+# closed flow's are, so that a checkout laid anew, whose files all carry new
+# dates, reruns only the stages whose inputs changed. The databases between
+# the stages are the build folder's own and keep their dates.
+ECO_STAMPS = $(ECO_FLOW)/stamps
+ECO_ROUTE_SETTINGS = ECO_FLOW_JOBS=$(ECO_FLOW_JOBS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+                     ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+
+$(ECO_STAMPS)/netlist.key: FORCE
+	$(call content_stamp,eco/eco_netlist.py eco/access_pins.txt)
+
+$(ECO_STAMPS)/place.key: FORCE
+	$(call content_stamp,eco/eco_place.tcl,ECO_FLOW_JOBS=$(ECO_FLOW_JOBS))
+
+$(ECO_STAMPS)/parasitics.key: FORCE
+	$(call content_stamp,eco/eco_parasitics.py)
+
+$(ECO_STAMPS)/repair.key: FORCE
+	$(call content_stamp,eco/eco_repair.tcl,ECO_FLOW_JOBS=$(ECO_FLOW_JOBS))
+
+$(ECO_STAMPS)/route.key: FORCE
+	$(call content_stamp,$(ECO_ROUTE_SCRIPTS),$(ECO_ROUTE_SETTINGS))
+
+$(ECO_STAMPS)/extract.key: FORCE
+	$(call content_stamp,flow/postroute_extract.tcl,ECO_FLOW_JOBS=$(ECO_FLOW_JOBS))
+
+$(ECO_STAMPS)/size.key: FORCE
+	$(call content_stamp,eco/eco_size.tcl,ECO_FLOW_JOBS=$(ECO_FLOW_JOBS))
+
+$(ECO_STAMPS)/buffer.key: FORCE
+	$(call content_stamp,eco/eco_buffer.tcl eco/eco_spef_buffer.py,ECO_FLOW_JOBS=$(ECO_FLOW_JOBS))
+
+$(ECO_STAMPS)/postroute.key: FORCE
+	$(call content_stamp,flow/postroute_extract.tcl flow/postroute_repair.tcl flow/postroute_apply.tcl \
+	    eco/eco_slvt.tcl,ECO_FLOW_JOBS=$(ECO_FLOW_JOBS))
 ECO_RESULTS        = $(ECO_FLOW)/results/asap7/manaus_sf/base
 ECO_SYNTH_BUILD    = $(ECO_FLOW)/synth
 ECO_SYNTH          = $(ECO_SYNTH_BUILD)/results/asap7/manaus_sf/base/1_synth.odb
@@ -154,7 +190,7 @@ test-eco-early: $(ECO_FLOORPLAN)
 
 # New flops, the copied cones and the swept gates, checked by simulation
 # against the patched netlist
-$(ECO_RESULTS)/eco_2_netlist.odb: $(ECO_SYNTH) eco/eco_netlist.py eco/access_pins.txt $(ECO_CLOSED_RESULTS)/6_final.odb
+$(ECO_RESULTS)/eco_2_netlist.odb: $(ECO_SYNTH) $(ECO_STAMPS)/netlist.key $(ECO_CLOSED_RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
 	sed '/^#/d' eco/access_pins.txt > $(ECO_RESULTS)/eco_access_pins.txt
 	cp $(ECO_CLOSED_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_closed.odb
@@ -191,17 +227,18 @@ check-fails-eco-hazards: $(ECO_RESULTS)/eco_3_place.odb
 	$(call expect_failure,( $(call eco_hazard_scan,hazard_check,$(abspath $(CHECKS_BUILD))/scan_hazards_cut.py) || \
 	    { grep -q "FLW-0949" $(ECO_FLOW)/logs/asap7/manaus_sf/hazard_check/eco_4_hazards.log && exit 1; exit 2; } ))
 
-$(ECO_RESULTS)/eco_3_legal.odb: $(ECO_RESULTS)/eco_2_netlist.odb eco/eco_place.tcl
+$(ECO_RESULTS)/eco_3_legal.odb: $(ECO_RESULTS)/eco_2_netlist.odb $(ECO_STAMPS)/place.key
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_place.tcl) RUN_LOG_NAME_STEM=eco_3_place
 
 # The repair reads the closed design's extraction for every net that the
 # ECO leaves as it is, and placement estimates for the others. Both
 # corners share one set of RC rules.
-$(ECO_RESULTS)/eco_3_parasitics.spef: $(ECO_RESULTS)/eco_3_legal.odb eco/eco_parasitics.py $(ECO_CLOSED_RESULTS)/6_final.spef
+$(ECO_RESULTS)/eco_3_parasitics.spef: $(ECO_RESULTS)/eco_3_legal.odb $(ECO_STAMPS)/parasitics.key \
+                                      $(ECO_CLOSED_RESULTS)/6_final.spef
 	$(PYTHON) eco/eco_parasitics.py --closed $(ECO_CLOSED_RESULTS)/6_final.spef \
 	    --estimated $(ECO_RESULTS)/eco_3_estimated_SS.spef --nets $(ECO_RESULTS)/eco_2_nets.txt --out $@
 
-$(ECO_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/eco_3_parasitics.spef eco/eco_repair.tcl
+$(ECO_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/eco_3_parasitics.spef $(ECO_STAMPS)/repair.key
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_repair.tcl) RUN_LOG_NAME_STEM=eco_3_repair
 
 # Hazard scan of a route's input database. It lists every net whose kept
@@ -253,11 +290,11 @@ define eco_route_attempts
 	test -s $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/5_4_routed.odb
 endef
 
-$(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb $(ECO_ROUTE_SCRIPTS)
+$(ECO_RESULTS)/5_4_routed.odb: $(ECO_RESULTS)/eco_3_place.odb $(ECO_STAMPS)/route.key
 	$(call eco_route_attempts,base)
 
 # Extraction of the first route, for the setup repair by sizing
-$(ECO_RESULTS)/5_4_routed.spef: $(ECO_RESULTS)/5_4_routed.odb flow/postroute_extract.tcl
+$(ECO_RESULTS)/5_4_routed.spef: $(ECO_RESULTS)/5_4_routed.odb $(ECO_STAMPS)/extract.key
 	rm -f $@
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_extract.tcl) RUN_LOG_NAME_STEM=5_4_postroute_extract
 	test -s $@
@@ -265,7 +302,7 @@ $(ECO_RESULTS)/5_4_routed.spef: $(ECO_RESULTS)/5_4_routed.odb flow/postroute_ext
 # The variant sized starts from a copy of the first route. Post-route swap
 # rows, which an earlier build of the variant base may have left in its
 # change record, go, since the copied database does not carry them.
-$(ECO_SIZED_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/5_4_routed.spef eco/eco_size.tcl
+$(ECO_SIZED_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/5_4_routed.spef $(ECO_STAMPS)/size.key
 	rm -rf $(ECO_SIZED_RESULTS)
 	mkdir -p $(ECO_SIZED_RESULTS)
 	cp $(ECO_RESULTS)/5_4_routed.odb $(ECO_RESULTS)/5_4_routed.spef $(ECO_RESULTS)/5_route.sdc \
@@ -276,21 +313,21 @@ $(ECO_SIZED_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/5_4_routed.spef eco/eco_siz
 
 # The second route lists the nets of both routes, each under its first
 # reason.
-$(ECO_SIZED_RESULTS)/5_4_routed.odb: $(ECO_SIZED_RESULTS)/eco_3_place.odb $(ECO_ROUTE_SCRIPTS)
+$(ECO_SIZED_RESULTS)/5_4_routed.odb: $(ECO_SIZED_RESULTS)/eco_3_place.odb $(ECO_STAMPS)/route.key
 	$(call eco_route_attempts,sized)
 	awk '!seen[$$1]++' $(ECO_RESULTS)/eco_rerouted.txt $(ECO_SIZED_RESULTS)/eco_rerouted.txt \
 	    > $(ECO_SIZED_RESULTS)/eco_rerouted_both.txt
 	mv $(ECO_SIZED_RESULTS)/eco_rerouted_both.txt $(ECO_SIZED_RESULTS)/eco_rerouted.txt
 
 # Extraction of the second route, for the buffering round
-$(ECO_SIZED_RESULTS)/5_4_routed.spef: $(ECO_SIZED_RESULTS)/5_4_routed.odb flow/postroute_extract.tcl
+$(ECO_SIZED_RESULTS)/5_4_routed.spef: $(ECO_SIZED_RESULTS)/5_4_routed.odb $(ECO_STAMPS)/extract.key
 	rm -f $@
 	$(ECO_SIZED_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_extract.tcl) RUN_LOG_NAME_STEM=5_4_postroute_extract
 	test -s $@
 
 # The variant buffered starts from a copy of the second route, puts buffers
 # at the drivers of long nets on the worst paths, and routes their nets.
-$(ECO_FINAL_RESULTS)/eco_3_place.odb: $(ECO_SIZED_RESULTS)/5_4_routed.spef eco/eco_buffer.tcl eco/eco_spef_buffer.py
+$(ECO_FINAL_RESULTS)/eco_3_place.odb: $(ECO_SIZED_RESULTS)/5_4_routed.spef $(ECO_STAMPS)/buffer.key
 	rm -rf $(ECO_FINAL_RESULTS)
 	mkdir -p $(ECO_FINAL_RESULTS)
 	cp $(ECO_SIZED_RESULTS)/5_4_routed.odb $(ECO_SIZED_RESULTS)/5_4_routed.spef $(ECO_SIZED_RESULTS)/5_route.sdc \
@@ -299,15 +336,14 @@ $(ECO_FINAL_RESULTS)/eco_3_place.odb: $(ECO_SIZED_RESULTS)/5_4_routed.spef eco/e
 	$(ECO_FINAL_ORFS) run RUN_SCRIPT=$(abspath eco/eco_buffer.tcl) RUN_LOG_NAME_STEM=eco_6_buffer
 	test -s $@
 
-$(ECO_FINAL_RESULTS)/5_4_routed.odb: $(ECO_FINAL_RESULTS)/eco_3_place.odb $(ECO_ROUTE_SCRIPTS)
+$(ECO_FINAL_RESULTS)/5_4_routed.odb: $(ECO_FINAL_RESULTS)/eco_3_place.odb $(ECO_STAMPS)/route.key
 	$(call eco_route_attempts,buffered)
 	awk '!seen[$$1]++' $(ECO_SIZED_RESULTS)/eco_rerouted.txt $(ECO_FINAL_RESULTS)/eco_rerouted.txt \
 	    > $(ECO_FINAL_RESULTS)/eco_rerouted_all.txt
 	mv $(ECO_FINAL_RESULTS)/eco_rerouted_all.txt $(ECO_FINAL_RESULTS)/eco_rerouted.txt
 
 # Extraction, repair and the swaps, in sessions of their own as in the flow
-$(ECO_FINAL_RESULTS)/5_route.odb: $(ECO_FINAL_RESULTS)/5_4_routed.odb flow/postroute_extract.tcl \
-                                  flow/postroute_repair.tcl flow/postroute_apply.tcl eco/eco_slvt.tcl
+$(ECO_FINAL_RESULTS)/5_route.odb: $(ECO_FINAL_RESULTS)/5_4_routed.odb $(ECO_STAMPS)/postroute.key
 	rm -f $@ $(ECO_FINAL_RESULTS)/5_4_routed.spef $(ECO_FINAL_RESULTS)/5_4_swaps.txt
 	$(ECO_FINAL_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_extract.tcl) RUN_LOG_NAME_STEM=5_4_postroute_extract
 	test -s $(ECO_FINAL_RESULTS)/5_4_routed.spef

@@ -21,3 +21,15 @@ ROUTE_CORES      = 14
 
 export SDC_FILE               = $(PROJECT_ROOT)/constraints/manaus_sf_1g2_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 833
+
+# ------------------------------------------------------------------------------
+#  Placement
+# ------------------------------------------------------------------------------
+
+# No late change region, and a ring of partial blockage around the keep-out
+# (record G1). The spare kits stay at manaus_sf's sites.
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/grade_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/grade_spares.tcl
+export KEEPOUT_RING          = 4
+export KEEPOUT_RING_DENSITY  = 50
+ECO_REGION_GROUP             = 0

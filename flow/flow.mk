@@ -86,7 +86,8 @@ SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_CONFIG_FILES) \
 FLOORPLAN_INPUTS = $(STAMPS)/synth.key flow/floorplan.py flow/macro_place.tcl \
                    flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/io_place.tcl \
-                   flow/global_connect.tcl flow/eco_region.tcl flow/spare_cells.tcl
+                   flow/global_connect.tcl flow/eco_region.tcl flow/spare_cells.tcl \
+                   $(LEVEL_PLACE_INPUTS)
 CHECK_INPUTS     = $(SHIFT_SDC) flow/check_place.tcl
 CTS_INPUTS       = $(STAMPS)/place.key flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS       = $(STAMPS)/cts.key flow/grt_pre.tcl
@@ -218,7 +219,9 @@ FORCE:
 # delay into every arc and the integrating level drives the pins itself.
 # The SPEF of each corner and the report come from the sign-off run, so
 # handoff needs that run's folder. $(1) is the results folder, $(2) the
-# ORFS command, $(3) the hand-off folder and $(4) the sign-off folder.
+# ORFS command and $(3) the hand-off folder. handoff_views takes the mode SDCs
+# as $(4), by default the level's own, and handoff_signoff the sign-off
+# folder as $(4).
 HANDOFF         = build/handoff
 HANDOFF_CORNERS = SS TT FF
 
@@ -241,7 +244,7 @@ define handoff_views
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp $(1)/manaus_sf_$$corner.lib $(3)/ || exit 1; \
 	done
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) $(3)/
+	cp $(if $(4),$(4),$(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC)) $(3)/
 endef
 
 define handoff_signoff

@@ -16,6 +16,7 @@ G12_SETTINGS = FLOW_BUILD=$(G12_FLOW) \
                FLOW_CONFIG_FILES="flow/config.mk flow/config_1g2.mk" \
                FLOW_SDC=constraints/manaus_sf_1g2_flow.sdc \
                FUNC_SDC=constraints/manaus_sf_1g2_func.sdc \
+               LEVEL_PLACE_INPUTS="flow/grade_place.tcl flow/grade_spares.tcl" \
                RTL_FILES="$(G12_RTL)"
 G12_MAKE     = $(MAKE) --no-print-directory -f flow/flow.mk $(G12_SETTINGS)
 
@@ -88,3 +89,39 @@ path-classes-1g2:
 	    PATHS_OUT=$(G12_PATHS).tsv
 	$(PYTHON) scripts/path_classes.py --paths $(G12_PATHS).tsv \
 	    --floorplan $(G12_FLOW)/floorplan/floorplan.json | tee $(G12_PATHS).txt
+
+# ------------------------------------------------------------------------------
+#  Sign-off
+# ------------------------------------------------------------------------------
+
+G12_ORFS    = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(abspath flow/config_1g2.mk) FLOW_VARIANT=base \
+              WORK_HOME=$(G12_FLOW) FLOW_BUILD=$(G12_FLOW) \
+              RTL_FILES="$(abspath $(G12_RTL))" DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+G12_HANDOFF = build/handoff_1g2
+G12_SDCS    = constraints/manaus_sf_1g2_func.sdc constraints/manaus_sf_shift.sdc constraints/manaus_sf_common.sdc
+
+.PHONY: signoff-1g2 handoff-1g2-views handoff-1g2 project-checks-1g2
+
+handoff-1g2-views: gds-1g2
+	$(call handoff_views,$(G12_RESULTS),$(G12_ORFS),$(G12_HANDOFF),$(G12_SDCS))
+
+handoff-1g2:
+	$(call handoff_signoff,$(G12_RESULTS),$(G12_ORFS),$(G12_HANDOFF),build/signoff/manaus_sf_1g2)
+
+# The closed level's database is the [frozen] table's reference, so its
+# build folder is named too.
+signoff-1g2: handoff-1g2-views
+	status=0; \
+	{ $(call signoff_level,$(G12_CONFIG),manaus_sf_1g2,-D grade=$(G12_FLOW) -D flow=$(FLOW_BUILD)); } || status=1; \
+	$(MAKE) --no-print-directory -k handoff-1g2 project-checks-1g2 || status=1; \
+	exit $$status
+
+# The project's checks of the closed level, on the grade's database,
+# netlist and functional SDC
+project-checks-1g2:
+	$(MAKE) --no-print-directory -k scan-sim reset-sim clock-report vt-share worst-paths \
+	    CHECKS_RESULTS=$(G12_RESULTS) CHECKS_BUILD=build/checks_1g2 \
+	    RESET_NETLIST=$(G12_RESULTS)/1_2_yosys.v \
+	    FLOW_BUILD=$(G12_FLOW) CLOCK_BUILD=$(abspath build/clock_1g2) \
+	    CLOCK_FUNC_SDC=constraints/manaus_sf_1g2_func.sdc SIGNOFF_OUT=$(abspath build/signoff/manaus_sf_1g2)

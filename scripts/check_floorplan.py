@@ -482,20 +482,23 @@ def check(design, sides, sizes, cell_sizes, cell_area, settings, report):
         misses.append("no supply pins")
     report.check("rails on M1 and M2, straps and supply pins on M8 and M9", misses)
 
-    # Late change region: free sites, and the cells it serves
+    # Late change region: free sites, and the cells it serves. A level that
+    # holds the change in its RTL (ECO_REGION_GROUP = 0) keeps only the
+    # region's spare kits.
     region = settings["ECO_REGION"]
-    misses = []
-    free, sites = free_share(design, cell_sizes, region)
-    if sites == 0:
-        misses.append("the region holds no rows")
-    elif free < REGION_FREE:
-        misses.append(f"{100 * free:.1f}% of its sites are free, under {100 * REGION_FREE:.0f}%")
-    owners = [c for c in design["components"] if c["name"].startswith(REGION_OWNERS) and c["at"]]
-    held = sum(1 for c in owners if inside(c["at"], region))
-    if not owners or held < REGION_OWNERS_INSIDE * len(owners):
-        misses.append(f"{held} of {len(owners)} error isolation and control register cells inside")
-    report.check(f"late change region {100 * free:.1f}% free, {held} of {len(owners)} "
-                 f"error isolation and control register cells inside", misses)
+    if settings.get("ECO_REGION_GROUP", "1") != "0":
+        misses = []
+        free, sites = free_share(design, cell_sizes, region)
+        if sites == 0:
+            misses.append("the region holds no rows")
+        elif free < REGION_FREE:
+            misses.append(f"{100 * free:.1f}% of its sites are free, under {100 * REGION_FREE:.0f}%")
+        owners = [c for c in design["components"] if c["name"].startswith(REGION_OWNERS) and c["at"]]
+        held = sum(1 for c in owners if inside(c["at"], region))
+        if not owners or held < REGION_OWNERS_INSIDE * len(owners):
+            misses.append(f"{held} of {len(owners)} error isolation and control register cells inside")
+        report.check(f"late change region {100 * free:.1f}% free, {held} of {len(owners)} "
+                     f"error isolation and control register cells inside", misses)
 
     # Spare cells: a kit in each channel and the region's kits in the region
     kit = settings["SPARE_KIT"]

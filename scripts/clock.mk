@@ -10,6 +10,9 @@ CLOCK_MODES   ?= func shift
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_THREADS ?= 4
 VT_SOURCE     ?= $(CLOCK_DB)
+# A level whose functional SDC is not constraints/manaus_sf_func.sdc names it
+# here; the shift mode's is the same for every level.
+CLOCK_FUNC_SDC ?=
 
 # The routed database is read with its SPEF, any other with placement
 # estimates.
@@ -39,7 +42,7 @@ clock-report:
 	for mode in $(CLOCK_MODES); do \
 	    for corner in $(CLOCK_CORNERS); do \
 	        $(CLOCK_ORFS) RUN_LOG_NAME_STEM=clock_$${mode}_$${corner} \
-	            CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	            CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(if $(CLOCK_FUNC_SDC),CLOCK_SDC=$$(test $$mode = func && echo $(CLOCK_FUNC_SDC))) \
 	            CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) || status=1; \
 	    done; \
 	done; \
@@ -118,5 +121,5 @@ worst-paths:
 	        run RUN_SCRIPT=$(abspath scripts/worst_paths.tcl) RUN_LOG_NAME_STEM=paths_$$1 \
 	        PATHS_DB=$(SIGNOFF_OUT)/layout/final.odb PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/$$1.spef \
 	        PATHS_FLOORPLAN=$(FLOW_BUILD)/floorplan/floorplan.json PATHS_CORNER=$$1 \
-	        PATHS_CHECK=$$2 PATHS_COUNT=$(PATHS_COUNT) || exit 1; \
+	        PATHS_CHECK=$$2 PATHS_COUNT=$(PATHS_COUNT) $(if $(CLOCK_FUNC_SDC),PATHS_SDC=$(CLOCK_FUNC_SDC)) || exit 1; \
 	done

@@ -24,7 +24,7 @@ set count     [setting PATHS_COUNT 5]
 set database  [setting PATHS_DB]
 set spef      [setting PATHS_SPEF]
 set floorplan [setting PATHS_FLOORPLAN]
-set sdc       constraints/manaus_sf_$mode.sdc
+set sdc       [setting PATHS_SDC constraints/manaus_sf_$mode.sdc]
 
 # Slack is read in the SDC's units, ps.
 
