@@ -33,3 +33,13 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/grade_spares.tcl
 export KEEPOUT_RING          = 4
 export KEEPOUT_RING_DENSITY  = 50
 ECO_REGION_GROUP             = 0
+
+# ------------------------------------------------------------------------------
+#  Threshold voltage
+# ------------------------------------------------------------------------------
+
+# Synthesis and placement take LVT and RVT, as manaus_sf. From the clock tree
+# on, timing repair may also swap cells on failing paths to SLVT, within the
+# 25% limit. In run G2 the tree's repair stopped at +1.9 ps against its
+# 25 ps margin with LVT and RVT alone.
+LATE_VT = LVT RVT SLVT

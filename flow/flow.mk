@@ -53,7 +53,13 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS
 # (ROUTE_CORES in its settings file), since the route is the one stage that
 # uses them all.
 ROUTE_CORES = $(call flow_setting,ROUTE_CORES)
-ROUTE_ORFS  = $(ORFS)$(if $(ROUTE_CORES), NUM_CORES=$(ROUTE_CORES))
+
+# A level may give the stages from the clock tree on more threshold voltages
+# than synthesis and placement (LATE_VT in its settings file), so that only
+# timing repair takes cells of the added ones.
+LATE_VT    = $(call flow_setting,LATE_VT)
+LATE_ORFS  = $(ORFS)$(if $(LATE_VT), ASAP7_USE_VT="$(LATE_VT)")
+ROUTE_ORFS = $(LATE_ORFS)$(if $(ROUTE_CORES), NUM_CORES=$(ROUTE_CORES))
 
 .PHONY: synth floorplan place check-floorplan cts grt route final gds handoff-views FORCE
 synth: $(RESULTS)/1_synth.odb
@@ -144,10 +150,10 @@ $(PLACED_ODB): $(STAMPS)/place.key | $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.key | $(PLACED_ODB)
-	$(ORFS) do-cts
+	$(LATE_ORFS) do-cts
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key | $(RESULTS)/4_cts.odb
-	$(ORFS) do-grt
+	$(LATE_ORFS) do-grt
 
 # The router's result is kept as 5_4_routed.odb. Its parasitics are
 # extracted in a session of their own, the repair lists threshold-voltage
@@ -155,27 +161,27 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key | $(RESULTS)/4_cts.odb
 # the 5_route.odb that the final stage reads.
 $(RESULTS)/5_4_routed.odb: $(STAMPS)/route.key | $(RESULTS)/5_1_grt.odb
 	$(ROUTE_ORFS) do-5_2_route
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LATE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	mv $(RESULTS)/5_route.odb $@
 
 $(RESULTS)/5_route.odb: $(STAMPS)/repair.key | $(RESULTS)/5_4_routed.odb
 	rm -f $@ $(RESULTS)/5_4_routed.spef $(RESULTS)/5_4_swaps.txt
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/postroute_extract.tcl) RUN_LOG_NAME_STEM=5_4_postroute_extract
+	$(LATE_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_extract.tcl) RUN_LOG_NAME_STEM=5_4_postroute_extract
 	test -s $(RESULTS)/5_4_routed.spef
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/postroute_repair.tcl) RUN_LOG_NAME_STEM=5_4_postroute_repair
+	$(LATE_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_repair.tcl) RUN_LOG_NAME_STEM=5_4_postroute_repair
 	test -f $(RESULTS)/5_4_swaps.txt
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/postroute_apply.tcl) RUN_LOG_NAME_STEM=5_4_postroute_apply
+	$(LATE_ORFS) run RUN_SCRIPT=$(abspath flow/postroute_apply.tcl) RUN_LOG_NAME_STEM=5_4_postroute_apply
 	test -s $@
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.key | $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+	$(LATE_ORFS) do-finish
 
 # The final stage writes its extraction beside the database.
 $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
 	test -s $@
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
-	$(ORFS) do-gds
+	$(LATE_ORFS) do-gds
 
 # ------------------------------------------------------------------------------
 #  Checks
@@ -260,4 +266,4 @@ define handoff_signoff
 endef
 
 handoff-views: $(RESULTS)/6_final.gds
-	$(call handoff_views,$(RESULTS),$(ORFS),$(HANDOFF))
+	$(call handoff_views,$(RESULTS),$(LATE_ORFS),$(HANDOFF))

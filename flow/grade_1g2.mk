@@ -23,7 +23,7 @@ G12_MAKE     = $(MAKE) --no-print-directory -f flow/flow.mk $(G12_SETTINGS)
 G12_RESULTS    = $(G12_FLOW)/results/asap7/manaus_sf/base
 G12_FLOORPLAN  = $(G12_RESULTS)/2_floorplan.odb
 
-.PHONY: sources-1g2 synth-1g2 floorplan-1g2 place-1g2 cts-1g2 grt-1g2 route-1g2 final-1g2 gds-1g2 \
+.PHONY: sources-1g2 synth-1g2 floorplan-1g2 place-1g2 check-floorplan-1g2 cts-1g2 grt-1g2 route-1g2 final-1g2 gds-1g2 \
         test-1g2-function test-1g2-early path-classes-1g2
 
 # ------------------------------------------------------------------------------
@@ -48,7 +48,7 @@ $(G12_BUILD)/design.json: $(ECO_BUILD)/design.json
 #  Flow stages
 # ------------------------------------------------------------------------------
 
-synth-1g2 floorplan-1g2 place-1g2 cts-1g2 grt-1g2 route-1g2 final-1g2 gds-1g2: $(G12_BUILD)/design.json
+synth-1g2 floorplan-1g2 place-1g2 check-floorplan-1g2 cts-1g2 grt-1g2 route-1g2 final-1g2 gds-1g2: $(G12_BUILD)/design.json
 	$(G12_MAKE) $(@:-1g2=)
 
 # ------------------------------------------------------------------------------
@@ -97,7 +97,8 @@ path-classes-1g2:
 G12_ORFS    = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(abspath flow/config_1g2.mk) FLOW_VARIANT=base \
               WORK_HOME=$(G12_FLOW) FLOW_BUILD=$(G12_FLOW) \
-              RTL_FILES="$(abspath $(G12_RTL))" DONT_USE_CELLS="$(ASAP7_DONT_USE)"
+              RTL_FILES="$(abspath $(G12_RTL))" DONT_USE_CELLS="$(ASAP7_DONT_USE)" \
+              ASAP7_USE_VT="LVT RVT SLVT"
 G12_HANDOFF = build/handoff_1g2
 G12_SDCS    = constraints/manaus_sf_1g2_func.sdc constraints/manaus_sf_shift.sdc constraints/manaus_sf_common.sdc
 
@@ -124,4 +125,5 @@ project-checks-1g2:
 	    CHECKS_RESULTS=$(G12_RESULTS) CHECKS_BUILD=build/checks_1g2 \
 	    RESET_NETLIST=$(G12_RESULTS)/1_2_yosys.v \
 	    FLOW_BUILD=$(G12_FLOW) CLOCK_BUILD=$(abspath build/clock_1g2) \
-	    CLOCK_FUNC_SDC=constraints/manaus_sf_1g2_func.sdc SIGNOFF_OUT=$(abspath build/signoff/manaus_sf_1g2)
+	    CLOCK_FUNC_SDC=constraints/manaus_sf_1g2_func.sdc SIGNOFF_OUT=$(abspath build/signoff/manaus_sf_1g2) \
+	    ASAP7_USE_VT="LVT RVT SLVT"

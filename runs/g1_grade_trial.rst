@@ -102,3 +102,64 @@ wide at 50% density, is put around the keep-out for global placement only,
 so that fewer pins compete with the routes that turn its corners. The
 floorplan check keeps the spare kits' rows and drops the region's rows for
 the grade.
+
+4 Run G2
+========
+
+Run G2 is ``make grt-1g2`` on commit c49c450 with these changes alone. The
+floorplan check passes its ten rows for the grade (208 spare cells, 104 at
+the region's sites and 104 in the channels). Without the fence the error
+isolation cells sit beside the tracker and the spine, and the scrub paths
+are no longer the worst:
+
+.. code-block:: text
+
+   Class                  G1 WNS ps  G2 WNS ps  G2 after trial repair
+   scrub to tracker           -84.8       +2.3      +24.9
+   read side                   -7.0      -10.5      +10.1
+   stage I                     +1.7      +15.2      +30.3
+   select and response         +6.4       +6.6      +34.3
+   core ports                 +40.8      +61.4      +60.4
+   clk to axi_clk             -33.6      +45.6      +44.4
+   all                        -84.8      -10.5      +10.1
+   failing endpoints            410          1          0
+   TNS                     -8.30 ns   -0.01 ns          0
+
+After the tree, setup read -137.8 ps (1,168 endpoints, the worst at a
+request queue entry's clock gate enable), and the stage's repair reached
++1.9 ps, short of its 25 ps margin, with 564 cells resized (479 RVT to
+LVT) and 20 buffers. Hold repair added 7,064 hold buffers (7,011 on the
+closed level). The stage ended at +0.4 ps setup and +13.5 ps hold, 17,429
+um2.
+
+Global routing converged with no overflow after seven extra iterations,
+on 452,297 um of wire, 4% less than the closed level's:
+
+.. code-block:: text
+
+   Layer   Resource   Demand  Usage   Max H / Max V / Total Overflow
+   M2        559043   124857  22.33%      0 /  0 /  0
+   M3        736497   188035  25.53%      0 /  0 /  0
+   M6        606650   130410  21.50%      0 /  0 /  0
+   Total    3729302   660476  17.71%      0 /  0 /  0
+
+The global route's own repair found 580 endpoints under its margin, the
+worst at -18.6 ps, and had reached -6.5 ps when the incremental route that
+follows each of its moves stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net net15187: heap underflow during 3D maze routing.
+
+``net15187`` joins two hold buffers. This is a fault of the installed
+global router's three-dimensional maze route, reported for other designs
+and mended after this version. The placement of G2 is in
+``runs/g2_place.png``.
+
+5 Threshold voltage
+===================
+
+The tree's repair stopped short of its margin with LVT and RVT cells, so
+the grade's stages from the clock tree on read the SLVT views as well
+(``LATE_VT`` in ``flow/config_1g2.mk``). Synthesis and placement keep LVT
+and RVT, so SLVT cells come only from the repair's swaps on failing paths.
