@@ -41,5 +41,7 @@ ECO_REGION_GROUP             = 0
 # Synthesis and placement take LVT and RVT, as manaus_sf. From the clock tree
 # on, timing repair may also swap cells on failing paths to SLVT, within the
 # 25% limit. In run G2 the tree's repair stopped at +1.9 ps against its
-# 25 ps margin with LVT and RVT alone.
-LATE_VT = LVT RVT SLVT
+# 25 ps margin with LVT and RVT alone. The SLVT masters join the database
+# before the tree.
+LATE_VT            = LVT RVT SLVT
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/grade_cts_pre.tcl

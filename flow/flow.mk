@@ -95,7 +95,8 @@ PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/io_place.tc
                    flow/global_connect.tcl flow/eco_region.tcl flow/spare_cells.tcl \
                    $(LEVEL_PLACE_INPUTS)
 CHECK_INPUTS     = $(SHIFT_SDC) flow/check_place.tcl
-CTS_INPUTS       = $(STAMPS)/place.key flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS       = $(STAMPS)/place.key flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl \
+                   $(LEVEL_CTS_INPUTS)
 GRT_INPUTS       = $(STAMPS)/cts.key flow/grt_pre.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt.key
 REPAIR_INPUTS    = $(STAMPS)/route.key flow/postroute_extract.tcl flow/postroute_repair.tcl \
