@@ -24,8 +24,13 @@ include flow/grade_1g2.mk
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-test: test-model test-function test-eco-function test-1g2-function test-place test-check-fails test-early \
-      test-eco-early test-1g2-early test-sim
+# Three checks at a time, each level's in folders of its own, with each
+# check's output kept together
+TEST_CHECKS = test-model test-function test-eco-function test-1g2-function test-place test-check-fails \
+              test-early test-eco-early test-1g2-early test-sim
+
+test:
+	$(MAKE) --no-print-directory --output-sync=target -j3 $(TEST_CHECKS)
 
 test-model:
 	$(PYTHON) -m pytest -q model

@@ -38,3 +38,14 @@ odb::dbRegion_destroy $late_region
 if {[$block findGroup late_change] ne "NULL" || [$block findRegion late_change] ne "NULL"} {
     utl::error FLW 982 "grade_spares: the late change group is still in the block"
 }
+
+# ------------------------------------------------------------------------------
+#  SLVT masters
+# ------------------------------------------------------------------------------
+
+# The stages from the tree on read the SLVT Liberty views, and a Liberty cell
+# whose master is not in the database when it is loaded is marked dont_use.
+# Placement itself reads no SLVT view, so it places no SLVT cell.
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+    read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
