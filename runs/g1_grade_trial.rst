@@ -1,10 +1,10 @@
 .. ============================================================================
-.. g1_grade_trial.rst   Runs G1 and G2: the 1.2 GHz grade to global routing
+.. g1_grade_trial.rst   Runs G1 to G3: the 1.2 GHz grade to global routing
 .. ============================================================================
 
-=================================================
-G1 and G2, the 1.2 GHz grade to global routing
-=================================================
+==============================================
+G1 to G3, the 1.2 GHz grade to global routing
+==============================================
 
 Run G1 is the first build of the level ``manaus_sf_1g2`` (``make
 grt-1g2`` on commit 436e63c, 7 threads): the late change's RTL,
@@ -163,3 +163,43 @@ The tree's repair stopped short of its margin with LVT and RVT cells, so
 the grade's stages from the clock tree on read the SLVT views as well
 (``LATE_VT`` in ``flow/config_1g2.mk``). Synthesis and placement keep LVT
 and RVT, so SLVT cells come only from the repair's swaps on failing paths.
+
+A Liberty cell whose master is not in the database when the database is
+loaded is marked dont_use (ORD-2056), so SLVT masters read in the tree's
+own hook came too late: a first try repeated G2's repair cell for cell.
+``flow/grade_spares.tcl`` now reads the SLVT masters after global
+placement, which reads no SLVT view and places no SLVT cell, and
+``flow/grade_cts_pre.tcl`` checks that both views are there before the
+tree.
+
+6 Run G3
+========
+
+Run G3 is ``make grt-1g2`` on commit 3545cf5. Placement is G2's. With
+SLVT open to it, the tree's repair reached its margin, and the global
+route converged without overflow and without the router's fault of G2:
+
+=============================== ============ ============ ============
+Figure                          G1           G2           G3
+=============================== ============ ============ ============
+Placed WNS before repair (SS)   -84.8 ps     -10.5 ps     -10.5 ps
+Tree's setup repair             +11.9 ps     +1.9 ps      +25.5 ps
+Tree stage end, setup / hold    +10.4 / +7.3 +0.4 / +13.5 +25.2 / +12.7
+Global route overflow           43           0            0
+Global route wire               514,040 um   452,297 um   454,389 um
+Global route repair             not reached  stopped,     +25.1 ps,
+                                             GRT-0183     22 buffers
+Global route setup / hold       not reached  not reached  +25.1 / +11.6
+Cells at global route           not reached  not reached  43,355 (7,342
+                                                          hold buffers)
+SLVT cells                      0            0            1,051 (2.43%)
+Cell area                       17,457 um2   17,429 um2   18,008 um2
+                                                          (56%)
+=============================== ============ ============ ============
+
+The closed level at the same stage (run R14) has 43,105 cells with 7,314
+hold buffers and no SLVT cell. The setup and hold figures of G3's global
+route are the flow's own, with its SDC, global-route parasitics and the
+repair margins of 25 ps and 15 ps. G3 met the condition for detailed
+routing, no overflow and timing met at global routing, and its route was
+started from this database at 14 threads.
