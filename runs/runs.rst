@@ -103,6 +103,13 @@ R12E  R12,      GDS,      +15.4   0.0     +8.7    0        0     6,446 cells
                 (ECO)
 R13   c993df7   GDS,      +9.4    0.0     +5.6    0        0     6,390 cells
                 sign-off                  (shift)                (56%)
+G1    436e63c   global    +10.4   0.0     +7.3    43       not   17,457 (54%)
+      (grade)   route     (tree)  (tree)  (tree)  stopped  run
+G2    c49c450   global    +0.4    0.0     +13.5   0        not   17,429 (54%)
+      (grade)   route     (tree)  (tree)  (tree)  (repair  run
+                                                  stopped)
+G3    3545cf5   global    +25.1   0.0     +11.6   0        not   18,008 (56%)
+      (grade)   route                                      run
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and
@@ -160,6 +167,14 @@ was written. Its ECO's first route already differs from R12's from the
 router's track assignment on, with the same netlist, placement, repair and
 global route figures.
 
+G1 to G3 are the 1.2 GHz grade (level ``manaus_sf_1g2``) at 0.833 ns, 7
+threads, built with ``make grt-1g2``. Their figures are the flow's, with its
+SDC: slack at the tree stage's end (placement parasitics) where the global
+route gave none, and at global routing for G3, and the area of the
+standard cells with the utilization that ORFS reports. G1 stopped in
+overflow, and G2's global route converged but its repair stopped on a
+fault of the global router (GRT-0183).
+
 2 Records
 =========
 
@@ -193,3 +208,4 @@ The runs that decided something have a record each.
 - *R12, both levels from an empty build folder* (``r12_release.rst``)
 - *E5, the sizing round's estimate against its route* (``e5_estimate_miss.rst``)
 - *D2, hazard scan before each ECO route* (``d2_drt1231_scan.rst``)
+- *G1 to G3, the 1.2 GHz grade to global routing* (``g1_grade_trial.rst``)

@@ -36,6 +36,12 @@ SLVT cells. The `[frozen]` check holds outline, pins, pin order and
 placement to the closed database, with every changed cell listed from the
 change record. The ECO's cells are marked in the picture of the R12 record.
 
+A second part, the 1.2 GHz speed grade `manaus_sf_1g2`, implements release
+1.0's function as shipped (the frozen RTL with the late change) from RTL
+at 0.833 ns, in the same outline and pins. It is not signed off yet.
+Section *1.2 GHz grade* below gives its state, and release 1.1 is to
+carry it beside release 1.0's two levels, which stay as they are.
+
 ## Targets and results
 
 The table gives each target of the specification and the figure measured
@@ -166,6 +172,41 @@ swapped 20 cells. Each of the three routes converged in its first attempt.
 The scan shift simulation passes all 16 chains of the ECO database (7,130
 flops), and so do the reset, clock and Vt checks. The ECO's picture, with
 its cells in red, is in the run's record.
+
+## 1.2 GHz grade
+
+The grade (plan, section 13; interface, section 12) keeps release 1.0's
+cycle timing and its limits, except the clocks (0.833 ns and 1.666 ns),
+the port budgets, which keep manaus_sf's share of the period (334.1,
+374.1, 418.2 and 801.4 ps), the macro power of the IR drop check and the
+lookup rate of 1.2 G/s. `signoff/manaus_sf_1g2.toml` includes the locked
+limits, reads the late change's patched RTL and bench, and holds outline,
+pins and pin order to manaus_sf's closed database in its `[frozen]` table.
+Its flow settings (`flow/config_1g2.mk`, read after `flow/config.mk`) and
+build folder (`build/flow_1g2`) are its own, and release 1.0's content
+stamps are unchanged by them.
+
+The grade's floorplan is manaus_sf's without the late change region's
+fence, which in run G1 packed the error isolation cells into the west zone
+and overflowed the global route at its edge, and with a ring of partial
+blockage around the keep-out for global placement. Synthesis and
+placement use LVT and RVT cells, and the repairs from the clock tree on
+may also swap cells on failing paths to SLVT. The table gives what has
+been measured (record *G1 to G3, the 1.2 GHz grade to global routing*).
+
+| Target | Specification | Measured on the grade | Source |
+|---|---|---|---|
+| Function at 0.833 ns | release 1.0's, bench unchanged | bench passes on the RTL: latency 6, lookups 1000 per 1000 cycles, UE to retiring 4 cycles | sign-off bench, commit 436e63c |
+| Retirement walk | at most 5,000 cycles | 4,116 for two ways (`workload`), 4,116 for 9 ways, 4,884 for 15 ways (`retire`) | sign-off bench, commit 436e63c |
+| Port budgets | at least 40.1%, 44.9%, 50.2%, 48.1% of the period | SDC computes 334.1, 374.1, 418.2 and 801.4 ps; sign-off's sdc check passes | `--early`, CI |
+| Core clock | 0.833 ns at SS | +25.1 ps at global routing (flow's figure, not sign-off's) | run G3 |
+| Hold | 8 ps uncertainty, SS and FF | +11.6 ps at global routing (flow's figure) | run G3 |
+| Global route | no overflow | 0, 454,389 um of wire | run G3 |
+| SLVT share | at most 25% of cells | 1,051 cells, 2.43% | run G3, `scripts/vt_share.py` |
+| Size | | 43,355 cells at global routing, 18,008 um2 (56%) | run G3 |
+
+Detailed routing, sign-off, the hand-off views and the project's checks on
+the grade's database have not been run to the end yet.
 
 ## Open items
 
@@ -301,16 +342,29 @@ and bench under `build/eco`, runs `signoff run signoff/manaus_sf_eco.toml
 RTL and runs `signoff run signoff/manaus_sf_eco.toml --early` on its
 netlist after the floorplan's scan swap. On the bare synthesized netlist no
 flop has a scan input yet, and the functional mode's two exceptions on
-`scan_in` and `scan_out` would match no path.
+`scan_in` and `scan_out` would match no path. For the 1.2 GHz grade it
+runs `signoff run signoff/manaus_sf_1g2.toml --only lock,design`, and
+`--early` on the grade's own synthesized netlist after its floorplan's
+scan swap. The checks run three at a time. On commit 3545cf5, `.ci/run`
+took 15 minutes from a clean checkout with an empty HOME, beside a
+closed-level route at 8 threads and a grade build at 7.
 
     make signoff
 
-rebuilds both levels from an empty build folder: the closed design from
+rebuilds every level from an empty build folder: the closed design from
 synthesis to GDS, and the late change as an ECO on that database (`make
 eco`: patched synthesis, netlist stage, placement, repair, route, the
 sizing and buffering rounds with their routes, extraction and repair,
 GDS). Once the closed database is built, the two levels go on side by side
-(`make -k -j2 signoff-closed signoff-eco`). An ECO route that ends its
+(`make -k -j2 signoff-closed signoff-eco`). The 1.2 GHz grade follows
+alone (`make signoff-1g2`): its flow to GDS in `build/flow_1g2`, its
+hand-off set in `build/handoff_1g2`, `signoff run` on
+`signoff/manaus_sf_1g2.toml` with the closed database as the frozen
+reference, and the scan shift, reset, clock, Vt and worst-path checks on
+its database. Every stage of every level is held by a content stamp of its
+scripts and settings, so a `make` that was stopped, or a checkout laid
+anew over the same build folder, resumes at the first stage whose inputs
+changed. An ECO route that ends its
 iterations with markers keeps its database (`eco_4_partial.odb`) and fails;
 the next `make` routes again from the placed database. It writes the layout, timing and netlist views of each,
 runs `signoff run` on `signoff/manaus_sf.toml` and
@@ -328,3 +382,11 @@ hours and runs outside CI. `make signoff-record` does the same and renews
 routed databases (cells, macros, keep-out and the wires on M2 to M7, the
 ECO's added cells in red). `make model` runs the Murphi models, also
 outside CI.
+
+The grade's stages run alone with `make synth-1g2`, `floorplan-1g2`,
+`place-1g2`, `check-floorplan-1g2`, `cts-1g2`, `grt-1g2`, `route-1g2`,
+`final-1g2` and `gds-1g2`. `make path-classes-1g2 PATHS_STAGE=3_place`
+lists a stage's setup endpoints at SS by path class (scrub to tracker, read
+side, stage I, select and response, core ports, AXI ports, clk to axi_clk)
+with the ten worst and their floorplan zones, and `PATHS_REPAIR=1` first
+tries the flow's setup repair on the database in memory.
