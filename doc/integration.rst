@@ -463,3 +463,41 @@ Outline, pins, pin order and macro placement match the closed database,
 and every closed cell that moved is listed in the change record. The ECO
 database meets every sign-off check (setup +15.4 ps at SS, hold +8.7 ps at
 FF).
+
+11 1.2 GHz grade
+================
+
+The 1.2 GHz grade, level ``manaus_sf_1g2``, is the same block for
+processors with DDR5-7200 memory. It has the function of section 10, the
+outline, pins, pin order, keep-out and macro rows of the closed design,
+and the same grid. Its clocks and port budgets are below. Every budget is
+counted from the mean clock arrival at the block's registers with 28 ps of
+setup uncertainty, as in section 4.
+
+====================== ======= ========= ========= ============ ==========
+Interface              Clock   Period    Input     Output       Left inside
+====================== ======= ========= ========= ============ ==========
+Request                clk     0.833 ns  334.1 ps               470.9 ps
+Request ready,         clk     0.833 ns            374.1 ps     430.9 ps
+response
+Back-invalidate,       clk     0.833 ns  418.2 ps  418.2 ps     386.8 ps
+completion, credit
+AXI4-Lite              axi_clk 1.666 ns  801.4 ps  801.4 ps     836.6 ps
+Scan, shift mode only  both    10 ns     2,000 ps  2,000 ps
+====================== ======= ========= ========= ============ ==========
+
+``axi_clk`` rises on every other rising edge of ``clk``, as in section 3.
+The grade differs from the 1.067 GHz part in these points besides its
+clocks:
+
+- No late change region. The error isolation and control register cells
+  are placed by connectivity, and the 16 spare kits stay at the closed
+  design's sites.
+- Timing repair from the clock tree on may swap cells on failing paths to
+  SLVT (1,051 cells, 2.43%, at global routing in run G3).
+- The macros draw 2.82 mW each and the replacement store 1.69 mW at the
+  grade's clock, 46.8 mW in all, against 41.5 mW.
+
+The grade's hand-off set is written by ``make signoff-1g2`` into
+``build/handoff_1g2``, with the same files as section 1.1. Its power, IR
+drop and timing views are not recorded here until that run has been made.
