@@ -671,7 +671,11 @@ def main():
         swept.append((inst.getName(), inst.getMaster().getName()))
         odb.dbInst_destroy(inst)
         released.extend(inputs)
-    for name in list(touched_nets):
+    # Nets go in name order. A set's order changes from one Python process
+    # to the next, and the order in which nets are destroyed decides which
+    # freed slots the repair's new nets take, and so the order in which the
+    # router meets them (run R14).
+    for name in sorted(touched_nets):
         net = block.findNet(name)
         if net is not None and len(net.getITerms()) == 0 and len(net.getBTerms()) == 0:
             touched_nets.discard(name)
@@ -690,7 +694,7 @@ def main():
         clock = patched.pin_net(name, "CLK")
         x, y = positions[name]
         best = None
-        for other in closed_flops:
+        for other in sorted(closed_flops):
             if other not in patched.insts or patched.pin_net(other, "CLK") != clock:
                 continue
             if other.startswith(SYNCHRONIZERS) or chain_of.get(other, 15) >= 15:
