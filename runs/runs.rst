@@ -103,6 +103,8 @@ R12E  R12,      GDS,      +15.4   0.0     +8.7    0        0     6,446 cells
                 (ECO)
 R13   c993df7   GDS,      +9.4    0.0     +5.6    0        0     6,390 cells
                 sign-off                  (shift)                (56%)
+R14   f03a85f   GDS,      +9.4    0.0     +5.6    0        0     6,390 cells
+                sign-off                  (shift)                (56%)
 G1    436e63c   global    +10.4   0.0     +7.3    43       not   17,457 (54%)
       (grade)   route     (tree)  (tree)  (tree)  stopped  run
 G2    c49c450   global    +0.4    0.0     +13.5   0        not   17,429 (54%)
@@ -167,6 +169,9 @@ was written. Its ECO's first route already differs from R12's from the
 router's track assignment on, with the same netlist, placement, repair and
 global route figures.
 
+R14 is ``make signoff-closed JOBS=8`` from an empty build folder on
+f03a85f on a new machine; its figures are sign-off's and equal R12's.
+
 G1 to G3 are the 1.2 GHz grade (level ``manaus_sf_1g2``) at 0.833 ns, 7
 threads, built with ``make grt-1g2``. Their figures are the flow's, with its
 SDC: slack at the tree stage's end (placement parasitics) where the global
@@ -209,3 +214,4 @@ The runs that decided something have a record each.
 - *E5, the sizing round's estimate against its route* (``e5_estimate_miss.rst``)
 - *D2, hazard scan before each ECO route* (``d2_drt1231_scan.rst``)
 - *G1 to G3, the 1.2 GHz grade to global routing* (``g1_grade_trial.rst``)
+- *R14, the closed level rebuilt and the ECO route's input* (``r14_rebuild.rst``)

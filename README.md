@@ -211,22 +211,25 @@ the grade's database have not been run to the end yet.
 ## Open items
 
 - Run R12 gave both levels in four steps, not in one uninterrupted
-  `make`: two faults of the Makefile stopped it (both fixed before step 3),
-  and step 4 finished the ECO level's sign-off and checks. A run of `make
-  signoff-record` from an empty build folder that goes through in one
-  `make` has not been recorded. At the pinned thread counts such a run
-  takes about 2 hours 10 minutes for the closed level and 3 hours 30
-  minutes for the ECO. Run R13, one `make signoff-record JOBS=8` from an
-  empty build folder on commit c993df7, gave SIGNOFF PASS for the closed
-  level with R12's figures (route markers 15,334; 2,786; 2,432; 240; 49;
-  6; 4; 4; 0), and its ECO was still running when this was written. That
-  ECO's first route does not repeat R12's. The netlist stage, placement,
-  repair and global route gave the same figures in both runs, but the
-  router's track assignment laid other wires (28,299 vertical and 41,898
-  horizontal against 28,424 and 41,950), and the first iterations ended
-  with 5,531; 1,794; 1,683 markers against R12's 5,570; 1,805; 1,669. Both
-  ran at 12 threads. The cause was not traced, so the ECO level's figures
-  are not known to repeat from one run to the next.
+  `make`. Run R13, one `make signoff-record JOBS=8` from an empty build
+  folder on commit c993df7, and run R14, `make signoff-closed JOBS=8` on
+  commit f03a85f on a new machine, rebuilt the closed level exactly (route
+  markers 15,334 to 0 and every sign-off figure of R12; SIGNOFF PASS). The
+  closed level took 26 minutes to the global route, 1 hour 36 minutes of
+  detailed routing at 8 threads, and 26 minutes from the route's end
+  through GDS, views, sign-off and checks in R14 (2 hours 28 minutes in
+  all, beside other runs).
+  R13's ECO route laid other wires than R12's. Record *R14, the closed
+  level rebuilt and the ECO route's input* finds the cause: the netlist
+  stage destroyed dead nets in the order of a Python set, which changes
+  from run to run, so the repair's new nets took other slots in the
+  database and the router met the nets in another order. Two builds of the
+  route's input were 785,968 bytes apart with the same design, and two
+  builds with the fix (commit bca20be) are byte-identical. Release 1.0's
+  ECO database (commit 60a138a) therefore cannot be rebuilt bit for bit,
+  and each rebuild of that level is signed off on its own. The ECO level
+  has not been routed and signed off with the fix yet, so the fixed ECO's
+  figures are not known.
 - The ECO's estimates on the routed database missed the routed result by
   31 ps (the sizing round, R11d) and 10 ps (the buffering round, R11e),
   and by 44 ps and 6.8 ps in R12's two rounds (+18.6 ps estimated,
