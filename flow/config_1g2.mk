@@ -32,6 +32,9 @@ export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/grade_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/grade_spares.tcl
 export KEEPOUT_RING          = 4
 export KEEPOUT_RING_DENSITY  = 50
+
+# Pins at manaus_sf's places, from its placed build (run G4)
+export MANAUS_SF_CLOSED_PINS = $(PROJECT_ROOT)/build/flow/results/asap7/manaus_sf/base/3_2_place_iop.tcl
 ECO_REGION_GROUP             = 0
 
 # ------------------------------------------------------------------------------

@@ -16,7 +16,7 @@ G12_SETTINGS = FLOW_BUILD=$(G12_FLOW) \
                FLOW_CONFIG_FILES="flow/config.mk flow/config_1g2.mk" \
                FLOW_SDC=constraints/manaus_sf_1g2_flow.sdc \
                FUNC_SDC=constraints/manaus_sf_1g2_func.sdc \
-               LEVEL_PLACE_INPUTS="flow/grade_place.tcl flow/grade_spares.tcl" \
+               LEVEL_PLACE_INPUTS="flow/grade_place.tcl flow/grade_spares.tcl $(G12_CLOSED_PINS)" \
                LEVEL_CTS_INPUTS=flow/grade_cts_pre.tcl \
                RTL_FILES="$(G12_RTL)"
 G12_MAKE     = $(MAKE) --no-print-directory -f flow/flow.mk $(G12_SETTINGS)
@@ -51,6 +51,15 @@ $(G12_BUILD)/design.json: $(ECO_BUILD)/design.json
 
 synth-1g2 floorplan-1g2 place-1g2 check-floorplan-1g2 cts-1g2 grt-1g2 route-1g2 final-1g2 gds-1g2: $(G12_BUILD)/design.json
 	$(G12_MAKE) $(@:-1g2=)
+
+# From placement on, the grade takes manaus_sf's pin placement, so the
+# closed level is placed first.
+G12_CLOSED_PINS = build/flow/results/asap7/manaus_sf/base/3_2_place_iop.tcl
+
+place-1g2 check-floorplan-1g2 cts-1g2 grt-1g2 route-1g2 final-1g2 gds-1g2: $(G12_CLOSED_PINS)
+
+$(G12_CLOSED_PINS): $(PLACED_ODB)
+	test -s $@
 
 # ------------------------------------------------------------------------------
 #  Continuous integration

@@ -24,3 +24,22 @@ foreach side $sides {
     create_blockage -region $side -max_density $density
 }
 utl::info FLW 980 "keep-out ring of $ring um at $density% density"
+
+# ------------------------------------------------------------------------------
+#  Pins
+# ------------------------------------------------------------------------------
+
+# The grade's pins and pin order are manaus_sf's. The pin placer places
+# them by the grade's own cells, so the closed level's pin placement is
+# replayed over its result before global placement. The pin placer itself
+# stops on an assertion when every pin is placed beforehand.
+source $::env(MANAUS_SF_CLOSED_PINS)
+set block [ord::get_db_block]
+set unplaced [lmap term [$block getBTerms] {
+    if {[$term getFirstPinPlacementStatus] ne "NONE"} continue
+    $term getName
+}]
+if {[llength $unplaced]} {
+    utl::error FLW 986 "grade_place: [llength $unplaced] pins not placed, first [lindex $unplaced 0]"
+}
+utl::info FLW 987 "grade_place: [llength [$block getBTerms]] pins at manaus_sf's places"

@@ -2,9 +2,9 @@
 .. r14_rebuild.rst   Run R14: the closed level rebuilt, and the ECO's inputs
 .. ============================================================================
 
-=====================================================
+=======================================================
 R14, the closed level rebuilt and the ECO route's input
-=====================================================
+=======================================================
 
 Run R14 is ``make signoff-closed JOBS=8`` on commit f03a85f, in a clone
 with an empty build folder, on a machine on which nothing had been built.
