@@ -499,5 +499,22 @@ clocks:
   grade's clock, 46.8 mW in all, against 41.5 mW.
 
 The grade's hand-off set is written by ``make signoff-1g2`` into
-``build/handoff_1g2``, with the same files as section 1.1. Its power, IR
-drop and timing views are not recorded here until that run has been made.
+``build/handoff_1g2``, with the same files as section 1.1. The figures
+below are those of run G4, whose sign-off failed on its pin placement and
+on one hold path in shift mode (*G4 and G5, the 1.2 GHz grade to
+sign-off*), so its views are not for integration.
+
+=============================== ===========================================
+Figure (run G4, sign-off's)     Value
+=============================== ===========================================
+Setup WNS at SS                 +7.0 ps
+Hold WNS at FF                  func +6.2 ps, shift -0.13 ps
+Power at TT                     122.6 mW, 107.5 mW of it macros
+Static IR drop                  VDD 1.65%, VSS 1.72%, at the replacement
+                                store, against 2%
+SLVT cells                      1,077 of 43,338 (2.49%)
+Clock pin slew at TT            51.1 ps
+=============================== ===========================================
+
+With 1.72% of its own drop, the block leaves 0.28% of the 2% to the top
+level's grid on VSS, against 0.47% for the 1.067 GHz part.
