@@ -200,8 +200,8 @@ FAIL on three checks: 224 pins placed elsewhere than on manaus_sf (the
 grade now replays manaus_sf's pin placement, run G5), a hold miss of
 0.13 ps on one scan input path in shift mode at FF, and no recorded row
 yet. The misses stand in `tb/pending`. The table gives G4's sign-off
-figures on commit e92194b's build folder (flow of commit 3545cf5), unless
-another source is named.
+figures (the flow of commit 3545cf5, routed and signed off on commit
+e92194b), unless another source is named.
 
 | Target | Specification | Measured on the grade | Source |
 |---|---|---|---|
@@ -368,9 +368,10 @@ flop has a scan input yet, and the functional mode's two exceptions on
 `scan_in` and `scan_out` would match no path. For the 1.2 GHz grade it
 runs `signoff run signoff/manaus_sf_1g2.toml --only lock,design`, and
 `--early` on the grade's own synthesized netlist after its floorplan's
-scan swap. The checks run three at a time. On commit 3545cf5, `.ci/run`
-took 15 minutes from a clean checkout with an empty HOME, beside a
-closed-level route at 8 threads and a grade build at 7.
+scan swap. The checks run three at a time. From a clean checkout with an
+empty HOME, `.ci/run` took 15 minutes on commit 3545cf5, beside a
+closed-level route at 8 threads and a grade build at 7, and 9.5 minutes on
+commit fe7e4fd, beside the grade's tree and global route.
 
     make signoff
 
