@@ -215,7 +215,7 @@ S2 changed the plan's levers, and the minor rows its text and settings.
      - A seventh pipeline stage, the plan's spare latency cycle, answers a lookup after 7 cycles. The locked bench checks 6 (``idle_lookup_latency``), takes the walk cases' issue edge as the sample edge minus 5 and requires 4 cycles from the read to retiring (``ue_retires_at_once``), so bench, gate simulation and mutants fail.
      - The grade keeps release 1.0's cycle timing and adds no stage. Closure rests on synthesis, logic within the stages, threshold voltage and the floorplan (plan, section 13.2).
      - the locked bench, unchanged, on the grade's RTL and netlists
-     - closed: bench passes at 0.833 ns on the RTL (commit 436e63c) and on the netlists of run G4 (gate simulation), latency 6, 4 cycles to retiring
+     - closed: bench passes at 0.833 ns on the RTL (commit 436e63c) and on the netlists of runs G4 and G5 (gate simulation), latency 6, 4 cycles to retiring
    * - S2
      - serious
      - A walk set takes max(16, 4 + n) cycles, 256 x 19 = 4,864 for 15 ways. One more stage between a walk read and its tracker fill gives 256 x 20 = 5,120 against 5,000.
@@ -233,7 +233,7 @@ S2 changed the plan's levers, and the minor rows its text and settings.
      - A 10% SLVT budget rested on leakage and IR drop, which SLVT barely moves in this kit at TT.
      - The plan uses the 25% limit and names hold at FF as SLVT's cost.
      - ``scripts/vt_share.py`` and sign-off's hold check on the grade's database
-     - open: run G4 has 1,077 SLVT cells (2.49%) and +6.2 ps of functional hold at FF, but one shift-mode hold path misses by 0.13 ps
+     - closed: run G5 has 869 SLVT cells (1.99%) and hold +5.5 ps in func and +4.7 ps in shift at FF (run G4 missed one shift-mode path by 0.13 ps)
    * - M3
      - minor
      - The plan had every path class lose 104 ps. A port path keeps its share of the period and loses 52 to 63 ps, an AXI port path 109 ps.
@@ -251,7 +251,7 @@ S2 changed the plan's levers, and the minor rows its text and settings.
      - Nothing held the grade's pin order to ``manaus_sf``'s at sign-off.
      - The grade's configuration has a ``[frozen]`` table that keeps outline, pins and pin order against ``manaus_sf``'s closed database.
      - the frozen check of the grade's sign-off
-     - open: run G4 failed it with 224 pins moved by the pin placer; commit e43d79e replays manaus_sf's pin placement (run G5)
+     - closed: run G4 failed it with 224 pins moved by the pin placer; since commit e43d79e the grade replays manaus_sf's pin placement, and run G5 passes with 0 changes
    * - M6
      - minor
      - The plan counted the grade's shortfall from the closed design's +9.4 ps, where the shipped function is the late change's database at +15.4 ps with 20 SLVT cells.

@@ -494,26 +494,27 @@ clocks:
   are placed by connectivity, and the 16 spare kits stay at the closed
   design's sites.
 - Timing repair from the clock tree on may swap cells on failing paths to
-  SLVT (1,051 cells, 2.43%, at global routing in run G3).
+  SLVT (869 cells, 1.99%, in run G5).
 - The macros draw 2.82 mW each and the replacement store 1.69 mW at the
   grade's clock, 46.8 mW in all, against 41.5 mW.
 
 The grade's hand-off set is written by ``make signoff-1g2`` into
 ``build/handoff_1g2``, with the same files as section 1.1. The figures
-below are those of run G4, whose sign-off failed on its pin placement and
-on one hold path in shift mode (*G4 and G5, the 1.2 GHz grade to
-sign-off*), so its views are not for integration.
+below are those of run G5, which meets every sign-off check (*G4 and G5,
+the 1.2 GHz grade to sign-off*). Its SRAM timing rests on typical views,
+so its timing figures are estimates, as in section 1.
 
 =============================== ===========================================
-Figure (run G4, sign-off's)     Value
+Figure (run G5, sign-off's)     Value
 =============================== ===========================================
-Setup WNS at SS                 +7.0 ps
-Hold WNS at FF                  func +6.2 ps, shift -0.13 ps
-Power at TT                     122.6 mW, 107.5 mW of it macros
+Setup WNS at SS                 +5.1 ps
+Hold WNS at FF                  func +5.5 ps, shift +4.7 ps
+Power at TT                     122.5 mW, 107.5 mW of it macros
 Static IR drop                  VDD 1.65%, VSS 1.72%, at the replacement
                                 store, against 2%
-SLVT cells                      1,077 of 43,338 (2.49%)
-Clock pin slew at TT            51.1 ps
+SLVT cells                      869 of 43,755 (1.99%)
+Clock pin slew at TT            38.5 ps
+Port registers to their mean    26.3 ps at SS
 =============================== ===========================================
 
 With 1.72% of its own drop, the block leaves 0.28% of the 2% to the top

@@ -80,3 +80,76 @@ flow SDC, does not see. The record check fails until a run with
 ``--record`` gives the grade its row.
 
 The layout of G4 is in ``runs/g4_final.png``.
+
+3 Run G5
+========
+
+Run G5 is ``make gds-1g2`` on commit e43d79e, with the grade's pins
+replayed from the closed level's pin placement, then ``make signoff-1g2
+JOBS=12 SIGNOFF_ARGS=--record`` on commit 7104a3b. Global placement, the
+tree and the global route gave G3's figures within a few picoseconds
+(tree stage +24.8 ps setup and +12.3 ps hold, global route +25.1 ps and
++10.8 ps, no overflow). The detailed route converged in seven iterations,
+in 50 minutes at 14 threads, with CI beside it in its first iteration:
+
+.. code-block:: text
+
+   14,398; 2,443; 1,992; 87; 14; 14; 0
+
+The post-route repair read -8.3 ps of setup and -0.7 ps of hold on the
+flow's extraction, and swapped 10 cells to LVT for setup (+5.1 ps) and 15
+to RVT for hold. Sign-off found every check met except rows of
+``tb/pending`` under which nothing failed any more: the pins, the pin order
+and the shift-mode hold at FF, and the record, which that run wrote.
+
+.. code-block:: text
+
+   fail pending/pins: nothing fails under the pending row manaus_sf_1g2:frozen:pins: remove the row
+   fail pending/hold/shift/FF: nothing fails under the pending row manaus_sf_1g2:slack:hold/shift/FF: remove the row
+   note: 18 figures were written to runs/signoff.csv, not compared
+
+The rows were removed, and ``signoff run signoff/manaus_sf_1g2.toml``
+was run again on the same build folder (its own output folder) to give
+the verdict of section 4.
+
+=============================== ============================ ============================
+Figure (sign-off's)             G4                           G5
+=============================== ============================ ============================
+Setup WNS at SS                 func +7.0 ps, shift +470.1   func +5.1 ps, shift +470.7
+                                ps                           ps
+Setup WNS at TT and FF          +166.5 ps, +234.4 ps         +164.9 ps, +235.3 ps
+Hold WNS at FF                  func +6.2 ps, shift -0.13 ps func +5.5 ps, shift +4.7 ps
+Hold WNS at SS                  func +32.5 ps, shift +31.0   func +31.7 ps, shift +29.7
+                                ps                           ps
+Clock pin slew at TT            51.1 ps                      38.5 ps
+Static IR drop, VDD and VSS     1.65%, 1.72%                 1.65%, 1.72%
+Power at TT                     122.6 mW                     122.5 mW
+Placed cells                    43,338                       43,755
+Standard cell area              6,382 um2 (56.2%)            6,440 um2 (56.3%)
+Pins and pin order              224 and 225 changes          0 changes
+Router and deck markers         0                            0
+=============================== ============================ ============================
+
+The project's checks passed on G5's database: the scan shift through all
+16 chains (7,130 flops), the reset simulations, all clock report rows
+(port registers within 26.3 ps of their clock's mean at SS, ``axi_clk``
+2.6 ps after ``clk``) and the Vt share. The layout of G5 is in
+``runs/g5_final.png``.
+
+4 Verdict
+=========
+
+``signoff run signoff/manaus_sf_1g2.toml -j 10`` on G5's build folder,
+from the checkout of commit 7104a3b with ``tb/pending`` removed (the
+landing commit), with the locked limits compared and the record just
+written:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS manaus_sf_1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``signoff run --release`` has not been run on the grade, and release 1.1
+(``make signoff`` of all three levels in one build) is not made.

@@ -112,6 +112,12 @@ G2    c49c450   global    +0.4    0.0     +13.5   0        not   17,429 (54%)
                                                   stopped)
 G3    3545cf5   global    +25.1   0.0     +11.6   0        not   18,008 (56%)
       (grade)   route                                      run
+G4    3545cf5,  GDS,      +7.0    0.0     -0.13   0        0     6,382 cells
+      e92194b   sign-off                  (shift)                (56.2%)
+      (grade)
+G5    e43d79e,  GDS,      +5.1    0.0     +4.7    0        0     6,440 cells
+      7104a3b   sign-off                  (shift)                (56.3%)
+      (grade)
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and
@@ -178,7 +184,8 @@ SDC: slack at the tree stage's end (placement parasitics) where the global
 route gave none, and at global routing for G3, and the area of the
 standard cells with the utilization that ORFS reports. G1 stopped in
 overflow, and G2's global route converged but its repair stopped on a
-fault of the global router (GRT-0183).
+fault of the global router (GRT-0183). G4 and G5 go on to GDS and
+sign-off with sign-off's figures; G5 places the pins as manaus_sf does.
 
 2 Records
 =========
@@ -215,3 +222,4 @@ The runs that decided something have a record each.
 - *D2, hazard scan before each ECO route* (``d2_drt1231_scan.rst``)
 - *G1 to G3, the 1.2 GHz grade to global routing* (``g1_grade_trial.rst``)
 - *R14, the closed level rebuilt and the ECO route's input* (``r14_rebuild.rst``)
+- *G4 and G5, the 1.2 GHz grade to sign-off* (``g4_full_pass.rst``)

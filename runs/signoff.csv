@@ -16,6 +16,24 @@ manaus_sf,setup_slack_ns,0.009371
 manaus_sf,synth_cells,32366
 manaus_sf,timed_endpoints,31616
 manaus_sf,wire_length_um,397371
+manaus_sf_1g2,bench_lookup_latency_cycles,6
+manaus_sf_1g2,bench_lookups_per_kcycle,1000
+manaus_sf_1g2,bench_retire_walk_cycles,4116
+manaus_sf_1g2,bench_ue_retire_cycles,4
+manaus_sf_1g2,cell_area_um2,6439.5
+manaus_sf_1g2,core_area_um2,32068
+manaus_sf_1g2,die_area_um2,33732.4
+manaus_sf_1g2,excepted_endpoints,48
+manaus_sf_1g2,exceptions,6
+manaus_sf_1g2,hold_slack_ns,0.004692
+manaus_sf_1g2,lookup_rate_glps,1.20048
+manaus_sf_1g2,max_delays_ns,0.5
+manaus_sf_1g2,period_ns,0.833
+manaus_sf_1g2,power_mw,122.527
+manaus_sf_1g2,setup_slack_ns,0.00506
+manaus_sf_1g2,synth_cells,32304
+manaus_sf_1g2,timed_endpoints,31754
+manaus_sf_1g2,wire_length_um,374807
 manaus_sf_eco,bench_lookup_latency_cycles,6
 manaus_sf_eco,bench_lookups_per_kcycle,1000
 manaus_sf_eco,bench_retire_walk_cycles,4116

@@ -38,11 +38,10 @@ change record. The ECO's cells are marked in the picture of the R12 record.
 
 A second part, the 1.2 GHz speed grade `manaus_sf_1g2`, implements release
 1.0's function as shipped (the frozen RTL with the late change) from RTL
-at 0.833 ns, in the same outline and pins. It is not signed off yet: its
-first sign-off run (G4) failed on pin placement, one hold path of 0.13 ps
-in shift mode and its missing record. Section *1.2 GHz grade* below gives
-its state, and release 1.1 is to carry it beside release 1.0's two
-levels.
+at 0.833 ns, in the same outline and pins. Its run G5 gives SIGNOFF PASS,
+with setup +5.1 ps at SS and hold +4.7 ps at FF. Release
+1.1, which is to carry it beside release 1.0's two levels, is not made
+yet. Section *1.2 GHz grade* below gives its state.
 
 ## Targets and results
 
@@ -191,42 +190,47 @@ stamps are unchanged by them.
 The grade's floorplan is manaus_sf's without the late change region's
 fence, which in run G1 packed the error isolation cells into the west zone
 and overflowed the global route at its edge, and with a ring of partial
-blockage around the keep-out for global placement. Synthesis and
-placement use LVT and RVT cells, and the repairs from the clock tree on
-may also swap cells on failing paths to SLVT. Run G4 took the grade to
-GDS and sign-off (records *G1 to G3, the 1.2 GHz grade to global routing*
-and *G4 and G5, the 1.2 GHz grade to sign-off*). Its verdict is SIGNOFF
-FAIL on three checks: 224 pins placed elsewhere than on manaus_sf (the
-grade now replays manaus_sf's pin placement, run G5), a hold miss of
-0.13 ps on one scan input path in shift mode at FF, and no recorded row
-yet. The misses stand in `tb/pending`. The table gives G4's sign-off
-figures (the flow of commit 3545cf5, routed and signed off on commit
-e92194b), unless another source is named.
+blockage around the keep-out for global placement. Its pins are replayed
+from manaus_sf's pin placement. Synthesis and placement use LVT and RVT
+cells, and the repairs from the clock tree on may also swap cells on
+failing paths to SLVT. No logic was changed and no stage added. Run G5
+took the grade to GDS and sign-off (records *G1 to G3, the 1.2 GHz grade
+to global routing* and *G4 and G5, the 1.2 GHz grade to sign-off*), and
+**`manaus_sf_1g2` gives SIGNOFF PASS** on it (30 checks, the locked limits
+and its recorded figures compared). The table gives G5's
+sign-off figures (flow of commit e43d79e, signed off on commit 7104a3b
+and again after its pending rows were removed), unless another source is
+named.
 
 | Target | Specification | Measured on the grade | Source |
 |---|---|---|---|
-| Core clock | 0.833 ns at SS | setup +7.0 ps at SS (TNS 0), +166.5 ps at TT, +234.4 ps at FF | run G4, sign-off |
-| Hold | SS and FF, 8 ps uncertainty | func +6.2 ps at FF; shift -0.13 ps at FF (one path, pending) | run G4, sign-off |
-| Lookup rate | 1.2 G lookups/s | 1.2005 (1000 lookups per 1000 cycles) | run G4, sign-off goals |
-| Lookup latency, UE to retiring | at most 7; goal at most 4 | 6 cycles; 4 cycles | run G4, sign-off bench and goals |
-| Retirement walk | at most 5,000 cycles | 4,116 for two ways (`workload`), 4,116 for 9 ways, 4,884 for 15 ways (`retire`) | sign-off bench at 0.833 ns, commit 436e63c |
-| Port budgets | at least 40.1%, 44.9%, 50.2%, 48.1% of the period | 334.1, 374.1, 418.2 and 801.4 ps, met in every mode and corner | run G4, sign-off |
-| Port registers | within 30 ps of the mean | 19.1 ps at SS | run G4, `scripts/clock_report.tcl` |
-| axi_clk balance | at clk's mean insertion | 10.8 ps after clk at SS | run G4, `scripts/clock_report.tcl` |
-| Clock pin slew | at most 60 ps | 51.1 ps at TT | run G4, sign-off |
-| SLVT share | at most 25% of cells | 1,077 of 43,338 (2.49%) | run G4, `scripts/vt_share.py` |
-| Static IR drop | at most 2% per rail, 2.82 and 1.69 mW macros | VDD 1.65%, VSS 1.72% | run G4, sign-off |
-| Outline, pins, pin order | manaus_sf's | outline held; 224 pins moved in G4 (fixed for G5, not yet signed off) | run G4, sign-off frozen |
-| DRC and LVS | no error beyond a stock block's | no router or deck marker; LVS clean | run G4, sign-off |
-| Function | bench unchanged, mutants and coverage as release 1.0 | bench and gate simulation pass; lines and branches 100%; mutants 100%, control 100% | run G4, sign-off |
-| Size | about 48,000 cells | 32,304 synthesized, 43,338 placed, 6,382 um2 (56.2%); power 122.6 mW at TT | run G4, sign-off |
+| Core clock | 0.833 ns at SS | setup +5.1 ps at SS (TNS 0), +164.9 ps at TT, +235.3 ps at FF | run G5, sign-off |
+| Hold | SS and FF, 8 ps uncertainty | func +5.5 ps at FF, +31.7 ps at SS; shift +4.7 ps at FF | run G5, sign-off |
+| Shift mode | 10 ns on both clocks | setup +470.7 ps at SS | run G5, sign-off |
+| Lookup rate | 1.2 G lookups/s | 1.2005 (1000 lookups per 1000 cycles) | run G5, sign-off goals |
+| Lookup latency, UE to retiring | at most 7; goal at most 4 | 6 cycles; 4 cycles | run G5, sign-off bench and goals |
+| Retirement walk | at most 5,000 cycles | 4,116 for two ways (`workload`), 4,116 for 9 ways, 4,884 for 15 ways (`retire`) | sign-off bench at 0.833 ns, commit 436e63c; bench and gate simulation pass in G5 |
+| Port budgets | at least 40.1%, 44.9%, 50.2%, 48.1% of the period | 334.1, 374.1, 418.2 and 801.4 ps, met in every mode and corner | run G5, sign-off |
+| Port registers | within 30 ps of the mean | 26.3 ps at SS | run G5, `scripts/clock_report.tcl` |
+| axi_clk balance | at clk's mean insertion | 2.6 ps after clk at SS | run G5, `scripts/clock_report.tcl` |
+| Clock pin slew | at most 60 ps | 38.5 ps at TT | run G5, sign-off |
+| SLVT share | at most 25% of cells | 869 of 43,755 (1.99%) | run G5, `scripts/vt_share.py` |
+| Static IR drop | at most 2% per rail, 2.82 and 1.69 mW macros | VDD 1.65%, VSS 1.72% | run G5, sign-off |
+| Outline, pins, pin order | manaus_sf's | 0 changes against R14's closed database | run G5, sign-off frozen |
+| DRC and LVS | no error beyond a stock block's | no router or deck marker; LVS clean | run G5, sign-off |
+| Function | bench unchanged, mutants and coverage as release 1.0 | bench and gate simulation pass; lines and branches 100%; mutants 100%, control 100% | run G5, sign-off |
+| Size | about 48,000 cells | 32,304 synthesized, 43,755 placed, 6,440 um2 (56.3%); power 122.5 mW at TT | run G5, sign-off |
 
-The scan shift simulation passes all 16 chains of G4's database (7,130
-flops), and so do the reset simulations. The route took 43 minutes at the
-grade's pinned 14 threads, run alone. From synthesis to the global route
-the grade's stages take about 22 minutes at 7 threads.
+The scan shift simulation passes all 16 chains of G5's database (7,130
+flops), and so do the reset simulations. The grade's stages from
+synthesis to the global route take about 22 minutes at 7 threads, and
+its detailed route took 43 minutes (G4) and 50 minutes (G5) at the pinned
+14 threads. Release 1.1 is not made yet: `make signoff` has not run all
+three levels in one build, the ECO level has not been rebuilt with the
+netlist stage's fix, and `signoff run --release` has not been run on the
+grade.
 
-![Layout of run G4, the 1.2 GHz grade: cells, macros, the keep-out and the wires on M2 to M7](runs/g4_final.png)
+![Layout of run G5, the 1.2 GHz grade: cells, macros, the keep-out and the wires on M2 to M7](runs/g5_final.png)
 
 ## Open items
 
