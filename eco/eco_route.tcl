@@ -52,7 +52,25 @@ dict for {name reason} $reasons {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr count
 }
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_4_congestion.rpt -verbose
+
+# The global router can stop on a fault of its own: an edge's usage counter
+# wraps below zero while it rips up nets in its overflow iterations, and the
+# check after them stops with GRT-0228 or GRT-0229 and a usage of 65535 or
+# 65534. The sized round's input of run R15 met it at one edge in every try.
+# A second global route in the same session, with the nets taken in a
+# seeded random order (set_global_routing_random), routed it with no
+# overflow, as did that order from the start. A route that passes at the
+# first try is not changed, and any other error, or a second failure, stops
+# the stage.
+proc eco_global_route {} {
+    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_4_congestion.rpt -verbose
+}
+if {[catch {eco_global_route} message]} {
+    if {$message ni {GRT-0228 GRT-0229}} { error $message }
+    utl::warn FLW 994 "eco_route: global route stopped on $message (usage counter below zero), routed again with the nets in seeded random order"
+    set_global_routing_random -seed 42
+    eco_global_route
+}
 
 set hazard_count [llength [lsearch -all -exact [dict values $reasons] hazard]]
 utl::info FLW 951 "eco_route: $count nets to route, $hazard_count of them from the hazard scan"
