@@ -501,7 +501,10 @@ clocks:
 The grade's hand-off set is written by ``make signoff-1g2`` into
 ``build/handoff_1g2``, with the same files as section 1.1. The figures
 below are those of run G5, which meets every sign-off check (*G4 and G5,
-the 1.2 GHz grade to sign-off*). Its SRAM timing rests on typical views,
+the 1.2 GHz grade to sign-off*). Run R15 built the grade again from
+nothing, with the same route, the same GDS but for its dates, and the
+same sign-off figures, and wrote the hand-off set (*R15, release 1.1:
+three levels in one build folder*). Its SRAM timing rests on typical views,
 so its timing figures are estimates, as in section 1.
 
 =============================== ===========================================

@@ -118,6 +118,14 @@ G4    3545cf5,  GDS,      +7.0    0.0     -0.13   0        0     6,382 cells
 G5    e43d79e,  GDS,      +5.1    0.0     +4.7    0        0     6,440 cells
       7104a3b   sign-off                  (shift)                (56.3%)
       (grade)
+R15   61c4765   GDS,      +9.4    0.0     +5.6    0        0     6,390 cells
+      (R14's    sign-off                  (shift)                (56%)
+      stages)
+R15G  61c4765   GDS,      +5.1    0.0     +4.7    0        0     6,440 cells
+      (grade)   sign-off                  (shift)                (56.3%)
+R15E  61c4765,  sizing    not     not     not     0        not   not read
+      376588f   round's   read    read    read             read
+      (ECO)     route
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and
@@ -178,6 +186,15 @@ global route figures.
 R14 is ``make signoff-closed JOBS=8`` from an empty build folder on
 f03a85f on a new machine; its figures are sign-off's and equal R12's.
 
+R15 is release 1.1's build folder: ``make signoff-record JOBS=8`` on
+61c4765 over R14's closed stages (copied with their stamps, so none ran
+again), with ``make grt-1g2`` beside it. R15's closed figures are
+sign-off's and equal R14's. R15G is the grade built from nothing in that
+folder, with sign-off's figures, which equal G5's; it gives SIGNOFF PASS
+with ``--record`` and ``--release``. R15E is the ECO in that folder: its
+sizing round's route stopped on GRT-0228 on 61c4765, and on 376588f its
+stages from the first route on were running when the table was written.
+
 G1 to G3 are the 1.2 GHz grade (level ``manaus_sf_1g2``) at 0.833 ns, 7
 threads, built with ``make grt-1g2``. Their figures are the flow's, with its
 SDC: slack at the tree stage's end (placement parasitics) where the global
@@ -223,3 +240,4 @@ The runs that decided something have a record each.
 - *G1 to G3, the 1.2 GHz grade to global routing* (``g1_grade_trial.rst``)
 - *R14, the closed level rebuilt and the ECO route's input* (``r14_rebuild.rst``)
 - *G4 and G5, the 1.2 GHz grade to sign-off* (``g4_full_pass.rst``)
+- *R15, release 1.1: three levels in one build folder* (``r15_release.rst``)

@@ -39,9 +39,13 @@ change record. The ECO's cells are marked in the picture of the R12 record.
 A second part, the 1.2 GHz speed grade `manaus_sf_1g2`, implements release
 1.0's function as shipped (the frozen RTL with the late change) from RTL
 at 0.833 ns, in the same outline and pins. Its run G5 gives SIGNOFF PASS,
-with setup +5.1 ps at SS and hold +4.7 ps at FF. Release
-1.1, which is to carry it beside release 1.0's two levels, is not made
-yet. Section *1.2 GHz grade* below gives its state.
+with setup +5.1 ps at SS and hold +4.7 ps at FF, and run R15 rebuilt it
+from nothing on commit 61c4765 with the same route and GDS, SIGNOFF PASS
+with `--record` and with `--release`. Release 1.1, which is to carry it
+beside release 1.0's two levels, is not made yet: in R15 the late change's
+level stopped on a fault of the global router, and its rebuild with the
+workaround (commit 376588f) had not ended when this was written. Section
+*1.2 GHz grade* below gives its state.
 
 ## Targets and results
 
@@ -222,13 +226,48 @@ named.
 | Size | about 48,000 cells | 32,304 synthesized, 43,755 placed, 6,440 um2 (56.3%); power 122.5 mW at TT | run G5, sign-off |
 
 The scan shift simulation passes all 16 chains of G5's database (7,130
-flops), and so do the reset simulations. The grade's stages from
-synthesis to the global route take about 22 minutes at 7 threads, and
-its detailed route took 43 minutes (G4) and 50 minutes (G5) at the pinned
-14 threads. Release 1.1 is not made yet: `make signoff` has not run all
-three levels in one build, the ECO level has not been rebuilt with the
-netlist stage's fix, and `signoff run --release` has not been run on the
-grade.
+flops), and so do the reset simulations.
+
+Run R15 (record *R15, release 1.1: three levels in one build folder*)
+built the grade from nothing in the release build folder on commit
+61c4765. Every stage to the clock tree gave G5's database byte for byte,
+the detailed route went through G5's marker counts, and the GDS equals
+G5's in every record but its dates. Sign-off with `--record` wrote G5's
+figures again, so every figure in the table is R15's as well, and
+**`signoff run --release` gives SIGNOFF PASS** on R15's grade (30 checks,
+the locked limits and the recorded figures compared), as it does on G5's
+from a checkout of 61c4765. The grade's hand-off set (`build/handoff_1g2`)
+was written by R15.
+
+Release 1.1 is not made yet. In R15 the late change's level stopped in
+its sizing round's route on a fault of the global router (GRT-0228: an
+edge's usage counter taken below zero). Commit 376588f routes again in a
+seeded net order on that fault only, and the ECO's stages from its first
+route on were running again when this was written. The release 1.1 commit
+will be the one on which all three levels give SIGNOFF PASS from one build
+folder.
+
+Wall times of each level, at the thread counts that its stages pin, on
+this machine (15 cores, 47 GB):
+
+| Level | Stages | Threads | Wall time | Run |
+|---|---|---|---|---|
+| manaus_sf | synthesis to global route | 8 | 26 min | R14 |
+| manaus_sf | detailed route | 8 | 1 h 36 min | R14 |
+| manaus_sf | repair, GDS, views, sign-off, hand-off, checks | 8 | 26 min | R14 |
+| manaus_sf | sign-off, hand-off and checks alone | 8 (`JOBS`) | 22 min | R15 |
+| manaus_sf_eco | patched synthesis, netlist stage, placement, repair | 12 | 3 min | R15 |
+| manaus_sf_eco | first route (hazard scan, global and detailed route) | 12 | 1 h 2 min | R15 |
+| manaus_sf_eco | from the netlist stage to sign-off | 12, `JOBS` 8 | 3 h 30 min | R12 |
+| manaus_sf_1g2 | synthesis to global route | 7 | 22 min | R15 |
+| manaus_sf_1g2 | detailed route | 14 | 54 min | R15 |
+| manaus_sf_1g2 | repair, GDS, views, sign-off, hand-off, checks | 7, `JOBS` 8 | 21 min | R15 |
+
+Each detailed route takes 21 to 25 GB, so no two run side by side, and a
+whole `make signoff` from an empty folder takes about 7 hours 15 minutes
+(the sum of the rows of R14, R12 and R15 for the three levels): the closed
+level, then the ECO, then the grade's route, with the grade's stages to
+global routing beside the others.
 
 ![Layout of run G5, the 1.2 GHz grade: cells, macros, the keep-out and the wires on M2 to M7](runs/g5_final.png)
 
@@ -251,8 +290,13 @@ grade.
   route's input were 785,968 bytes apart with the same design, and two
   builds with the fix (commit bca20be) are byte-identical. Release 1.0's
   ECO database (commit 60a138a) therefore cannot be rebuilt bit for bit,
-  and each rebuild of that level is signed off on its own. The ECO level
-  has not been routed and signed off with the fix yet, so the fixed ECO's
+  and each rebuild of that level is signed off on its own. In run R15 the
+  ECO with the fix was built twice from the same placed and repaired
+  database (steps 1 and 2 of record *R15, release 1.1: three levels in one
+  build folder*), and its first route gave the same database byte for
+  byte. Its sizing round's route stopped on a fault of the global router
+  (GRT-0228) that the route script now works round (commit 376588f). The
+  fixed ECO had not reached sign-off when this was written, so its
   figures are not known.
 - The ECO's estimates on the routed database missed the routed result by
   31 ps (the sizing round, R11d) and 10 ps (the buffering round, R11e),
@@ -280,11 +324,15 @@ grade.
   On R12's first-route input it lists `net6376`, `net7162`, `net6271` and
   `net4509`. Record *D2, hazard scan before each ECO route* shows that the
   cut-down case at `entry_data[63]/SI` then passes the third iteration
-  without DRT-1231. No full ECO route has been run with the scan, so its
-  effect on the routes' markers, run time and timing is not known. The
-  scan step adds its own pin access to each route (about 3 minutes at 12
-  threads, estimated from R12's route logs). Release 1.0 (commit 60a138a)
-  and run R12 route without the scan.
+  without DRT-1231. In run R15 the first full ECO route with the scan
+  (the same four nets listed) converged in its first attempt (5,533;
+  1,833; 1,671; 125; 22; 9; 3; 3; 0 markers, against R12's 5,570 to 0
+  without the scan) in 58 minutes of detailed routing at 12 threads, and
+  the sizing round's scan listed one net (`net4509`). The scan's effect on
+  timing is not known until the ECO is signed off. The scan step adds its
+  own pin access to each route (about 3 minutes at 12 threads, estimated
+  from R12's route logs). Release 1.0 (commit 60a138a) and run R12 route
+  without the scan.
 - One mutant of sign-off's draws at seeds 2 and 3 survives on the closed
   design, at seed 3: `rtl/sf_issue.sv` line 283, `head_go` stuck at 1 in
   `tree_read`, which reads the replacement store whenever an allocate waits
@@ -394,7 +442,10 @@ scripts and settings, so a `make` that was stopped, or a checkout laid
 anew over the same build folder, resumes at the first stage whose inputs
 changed. An ECO route that ends its
 iterations with markers keeps its database (`eco_4_partial.odb`) and fails;
-the next `make` routes again from the placed database. It writes the layout, timing and netlist views of each,
+the next `make` routes again from the placed database. An ECO global
+route that stops on the router's usage-counter fault (GRT-0228 or
+GRT-0229) is run again at once in a seeded net order (record *R15,
+release 1.1: three levels in one build folder*). It writes the layout, timing and netlist views of each,
 runs `signoff run` on `signoff/manaus_sf.toml` and
 `signoff/manaus_sf_eco.toml`, and completes the hand-off sets in
 `build/handoff` and `build/handoff_eco` (GDS, LEF, Liberty at SS, TT and
