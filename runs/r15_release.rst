@@ -33,11 +33,14 @@ Step        Commit     What ran
                        order, when the global router stops on that fault.
                        ``make signoff-eco SIGNOFF_ARGS=--record JOBS=8``:
                        the change is an input of the ECO's route stamp, so
-                       the ECO's first route and every stage after it run
-                       again, from the same placed and repaired database.
-3           61c4765    ``signoff run --release`` on the closed level and the
-                       grade, in the same checkout and build folder, while
-                       step 2 ran. The ECO's is to follow its sign-off.
+                       the ECO's first route and every stage after it ran
+                       again, from the same placed and repaired database,
+                       through sign-off, hand-off and checks, with exit
+                       status 0.
+3           61c4765,   ``signoff run --release`` on each level, in the same
+            376588f    checkout and build folder: the closed level and the
+                       grade while step 2 ran (61c4765), the ECO after it
+                       (376588f).
 =========== ========== =======================================================
 
 1 Closed level
@@ -155,10 +158,57 @@ detailed route converged in its first attempt:
 
 The sizing round's estimate (+19.5 ps) missed its routed result by
 48.6 ps, as R12's missed by 44 ps (record *E5, the sizing round's estimate
-against its route*). The buffering round, its route, the post-route
-repair, the SLVT round, GDS and the ECO's sign-off were running when this
-record was written; the ECO level's verdict on commit 376588f is not in
-it.
+against its route*). The buffering round and the later stages gave:
+
+.. code-block:: text
+
+   ECO buffering buffered setup WNS    -4.7 ps  TNS     -4.7 ps  hold WNS    2.0 ps
+   [INFO FLW-0985] eco_buffer: 21 of 34 trials kept; 42 nets to route
+   route: 44 nets listed, 1 from the hazard scan; markers 693; 444; 456; 7; 0 (31 minutes)
+   Post-route before  setup WNS    -3.9 ps  TNS     -3.9 ps  hold WNS    1.9 ps
+   Post-route setup   setup WNS     0.8 ps  TNS      0.0 ps  hold WNS    1.9 ps
+   Post-route hold: 2 cells from LVT to RVT
+   ECO SLVT before  setup WNS     0.8 ps  TNS      0.0 ps  hold WNS    8.1 ps
+   ECO SLVT after   setup WNS    20.3 ps  TNS      0.0 ps  hold WNS    8.1 ps
+   [INFO FLW-0993] eco_slvt: 37 cells swapped from LVT to SLVT
+
+Unlike R12's (+9.4 ps), the buffering round's estimate did not meet
+timing (-4.7 ps at ``u_err_iso.retire_refused[12]``). The post-route
+repair's LVT swaps and the SLVT round closed it, as the flow plans them
+to. The make of step 2 ended with exit status 0 after 3 hours 0 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS manaus_sf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS manaus_sf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+   scan shift: 16 of 16 chains pass, 7130 flops, 48 s
+   reset simulation: pass (RTL and netlist)
+   PASS SLVT share 0.09% (limit 25%)   (37 SLVT cells of 43,493)
+   check-fails-eco-netlist: failed as expected
+   check-fails-eco-hazards: failed as expected
+
+=============================== ================= =================
+Figure (sign-off's)             R12 (release 1.0) R15 (bca20be fix)
+=============================== ================= =================
+Setup WNS at SS                 +15.4 ps          +20.3 ps
+Hold WNS at FF                  +8.7 ps           +8.6 ps
+Clock pin slew at TT            not recorded      38.0 ps
+Static IR drop                  not recorded      1.53%
+Cells added / removed           593 / 194         599 / 194
+Closed cells resized / moved    198 / 20          201 / 20
+Nets routed again               3,175             3,126
+SLVT cells                      20                37
+Cell area                       6,446.2 um2       6,447.2 um2
+Wire length                     408,745 um        408,671 um
+Power at TT                     109.4 mW          109.4 mW
+=============================== ================= =================
+
+The recorded figures that changed (``runs/signoff.csv``) are setup and
+hold slack, cell area and wire length. The picture shows R15's ECO
+database with its 599 added cells in red (``make picture-eco``).
+
+.. image:: r15e_eco.png
+   :alt: Layout of R15's ECO: cells, macros, the keep-out and the wires on M2 to M7, with the ECO's added cells in red
 
 4 Wall times
 ============
@@ -177,24 +227,28 @@ manaus_sf_eco  first route: hazard scan, global and detailed    12      1 h 2 mi
                route (step 2; 58 min of detailed routing)
 manaus_sf_eco  extraction, sizing round, its route (45 min of   12      51 min
                detailed routing)
+manaus_sf_eco  extraction, buffering round, its route (31 min   12      45 min
+               of detailed routing)
+manaus_sf_eco  post-route repair, SLVT round, fill, GDS, views  12      5 min
+manaus_sf_eco  sign-off, hand-off and checks                    8       17 min
 manaus_sf_1g2  synthesis to global route                        7       22 min
 manaus_sf_1g2  detailed route                                   14      54 min
 manaus_sf_1g2  repair, GDS, views, sign-off, hand-off, checks   7, 8    21 min
 ============== ================================================ ======= ==========
 
-The grade's stages to global routing ran beside the closed level's
-sign-off and the ECO's first stages, 27 threads on 15 cores for about
-15 minutes, and the grade's route beside four short global-route probes
-of section 3 and a sign-off run at 3 threads. Sign-off itself ran at
-``-j 8``.
+The ECO took 3 hours 3 minutes from its patched synthesis to its checks.
+A whole ``make signoff`` from an empty folder runs the closed level (2
+hours 28 minutes in R14), the ECO, and the grade's route and later stages
+(1 hour 15 minutes) one after the other, about 6 hours 45 minutes in all,
+with the grade's stages to global routing beside them. In R15 those ran
+beside the closed level's sign-off and the ECO's first stages, 27 threads
+on 15 cores for about 15 minutes, and the grade's route ran beside four
+short global-route probes of section 3 and a sign-off run at 3 threads.
+Sign-off itself ran at ``-j 8``.
 
 5 What is open
 ==============
 
-- The ECO level on commit 376588f: its buffering round, route,
-  post-route stages and sign-off had not ended when this record was
-  written, so release 1.1 is not made, and the release 1.1 commit is not
-  named.
 - Release 1.1 has not been built in one uninterrupted ``make signoff``:
   the closed stages came from R14, and the ECO ran in a second make after
   the fix. No make has yet gone from an empty folder through all three
@@ -202,3 +256,7 @@ of section 3 and a sign-off run at 3 threads. Sign-off itself ran at
 - GRT-0228 is a fault of the global router; the workaround changes the
   order in which it routes the nets of one round, and a second failure
   still stops the stage.
+- The ECO's estimates missed again: the sizing round's by 48.6 ps (+19.5
+  ps estimated, -29.1 ps routed) and the buffering round's by 0.8 ps
+  (-4.7 ps estimated, -3.9 ps routed). The post-route repair and the SLVT
+  round closed the level; no estimate was changed (record E5).

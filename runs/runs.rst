@@ -123,9 +123,9 @@ R15   61c4765   GDS,      +9.4    0.0     +5.6    0        0     6,390 cells
       stages)
 R15G  61c4765   GDS,      +5.1    0.0     +4.7    0        0     6,440 cells
       (grade)   sign-off                  (shift)                (56.3%)
-R15E  61c4765,  sizing    not     not     not     0        not   not read
-      376588f   round's   read    read    read             read
-      (ECO)     route
+R15E  61c4765,  GDS,      +20.3   0.0     +8.6    0        0     6,447 cells
+      376588f   sign-off                                         (56.4%)
+      (ECO)
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and
@@ -191,9 +191,11 @@ R15 is release 1.1's build folder: ``make signoff-record JOBS=8`` on
 again), with ``make grt-1g2`` beside it. R15's closed figures are
 sign-off's and equal R14's. R15G is the grade built from nothing in that
 folder, with sign-off's figures, which equal G5's; it gives SIGNOFF PASS
-with ``--record`` and ``--release``. R15E is the ECO in that folder: its
-sizing round's route stopped on GRT-0228 on 61c4765, and on 376588f its
-stages from the first route on were running when the table was written.
+with ``--record`` and ``--release``. R15E is the ECO in that folder, with
+the netlist stage's name order (bca20be): its sizing round's route
+stopped on GRT-0228 on 61c4765, and on 376588f its stages from the first
+route on ran again to sign-off; its figures are sign-off's, and it gives
+SIGNOFF PASS with ``--record`` and ``--release``.
 
 G1 to G3 are the 1.2 GHz grade (level ``manaus_sf_1g2``) at 0.833 ns, 7
 threads, built with ``make grt-1g2``. Their figures are the flow's, with its

@@ -39,13 +39,24 @@ change record. The ECO's cells are marked in the picture of the R12 record.
 A second part, the 1.2 GHz speed grade `manaus_sf_1g2`, implements release
 1.0's function as shipped (the frozen RTL with the late change) from RTL
 at 0.833 ns, in the same outline and pins. Its run G5 gives SIGNOFF PASS,
-with setup +5.1 ps at SS and hold +4.7 ps at FF, and run R15 rebuilt it
-from nothing on commit 61c4765 with the same route and GDS, SIGNOFF PASS
-with `--record` and with `--release`. Release 1.1, which is to carry it
-beside release 1.0's two levels, is not made yet: in R15 the late change's
-level stopped on a fault of the global router, and its rebuild with the
-workaround (commit 376588f) had not ended when this was written. Section
-*1.2 GHz grade* below gives its state.
+with setup +5.1 ps at SS and hold +4.7 ps at FF.
+
+Release 1.1 is the commit that records run R15 (record *R15,
+release 1.1: three levels in one build folder*), which carries the grade
+beside release 1.0's two levels. R15 built the three levels in one build
+folder of a clean checkout, on commits 61c4765 and 376588f, whose flow
+inputs equal release 1.1's: the closed level's stages from R14 (built from
+an empty folder, with equal content stamps), the grade from nothing, and
+the late change's ECO with the netlist stage's fix of commit bca20be.
+**All three levels give SIGNOFF PASS** on it, with `--record` and with
+`signoff run --release` (29 checks on `manaus_sf`, 30 on `manaus_sf_eco`
+and 30 on `manaus_sf_1g2`), the locked limits and the recorded figures
+compared, and the project's scan shift, reset, clock and Vt checks pass on
+all three databases. The grade repeated G5's route and GDS. The ECO gives
+setup +20.3 ps at SS and hold +8.6 ps at FF. The ECO stopped once, on a
+fault of the global router that commit 376588f works round, so the run
+took two makes and not one. Section *1.2 GHz grade* below gives the
+grade's figures.
 
 ## Targets and results
 
@@ -178,6 +189,16 @@ The scan shift simulation passes all 16 chains of the ECO database (7,130
 flops), and so do the reset, clock and Vt checks. The ECO's picture, with
 its cells in red, is in the run's record.
 
+Release 1.1's ECO (run R15, with the netlist stage's name order of commit
+bca20be) took the same netlist, placement and repair figures. Its sizing
+round sized 14 cells, swapped the threshold voltage of 149 and the inputs
+of 13, and moved 7; the buffering round kept 21 of 34 buffers; the
+post-route repair swapped 2 flops to RVT for hold and the SLVT round 37
+cells. Sign-off counts 599 cells added, 194 removed, 201 closed cells
+resized and 20 moved, and 3,126 nets routed again; setup is met by
+20.3 ps at SS and hold by 8.6 ps at FF. Its picture is in record *R15,
+release 1.1: three levels in one build folder*.
+
 ## 1.2 GHz grade
 
 The grade (plan, section 13; interface, section 12) keeps release 1.0's
@@ -239,13 +260,13 @@ the locked limits and the recorded figures compared), as it does on G5's
 from a checkout of 61c4765. The grade's hand-off set (`build/handoff_1g2`)
 was written by R15.
 
-Release 1.1 is not made yet. In R15 the late change's level stopped in
-its sizing round's route on a fault of the global router (GRT-0228: an
-edge's usage counter taken below zero). Commit 376588f routes again in a
-seeded net order on that fault only, and the ECO's stages from its first
-route on were running again when this was written. The release 1.1 commit
-will be the one on which all three levels give SIGNOFF PASS from one build
-folder.
+Release 1.1 is the commit that records R15. In R15 the late change's level
+stopped in its sizing round's route on a fault of the global router
+(GRT-0228: an edge's usage counter taken below zero). Commit 376588f
+routes again in a seeded net order on that fault only, and a second make
+(`make signoff-eco SIGNOFF_ARGS=--record JOBS=8`) ran the ECO again from
+its first route, which gave the same database byte for byte, to SIGNOFF
+PASS with exit status 0. The ECO's figures are in the record.
 
 Wall times of each level, at the thread counts that its stages pin, on
 this machine (15 cores, 47 GB):
@@ -258,16 +279,20 @@ this machine (15 cores, 47 GB):
 | manaus_sf | sign-off, hand-off and checks alone | 8 (`JOBS`) | 22 min | R15 |
 | manaus_sf_eco | patched synthesis, netlist stage, placement, repair | 12 | 3 min | R15 |
 | manaus_sf_eco | first route (hazard scan, global and detailed route) | 12 | 1 h 2 min | R15 |
-| manaus_sf_eco | from the netlist stage to sign-off | 12, `JOBS` 8 | 3 h 30 min | R12 |
+| manaus_sf_eco | sizing round and its route | 12 | 51 min | R15 |
+| manaus_sf_eco | buffering round and its route | 12 | 45 min | R15 |
+| manaus_sf_eco | post-route repair, SLVT round, GDS, views | 12 | 5 min | R15 |
+| manaus_sf_eco | sign-off, hand-off and checks | 8 (`JOBS`) | 17 min | R15 |
 | manaus_sf_1g2 | synthesis to global route | 7 | 22 min | R15 |
 | manaus_sf_1g2 | detailed route | 14 | 54 min | R15 |
 | manaus_sf_1g2 | repair, GDS, views, sign-off, hand-off, checks | 7, `JOBS` 8 | 21 min | R15 |
 
 Each detailed route takes 21 to 25 GB, so no two run side by side, and a
-whole `make signoff` from an empty folder takes about 7 hours 15 minutes
-(the sum of the rows of R14, R12 and R15 for the three levels): the closed
-level, then the ECO, then the grade's route, with the grade's stages to
-global routing beside the others.
+whole `make signoff` from an empty folder takes about 6 hours 45 minutes
+(the sum of the rows of R14 for the closed level and of R15 for the
+others): the closed level, then the ECO, then the grade's route, with the
+grade's stages to global routing beside the others. That is more than a
+session on this machine; a make that is stopped resumes from the stamps.
 
 ![Layout of run G5, the 1.2 GHz grade: cells, macros, the keep-out and the wires on M2 to M7](runs/g5_final.png)
 
@@ -295,9 +320,11 @@ global routing beside the others.
   database (steps 1 and 2 of record *R15, release 1.1: three levels in one
   build folder*), and its first route gave the same database byte for
   byte. Its sizing round's route stopped on a fault of the global router
-  (GRT-0228) that the route script now works round (commit 376588f). The
-  fixed ECO had not reached sign-off when this was written, so its
-  figures are not known.
+  (GRT-0228) that the route script now works round (commit 376588f), and
+  the rebuilt ECO gives SIGNOFF PASS with setup +20.3 ps at SS and hold
+  +8.6 ps at FF (R12: +15.4 and +8.7 ps). No single `make` has yet gone
+  from an empty build folder through all three levels to exit status 0:
+  R15 took the closed stages from R14 and a second make for the ECO.
 - The ECO's estimates on the routed database missed the routed result by
   31 ps (the sizing round, R11d) and 10 ps (the buffering round, R11e),
   and by 44 ps and 6.8 ps in R12's two rounds (+18.6 ps estimated,
@@ -307,7 +334,10 @@ global routing beside the others.
   and 28 ps from the new routes of the nets at the sized and swapped cells,
   which the second global route put on lower layers. Timing the listed
   nets from that global route gives -19.8 ps. No ECO script was changed
-  for it, and the buffering round's miss was not split. The SLVT round
+  for it, and the buffering round's miss was not split. In R15 the sizing
+  round missed by 48.6 ps again (+19.5 ps estimated, -29.1 ps routed) and
+  the buffering round's estimate (-4.7 ps) was within 0.8 ps of its route;
+  the post-route repair and the SLVT round closed the level. The SLVT round
   keeps every wire, so its estimate is the extraction's.
 - The ECO route stopped on DRT-1231 at `u_issue.tag_e4[27]$_DFF_P_/SE`,
   a pin that the ECO does not touch, in the third iteration of the first
@@ -328,8 +358,8 @@ global routing beside the others.
   (the same four nets listed) converged in its first attempt (5,533;
   1,833; 1,671; 125; 22; 9; 3; 3; 0 markers, against R12's 5,570 to 0
   without the scan) in 58 minutes of detailed routing at 12 threads, and
-  the sizing round's scan listed one net (`net4509`). The scan's effect on
-  timing is not known until the ECO is signed off. The scan step adds its
+  the sizing round's scan listed one net (`net4509`), and R15's ECO gives
+  SIGNOFF PASS. The scan step adds its
   own pin access to each route (about 3 minutes at 12 threads, estimated
   from R12's route logs). Release 1.0 (commit 60a138a) and run R12 route
   without the scan.
