@@ -10,7 +10,8 @@ Run R15 builds and signs off the three levels of release 1.1 in one build
 folder of a clean checkout: manaus_sf and the late change's ECO
 (manaus_sf_eco) of release 1.0, and the 1.2 GHz grade (manaus_sf_1g2). It
 was made in these steps, in a clone beside the project's locked limits, so
-that sign-off's ``lock`` check compares them:
+that sign-off's ``lock`` check compares them. Release 1.1 is commit
+c58d2a0, which records the run; its flow inputs equal those of 376588f.
 
 =========== ========== =======================================================
 Step        Commit     What ran
@@ -87,6 +88,20 @@ R15's (step 3):
 
    SIGNOFF PASS manaus_sf_1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release, G5)
    SIGNOFF PASS manaus_sf_1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release, R15)
+
+Sign-off's other draws on R15's grade (``--only drc,mutants --seed 2``
+and ``--seed 3``) passed both checks. The deck found no marker outside
+the rules that stock blocks break in either draw. Mutants were 30 of 30
+at seed 2 and 28 of 30 at seed 3, with control 100% in both:
+
+.. code-block:: text
+
+   survivor 0 (all): build/eco/rtl/sf_secded_dec.sv:51: gen_way[1].u_way.u_decode.syndrome[5] stuck at 1 in 'syndrome == HColumns[8 * column +: 8]', in the logic of gen_way[1].u_way.u_decode.data_error
+   survivor 7 (all): build/eco/rtl/sf_issue.sv:283: u_issue.head_go stuck at 1 in 'head_go & head_allocate', in the logic of u_issue.tree_read
+
+The second is the closed design's known survivor at seed 3. The first is
+new to this draw and was not analysed. The bench is locked for the grade,
+so no case was added for it.
 
 3 Late change (ECO)
 ===================
@@ -260,3 +275,7 @@ Sign-off itself ran at ``-j 8``.
   ps estimated, -29.1 ps routed) and the buffering round's by 0.8 ps
   (-4.7 ps estimated, -3.9 ps routed). The post-route repair and the SLVT
   round closed the level; no estimate was changed (record E5).
+- The grade's mutant draw at seed 3 leaves a survivor in the SECDED
+  decoder of way 1 (``sf_secded_dec.sv`` line 51, ``syndrome[5]`` stuck at
+  1 in a column compare), not analysed, and without a new case since the
+  bench is locked for the grade.

@@ -41,7 +41,7 @@ A second part, the 1.2 GHz speed grade `manaus_sf_1g2`, implements release
 at 0.833 ns, in the same outline and pins. Its run G5 gives SIGNOFF PASS,
 with setup +5.1 ps at SS and hold +4.7 ps at FF.
 
-Release 1.1 is the commit that records run R15 (record *R15,
+Release 1.1 is commit c58d2a0, the commit that records run R15 (record *R15,
 release 1.1: three levels in one build folder*), which carries the grade
 beside release 1.0's two levels. R15 built the three levels in one build
 folder of a clean checkout, on commits 61c4765 and 376588f, whose flow
@@ -242,7 +242,7 @@ named.
 | SLVT share | at most 25% of cells | 869 of 43,755 (1.99%) | run G5, `scripts/vt_share.py` |
 | Static IR drop | at most 2% per rail, 2.82 and 1.69 mW macros | VDD 1.65%, VSS 1.72% | run G5, sign-off |
 | Outline, pins, pin order | manaus_sf's | 0 changes against R14's closed database | run G5, sign-off frozen |
-| DRC and LVS | no error beyond a stock block's | no router or deck marker; LVS clean | run G5, sign-off |
+| DRC and LVS | no error beyond a stock block's | no router or deck marker (sign-off's draw, and seeds 2 and 3 in R15); LVS clean | run G5, sign-off; R15 |
 | Function | bench unchanged, mutants and coverage as release 1.0 | bench and gate simulation pass; lines and branches 100%; mutants 100%, control 100% | run G5, sign-off |
 | Size | about 48,000 cells | 32,304 synthesized, 43,755 placed, 6,440 um2 (56.3%); power 122.5 mW at TT | run G5, sign-off |
 
@@ -260,7 +260,7 @@ the locked limits and the recorded figures compared), as it does on G5's
 from a checkout of 61c4765. The grade's hand-off set (`build/handoff_1g2`)
 was written by R15.
 
-Release 1.1 is the commit that records R15. In R15 the late change's level
+Release 1.1 is commit c58d2a0, which records R15. In R15 the late change's level
 stopped in its sizing round's route on a fault of the global router
 (GRT-0228: an edge's usage counter taken below zero). Commit 376588f
 routes again in a seeded net order on that fault only, and a second make
@@ -391,6 +391,13 @@ session on this machine; a make that is stopped resumes from the stamps.
   states the outcome of an error counted in the clear's cycle (taken as a
   first error, as the RTL does), and the case accepts only that outcome or
   the error counted before the clear.
+- Sign-off's draw at seed 3 on release 1.1's grade (R15) leaves two
+  mutants of 30 alive (control 100%; seed 2: 30 of 30, and no deck marker
+  at either seed): the closed design's known `head_go` survivor above,
+  and `rtl/sf_secded_dec.sv` line 51 of the late change's RTL,
+  `syndrome[5]` stuck at 1 in the column compare of way 1's decoder
+  (`data_error`). The second was not analysed and has no case yet: the
+  bench is locked for the grade's job.
 - In the model that sign-off's mutant check simulates, `rst_n` falling in
   the low phase of `clk` did not clear the reset synchronizer's second
   stage at once, so the case `transfers_across_core_reset` drops `rst_n` a
