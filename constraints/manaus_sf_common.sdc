@@ -1,8 +1,7 @@
 # ==============================================================================
 #  manaus_sf_common.sdc -- environment and resets for every mode
 # ==============================================================================
-#  Units are ps and fF, as the ASAP7 libraries give them. Paths count from the
-#  project root, where the flow and sign-off both run.
+#  Units are ps and fF, as the ASAP7 libraries give them.
 
 # ------------------------------------------------------------------------------
 #  Derates

@@ -51,7 +51,9 @@ module manaus_sf #(
 
   // Resets
   logic              core_rst_n;
+  logic              core_rst_ahead_n;
   logic              axi_core_rst_n;
+  logic              axi_rst_async_n;
   logic              core_in_reset;
 
   // Queue head
@@ -186,14 +188,18 @@ module manaus_sf #(
   // ------------------------------------------------------------------------
   sf_reset_sync u_rst_sync_core (
     .clk       (clk),
-    .arst_n    (rst_n),
-    .rst_n_out (core_rst_n)
+    .arst_n      (rst_n),
+    .rst_n_out   (core_rst_n),
+    .rst_n_ahead (core_rst_ahead_n),
+    .rst_n_async ()
   );
 
   sf_reset_sync u_rst_sync_axi (
     .clk       (axi_clk),
-    .arst_n    (axi_rst_n),
-    .rst_n_out (axi_core_rst_n)
+    .arst_n      (axi_rst_n),
+    .rst_n_out   (axi_core_rst_n),
+    .rst_n_ahead (),
+    .rst_n_async (axi_rst_async_n)
   );
 
   always_ff @(posedge clk) begin
@@ -481,7 +487,9 @@ module manaus_sf #(
   sf_axi_slave u_axi (
     .axi_clk          (axi_clk),
     .rst_n            (axi_core_rst_n),
+    .rst_async_n      (axi_rst_async_n),
     .core_in_reset    (core_in_reset),
+    .core_rst_ahead_n (core_rst_ahead_n),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
     .s_axi_awaddr     (s_axi_awaddr),

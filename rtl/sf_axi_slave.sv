@@ -5,7 +5,9 @@
 module sf_axi_slave (
   input  logic        axi_clk,
   input  logic        rst_n,
+  input  logic        rst_async_n,
   input  logic        core_in_reset,
+  input  logic        core_rst_ahead_n,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -67,6 +69,9 @@ module sf_axi_slave (
   logic        refuse;
   logic        response_done;
   logic        respond_write;
+  logic        core_reset_seen;
+  logic        bvalid;
+  logic        rvalid;
 
   // --------------------------------------------------------------------------
   // Address and data channels
@@ -102,7 +107,7 @@ module sf_axi_slave (
   assign start         = (state == IDLE) & (start_write | read_held) & ~reg_acknowledge;
   assign finish        = (state == REQUEST) & reg_acknowledge & ~core_in_reset;
   assign refuse        = core_in_reset & (start | (state == REQUEST));
-  assign response_done = (s_axi_bvalid & s_axi_bready) | (s_axi_rvalid & s_axi_rready);
+  assign response_done = (bvalid & s_axi_bready) | (rvalid & s_axi_rready);
   assign respond_write = start ? start_write : reg_write;
 
   // Next state
@@ -132,6 +137,11 @@ module sf_axi_slave (
     end
   end
 
+  // Readies see the core reset one clk edge before the core domain takes
+  // it. The registered core_in_reset alone arrives after the next axi_clk
+  // edge has already sampled a ready of 1.
+  assign core_reset_seen = core_in_reset | ~core_rst_ahead_n;
+
   // State, ready and valid registers
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
@@ -145,8 +155,8 @@ module sf_axi_slave (
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
       s_axi_arready <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
-      s_axi_rvalid  <= 1'b0;
+      bvalid        <= 1'b0;
+      rvalid        <= 1'b0;
     end else begin
       state       <= state_next;
       write_held  <= write_held_next;
@@ -161,16 +171,16 @@ module sf_axi_slave (
       end else if (refuse) begin
         response <= RespSlverr;
       end
-      s_axi_awready <= (state_next == IDLE) & ~core_in_reset & ~write_held_next;
-      s_axi_wready  <= (state_next == IDLE) & ~core_in_reset & ~data_held_next;
-      s_axi_arready <= (state_next == IDLE) & ~core_in_reset & ~read_held_next;
+      s_axi_awready <= (state_next == IDLE) & ~core_reset_seen & ~write_held_next;
+      s_axi_wready  <= (state_next == IDLE) & ~core_reset_seen & ~data_held_next;
+      s_axi_arready <= (state_next == IDLE) & ~core_reset_seen & ~read_held_next;
       if (finish | refuse) begin
-        s_axi_bvalid <= respond_write;
-        s_axi_rvalid <= ~respond_write;
+        bvalid <= respond_write;
+        rvalid <= ~respond_write;
       end
       if (response_done) begin
-        s_axi_bvalid <= 1'b0;
-        s_axi_rvalid <= 1'b0;
+        bvalid <= 1'b0;
+        rvalid <= 1'b0;
       end
     end
   end
@@ -189,6 +199,11 @@ module sf_axi_slave (
   // --------------------------------------------------------------------------
 
   assign reg_address = reg_write ? write_address : read_address;
+
+  // AXI4-Lite drives BVALID and RVALID low from the fall of ARESETn, three
+  // axi_clk edges before the domain's own reset, so only the ports are gated.
+  assign s_axi_bvalid = bvalid & rst_async_n;
+  assign s_axi_rvalid = rvalid & rst_async_n;
   assign s_axi_bresp = response;
   assign s_axi_rresp = response;
 

@@ -5,7 +5,9 @@
 module sf_reset_sync (
   input  logic clk,
   input  logic arst_n,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_ahead,
+  output logic rst_n_async
 );
 
   logic sync_stage1;
@@ -33,6 +35,12 @@ module sf_reset_sync (
     sync_stage4 <= sync_stage3;
   end
 
-  assign rst_n_out = sync_stage4;
+  // Early views
+  // rst_n_ahead falls one clock edge before rst_n_out and rises one edge
+  // before it. rst_n_async falls with arst_n itself, so it may only gate
+  // outputs whose reset value must hold from the fall of the pin.
+  assign rst_n_out   = sync_stage4;
+  assign rst_n_ahead = sync_stage3;
+  assign rst_n_async = sync_stage1;
 
 endmodule
