@@ -10,6 +10,9 @@ export DESIGN_NICKNAME = manaus_sf
 export PLATFORM        = asap7
 export NUM_CORES       = 8
 
+# The detailed route runs alone and takes fourteen threads.
+ROUTE_CORES            = 14
+
 # ------------------------------------------------------------------------------
 #  Sources and constraints
 # ------------------------------------------------------------------------------
