@@ -619,7 +619,12 @@ RVALID.
 Each reset is asserted asynchronously and released synchronously, through a
 two-flop synchronizer followed by two plain flops. All logic except the
 synchronizers uses that last output synchronously, so assertion too takes
-effect on a clock edge, in the same cycle for every flop of the domain.
+effect on a clock edge, in the same cycle for every flop of the domain. Two
+uses of earlier stages are the exceptions. The AXI slave's ready registers
+also see the core synchronizer's first plain flop, which falls one ``clk``
+edge before the domain's reset, and ``s_axi_bvalid`` and ``s_axi_rvalid``
+are gated at the ports by the AXI synchronizer's first stage, which falls
+with ``axi_rst_n`` itself.
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``axi_rst_n``
 for at least 8 ``axi_clk`` cycles, with both clocks running. Both may be
@@ -639,11 +644,18 @@ rst_n alone     The core domain returns to its reset state. Queued and
                 rest. The mesh stop is reset by the same ``rst_n``, so no
                 credit or completion from before the reset arrives after it.
                 The AXI slave accepts no new transfer while the core domain is
-                in reset; a transfer already accepted is answered SLVERR.
-axi_rst_n alone The AXI slave returns to idle with every valid and ready
-                output 0, and a transfer in progress is dropped. A register
-                write is done in full or not at all. The core domain and its
-                registers are not disturbed.
+                in reset. ``s_axi_awready``, ``s_axi_wready`` and
+                ``s_axi_arready`` are 0 at every ``axi_clk`` edge after the
+                third ``clk`` edge, until the domain leaves its reset, so a
+                transfer presented then waits and is carried out afterwards.
+                A transfer accepted before is answered SLVERR.
+axi_rst_n alone The reset reaches the AXI domain on the third ``axi_clk``
+                edge after ``axi_rst_n`` falls. ``s_axi_bvalid`` and
+                ``s_axi_rvalid`` are 0 from the fall itself, and every other
+                valid and ready output is 0 from the domain's reset on. The
+                slave returns to idle and a transfer in progress is dropped.
+                A register write is done in full or not at all. The core
+                domain and its registers are not disturbed.
 =============== ============================================================
 
 After ``rst_n`` is released, an initialization writes the invalid codeword

@@ -1,6 +1,6 @@
 --- a/rtl/manaus_sf.sv
 +++ b/rtl/manaus_sf.sv
-@@ -147,6 +147,8 @@
+@@ -149,6 +149,8 @@
    logic [15:0]       uncorrectable_count;
    logic [15:0]       alloc_fail_count;
    logic [255:0]      poison;
@@ -9,7 +9,7 @@
  
    // Tracker
    logic              reserve_one;
-@@ -168,6 +170,8 @@
+@@ -170,6 +172,8 @@
    logic              reg_acknowledge;
    logic [31:0]       reg_read_data;
    logic [1:0]        reg_response;
@@ -18,7 +18,7 @@
    logic [7:0]        threshold;
    logic [23:0]       drain_interval;
    logic              drain_restart;
-@@ -291,6 +295,12 @@
+@@ -297,6 +301,12 @@
      assign walk_entry_e3[w] = (way_result_e3[w][2:1] != 2'd0) & ~way_result_e3[w][20];
    end
  
@@ -31,7 +31,7 @@
    for (genvar w = 0; w < 16; w++) begin : gen_way
      sf_tag_way u_way (
        .clk            (clk),
-@@ -414,6 +424,8 @@
+@@ -420,6 +430,8 @@
      .poison_set_e4          (poison_set_e4),
      .alloc_failed_e4        (alloc_failed_e4),
      .scrub_e4               (scrub_e4),
@@ -40,7 +40,7 @@
      .scrub_request          (scrub_request),
      .scrub_set              (scrub_set),
      .scrub_way              (scrub_way),
-@@ -521,7 +533,7 @@
+@@ -529,7 +541,7 @@
      .reg_write_data      (reg_write_data),
      .reg_write_strobe    (reg_write_strobe),
      .reg_acknowledge     (reg_acknowledge),
@@ -49,7 +49,7 @@
      .reg_response        (reg_response),
      .init_done           (init_done),
      .walk_pointer        (walk_pointer),
-@@ -539,6 +551,9 @@
+@@ -547,6 +559,9 @@
      .free_credits        (free_credits),
      .free_entries        (free_entries),
      .poison              (poison),
@@ -59,7 +59,7 @@
      .threshold           (threshold),
      .drain_interval      (drain_interval),
      .drain_restart       (drain_restart),
-@@ -550,6 +565,8 @@
+@@ -558,6 +573,8 @@
      .poison_clear_mask   (poison_clear_mask)
    );
  
