@@ -74,7 +74,12 @@ and the GDS holds an empty cell of that name where the macro is placed.
 The scan chain order (``scan_chains.txt``) stays beside the flow's
 database. The two mode SDCs take their port delays from the mean clock
 arrival that the sign-off tool's SDC procedures give, so they are read
-where that tool is installed.
+where that tool is installed. Each mode SDC reads the environment file from
+its own folder, so the three files load side by side in the hand-off set,
+and the hand-off targets read each mode SDC there, from an empty working
+folder, against the set's netlist. The abstract obstructs M1 to M7 over the
+whole core except the monitor's box (section 8), and the hand-off targets
+check the written LEF for any obstruction inside the box.
 
 1.2 Source of the views
 -----------------------
@@ -211,7 +216,10 @@ Scan, shift mode only  ``scan_*``                     south both    2,000 ps 2,0
 
 In functional sign-off ``scan_en`` is held at 0 and the scan inputs and
 outputs carry no timed path. The resets are bound by a maximum delay of
-500 ps from their pins to the synchronizers (section 5). Run R9b met every
+500 ps from their pins to the synchronizers (section 5). The path from
+``axi_rst_n`` through the AXI synchronizer's first stage to ``s_axi_bvalid``
+and ``s_axi_rvalid`` has the same 500 ps inside the block, written as a
+maximum delay that adds the ports' output delay. Run R9b met every
 budget at every corner, in a block whose worst setup slack was +9.4 ps at
 SS.
 
@@ -232,7 +240,8 @@ Reset         Domain    Minimum length              Synchronizer
 
 Both clocks must run while either reset is low. The resets can be asserted
 alone or together, in any order and at any phase. ``rst_n`` reaches the
-core domain on the third ``clk`` edge after it falls. After ``rst_n`` is
+core domain on the third ``clk`` edge after it falls, and ``axi_rst_n``
+the AXI domain on the third ``axi_clk`` edge. After ``rst_n`` is
 released, an initialization writes the invalid codeword into all 256 sets
 of every way and zero into the replacement store. ``req_ready`` stays 0
 until it ends, at most 260 cycles after the release, and STATUS bit 0 is
@@ -249,12 +258,15 @@ Reset alone       Effect
                   tracker is emptied, the credit count returns to 8 and
                   every way is in service. ``req_ready``, ``resp_valid``
                   and ``binv_valid`` are 0 from the third edge on. The AXI
-                  slave takes no new transfer while the core is in reset
-                  and answers one already accepted with SLVERR.
-``axi_rst_n``     The AXI slave returns to idle with its valid and ready
-                  outputs at 0 and drops a transfer in progress. A register
-                  write is done in full or not at all, and the core domain
-                  is not disturbed.
+                  slave's readies are 0 at every ``axi_clk`` edge after
+                  the third edge, until the core leaves its reset, and a
+                  transfer already accepted is answered SLVERR.
+``axi_rst_n``     ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 from the
+                  fall of ``axi_rst_n``, and the AXI slave takes its reset
+                  on the third ``axi_clk`` edge. It returns to idle with
+                  its valid and ready outputs at 0 and drops a transfer in
+                  progress. A register write is done in full or not at
+                  all, and the core domain is not disturbed.
 ================= ==========================================================
 
 The mesh stop must be reset by the same ``rst_n``, so that no credit or
@@ -355,6 +367,7 @@ M1 to M3            obstruction widened on the west and east to the next
                     M3 track, x 130.329 to 155.385 um
 M8                  no shape of the block
 M9                  the block's VDD and VSS straps cross it
+Abstract            no obstruction inside the box on M1 to M7
 =================== ========================================================
 
 The monitor can use M1 to M7 inside the box. The block has no pin or wire
