@@ -14,6 +14,7 @@ module sf_reset_sync (
   logic sync_stage2;
   logic sync_stage3;
   logic sync_stage4;
+  logic hold_stage;
 
   // Synchronizer, cleared asynchronously
   always_ff @(posedge clk or negedge arst_n) begin
@@ -23,6 +24,18 @@ module sf_reset_sync (
     end else begin
       sync_stage1 <= 1'b1;
       sync_stage2 <= sync_stage1;
+    end
+  end
+
+  // Output hold, cleared with the pin
+  // A flop beside the synchronizer, so that the synchronizer's stages feed
+  // nothing but the next stage. It rises on the first edge after release,
+  // while the domain is still in reset.
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      hold_stage <= 1'b0;
+    end else begin
+      hold_stage <= 1'b1;
     end
   end
 
@@ -41,6 +54,6 @@ module sf_reset_sync (
   // outputs whose reset value must hold from the fall of the pin.
   assign rst_n_out   = sync_stage4;
   assign rst_n_ahead = sync_stage3;
-  assign rst_n_async = sync_stage1;
+  assign rst_n_async = hold_stage;
 
 endmodule
