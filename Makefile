@@ -10,7 +10,7 @@ JOBS    ?= 8
 
 .PHONY: all test test-model test-function test-place test-check-fails test-early test-sim picture \
         signoff signoff-record handoff project-checks picture-final picture-eco \
-        check-fails-keepout check-fails-spares check-fails-region
+        check-fails-keepout check-fails-spares check-fails-region check-fails-abstract
 
 all: test
 
@@ -42,8 +42,10 @@ test-place: place check-floorplan
 
 # The floorplan check must fail on copies of the placed DEF: one whose
 # monitor keep-out lacks its M5 obstruction, one without its spare cells,
-# and one whose late change region holds every cell twice.
-test-check-fails: check-fails-keepout check-fails-spares check-fails-region
+# and one whose late change region holds every cell twice. The hand-off
+# abstract's check must fail on an abstract that still obstructs the
+# keep-out on M7.
+test-check-fails: check-fails-keepout check-fails-spares check-fails-region check-fails-abstract
 
 check-fails-keepout: place
 	sed 's/- LAYER M5 RECT/- LAYER M8 RECT/' $(PLACED_DEF) > build/bad_keepout.def
@@ -66,6 +68,9 @@ check-fails-region: place
 	        name = $$2; for (copy = 1; copy <= 5; copy++) { $$2 = name "_copy" copy; print } }' \
 	    $(PLACED_DEF) > build/bad_region.def
 	$(call expect_failure,$(FLOORPLAN_CHECK) --def build/bad_region.def)
+
+check-fails-abstract:
+	$(call expect_failure,$(ABSTRACT_CHECK) --lef tests/cases/abstract_keepout_m7.lef)
 
 test-early: place
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $(PLACED_ODB) --out build/signoff/ci_early

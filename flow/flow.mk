@@ -232,6 +232,22 @@ FORCE:
 HANDOFF         = build/handoff
 HANDOFF_CORNERS = SS TT FF
 
+# ORFS writes the abstract with -bloat_occupied_layers, which obstructs the
+# whole core on M1 to M7 and so the monitor keep-out too. The hand-off
+# abstract has the box cut out of those layers, and the keep-out check
+# must fail on ORFS's abstract and pass on the cut one.
+ABSTRACT_KEEPOUT = $(PYTHON) scripts/abstract_keepout.py
+ABSTRACT_CHECK   = $(PYTHON) scripts/check_abstract.py
+
+# Each mode SDC is read from the hand-off folder against the hand-off
+# netlist, from an empty working folder, as the integrating level would
+# read it. A copy of the func SDC that sources the common file by its
+# project path must fail there. The slow corner's libraries of all three
+# threshold voltages link the netlist of every level.
+HANDOFF_LIBERTY   = $(foreach vt,LVT RVT SLVT,$(wildcard $(MACRO_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+                    $(MACRO_DIR)/lib/NLDM/fakeram_256x64.lib $(MACRO_DIR)/lib/NLDM/fakeregfile_64x64.lib
+HANDOFF_SDC_CHECK = HANDOFF_LIBERTY="$(HANDOFF_LIBERTY)" sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl
+
 define handoff_views
 	rm -f $(1)/6_views.odb $(1)/6_views.sdc $(1)/6_views.spef
 	ln -s 6_final.odb $(1)/6_views.odb
@@ -242,16 +258,26 @@ define handoff_views
 	    $(2) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
 	done
 	rm -f $(1)/6_views.odb $(1)/6_views.sdc $(1)/6_views.spef
+	$(call expect_failure,$(ABSTRACT_CHECK) --lef $(1)/manaus_sf.lef)
 	rm -rf $(3)
 	mkdir -p $(3)
 	cp $(1)/6_final.gds  $(3)/manaus_sf.gds
 	cp $(1)/6_final.v    $(3)/manaus_sf.v
 	cp $(1)/6_final.sdc  $(3)/manaus_sf_flow.sdc
-	cp $(1)/manaus_sf.lef $(3)/manaus_sf.lef
+	$(ABSTRACT_KEEPOUT) --lef $(1)/manaus_sf.lef --out $(3)/manaus_sf.lef
+	$(ABSTRACT_CHECK) --lef $(3)/manaus_sf.lef
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp $(1)/manaus_sf_$$corner.lib $(3)/ || exit 1; \
 	done
 	cp $(if $(4),$(4),$(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC)) $(3)/
+	mkdir -p $(CHECKS_BUILD)/$@
+	cp $(3)/manaus_sf_common.sdc $(CHECKS_BUILD)/$@/
+	sed 's|^source \[file join .* manaus_sf_common.sdc\]$$|source constraints/manaus_sf_common.sdc|' \
+	    $(3)/*_func.sdc > $(CHECKS_BUILD)/$@/project_path_func.sdc
+	$(call expect_failure,HANDOFF_NETLIST=$(3)/manaus_sf.v HANDOFF_SDC=$(CHECKS_BUILD)/$@/project_path_func.sdc $(HANDOFF_SDC_CHECK))
+	for sdc in $(3)/*_func.sdc $(3)/*_shift.sdc; do \
+	    HANDOFF_NETLIST=$(3)/manaus_sf.v HANDOFF_SDC=$$sdc $(HANDOFF_SDC_CHECK) || exit 1; \
+	done
 endef
 
 define handoff_signoff
