@@ -14,7 +14,6 @@ module sf_reset_sync (
   logic sync_stage2;
   logic sync_stage3;
   logic sync_stage4;
-  logic hold_stage;
 
   // Synchronizer, cleared asynchronously
   always_ff @(posedge clk or negedge arst_n) begin
@@ -24,18 +23,6 @@ module sf_reset_sync (
     end else begin
       sync_stage1 <= 1'b1;
       sync_stage2 <= sync_stage1;
-    end
-  end
-
-  // Output hold, cleared with the pin
-  // A flop beside the synchronizer, so that the synchronizer's stages feed
-  // nothing but the next stage. It rises on the first edge after release,
-  // while the domain is still in reset.
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      hold_stage <= 1'b0;
-    end else begin
-      hold_stage <= 1'b1;
     end
   end
 
@@ -50,10 +37,11 @@ module sf_reset_sync (
 
   // Early views
   // rst_n_ahead falls one clock edge before rst_n_out and rises one edge
-  // before it. rst_n_async falls with arst_n itself, so it may only gate
-  // outputs whose reset value must hold from the fall of the pin.
+  // before it. rst_n_async falls with arst_n itself and may only gate
+  // outputs whose reset value must hold from the fall of the pin. It is the
+  // synchronizer's last stage, so the first feeds nothing but the second.
   assign rst_n_out   = sync_stage4;
   assign rst_n_ahead = sync_stage3;
-  assign rst_n_async = hold_stage;
+  assign rst_n_async = sync_stage2;
 
 endmodule
