@@ -34,7 +34,7 @@ set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # The synchronizers retime the release, so removal is not checked there.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
-# A flop that axi_rst_n clears asynchronously gates BVALID and RVALID at
-# the ports (mode files). OpenSTA times no path through a clear or preset
+# The AXI synchronizer's second stage also gates BVALID and RVALID at the
+# ports (mode files). OpenSTA times no path through a clear or preset
 # arc unless this is set.
 set ::sta_preset_clear_arcs_enabled 1

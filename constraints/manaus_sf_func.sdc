@@ -75,10 +75,10 @@ set_input_delay  {*}$axi_outside -min 0   $axi_in
 set_output_delay {*}$axi_outside -max 900 $axi_out
 set_output_delay {*}$axi_outside -min 0   $axi_out
 
-# BVALID and RVALID fall with axi_rst_n itself, through a flop that the pin
-# clears beside the AXI reset synchronizer (AXI4-Lite holds both low during
-# reset). The bound counts the ports' output delay, so it leaves the path
-# 500 ps inside the block, as the common file gives the reset wires.
+# BVALID and RVALID fall with axi_rst_n itself, through the AXI reset
+# synchronizer's second stage (AXI4-Lite holds both low during reset). The
+# bound counts the ports' output delay, so it leaves the path 500 ps inside
+# the block, as the common file gives the reset wires.
 set_max_delay [expr {500 + 900}] -ignore_clock_latency -from [get_ports axi_rst_n] \
     -to [get_ports {s_axi_bvalid s_axi_rvalid}]
 

@@ -217,8 +217,8 @@ Scan, shift mode only  ``scan_*``                     south both    2,000 ps 2,0
 In functional sign-off ``scan_en`` is held at 0 and the scan inputs and
 outputs carry no timed path. The resets are bound by a maximum delay of
 500 ps from their pins to the synchronizers (section 5). The path from
-``axi_rst_n`` through the flop that gates ``s_axi_bvalid`` and
-``s_axi_rvalid`` to those ports has the same 500 ps inside the block,
+``axi_rst_n`` through the AXI synchronizer's second stage to
+``s_axi_bvalid`` and ``s_axi_rvalid`` has the same 500 ps inside the block,
 written as a maximum delay that adds the ports' output delay. OpenSTA
 times a path through an asynchronous clear only with
 ``sta_preset_clear_arcs_enabled`` set, which the environment file does, and

@@ -623,7 +623,7 @@ effect on a clock edge, in the same cycle for every flop of the domain. Two
 uses of earlier stages are the exceptions. The AXI slave's ready registers
 also see the core synchronizer's first plain flop, which falls one ``clk``
 edge before the domain's reset, and ``s_axi_bvalid`` and ``s_axi_rvalid``
-are gated at the ports by a flop beside the AXI synchronizer, which
+are gated at the ports by the AXI synchronizer's second stage, which
 ``axi_rst_n`` clears asynchronously, so they fall with the pin itself.
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``axi_rst_n``

@@ -348,9 +348,9 @@ flop uses that output synchronously, because no ASAP7 scan flop has an
 asynchronous reset, and so that assertion reaches all flops of a domain on
 one edge. The AXI slave's readies also see the core synchronizer's first
 plain flop, so that no transfer is taken after the core domain's reset,
-and its two response valids are gated at the ports by a flop beside
-the AXI synchronizer that ``axi_rst_n`` clears asynchronously, so that they
-are low from the fall of ``axi_rst_n`` (*Manaus-SF interface*, section 8). The modes are ``func`` (``scan_en`` = 0) and ``shift``
+and its two response valids are gated at the ports by the AXI
+synchronizer's second stage, which ``axi_rst_n`` clears asynchronously, so
+that they are low from the fall of ``axi_rst_n`` (*Manaus-SF interface*, section 8). The modes are ``func`` (``scan_en`` = 0) and ``shift``
 (``scan_en`` = 1, 10 ns on both clock pins).
 
 9 Power
