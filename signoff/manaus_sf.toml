@@ -72,16 +72,18 @@ reason = "reserved back-invalidate bits 71:67 are driven 0 (Manaus-SF interface,
 # ----------------------------------------------------------------------------
 # Each reset is asserted asynchronously and released through its two-flop
 # synchronizer (Manaus-SF interface, section 8).
+# The second stage's register takes the name of the wrapper's rst_n_async
+# output, which also gates BVALID and RVALID at the ports.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_rst_sync_core.sync_stage1", "u_rst_sync_core.sync_stage2"]
+to     = ["u_rst_sync_core.sync_stage1", "u_rst_sync_core.rst_n_async"]
 modes  = ["func"]
 reason = "core reset, asserted asynchronously, released by the synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["axi_rst_n"]
-to     = ["u_rst_sync_axi.sync_stage1", "u_rst_sync_axi.sync_stage2"]
+to     = ["u_rst_sync_axi.sync_stage1", "u_rst_sync_axi.rst_n_async"]
 modes  = ["func"]
 reason = "AXI reset, asserted asynchronously, released by the synchronizer"
