@@ -58,6 +58,25 @@ fault of the global router that commit 376588f works round, so the run
 took two makes and not one. Section *1.2 GHz grade* below gives the
 grade's figures.
 
+Release 1.1 has two faults of the AXI slave in every level (readies still
+1 at the first ``axi_clk`` edge after the core domain takes its reset, and
+BVALID and RVALID held for three edges after ``axi_rst_n`` falls) and two
+in its hand-off sets (an abstract that obstructs M1 to M7 over the monitor
+keep-out, and mode SDCs that cannot be read from the hand-off folder).
+Commits f655283 to 64d3676 mend them, with bench cases and hand-off checks
+that fail on release 1.1. Run R16 (record *R16, the AXI reset mends laid
+out on three levels*) built the mended design from an empty folder on
+commit 64d3676: **`manaus_sf` gives SIGNOFF PASS** (28 checks, setup
++9.0 ps at SS, hold +2.5 ps at FF in shift) and **`manaus_sf_1g2` gives
+SIGNOFF PASS** (29 checks, setup +5.1 ps, hold +5.5 ps), each with
+`--record`, new hand-off sets and the project's checks passing. The late
+change's ECO on R16's closed database had not finished when this was
+written, so **`manaus_sf_eco` is not signed off on the mended design**.
+The tables below give release 1.1's figures; R16's are in its record and
+in `runs/signoff.csv`.
+
+![Layout of run R16, the closed level with the AXI reset mends](runs/r16_final.png)
+
 ## Targets and results
 
 The table gives each target of the specification and the figure measured
@@ -298,6 +317,11 @@ session on this machine; a make that is stopped resumes from the stamps.
 
 ## Open items
 
+- The late change's ECO on R16's closed database (R16E) was in its sizing
+  round's route when R16 was recorded. Its sign-off, hand-off set and
+  checks, `signoff run --release` on all three levels, and README tables
+  of R16's figures are still to come. Until then the late change's level
+  is not signed off on the mended design.
 - Run R12 gave both levels in four steps, not in one uninterrupted
   `make`. Run R13, one `make signoff-record JOBS=8` from an empty build
   folder on commit c993df7, and run R14, `make signoff-closed JOBS=8` on
