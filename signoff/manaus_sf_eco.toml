@@ -34,68 +34,67 @@ eco  = "build/eco_flow"
 # that make eco writes (eco_changes.csv beside the ECO's database), a group
 # for each reason. Removed gates keep the closed synthesis's names, so the
 # list belongs to one closed database, and it is printed again when the
-# closed database changes. The list below is the ECO's in run R11d.
+# closed database changes. The list below is the ECO's in run R16E.
 [frozen]
 start  = "$flow/results/asap7/manaus_sf/base/6_final.odb"
 keep   = ["outline", "pins", "pin_order", "placement"]
 reason = "the late change adds cells beside the error isolation and control registers, and every other cell keeps its place"
 except = [
-    # gates of the replaced data cones, dead once the copies drive their flops (194)
-    "_45546_", "_45583_", "_45613_", "_45614_",
-    "_45615_", "_45644_", "_45671_", "_45697_",
-    "_45698_", "_45699_", "_45731_", "_45754_",
-    "_45755_", "_45783_", "_45810_", "_45811_",
-    "_45839_", "_45868_", "_45869_", "_45890_",
-    "_45916_", "_45917_", "_45938_", "_45963_",
-    "_45964_", "_45965_", "_45966_", "_45971_",
-    "_45984_", "_45985_", "_45990_", "_46000_",
-    "_46001_", "_46006_", "_46016_", "_46017_",
-    "_46021_", "_46031_", "_46032_", "_46036_",
-    "_46037_", "_46047_", "_46048_", "_46053_",
-    "_46063_", "_46064_", "_46069_", "_46079_",
-    "_46080_", "_46084_", "_46094_", "_46095_",
-    "_46101_", "_46111_", "_46112_", "_46117_",
-    "_46127_", "_46128_", "_46131_", "_46141_",
-    "_46142_", "_46145_", "_46146_", "_46149_",
-    "_46159_", "_46160_", "_46162_", "_46163_",
-    "_46164_", "_46165_", "_46177_", "_46180_",
-    "_46190_", "_46191_", "_46192_", "_46193_",
-    "_46196_", "_46206_", "_46207_", "_46649_",
-    "_46651_", "_46652_", "_46654_", "_46655_",
-    "_46656_", "_46657_", "_46659_", "_46660_",
-    "_46661_", "_46662_", "_46663_", "_46664_",
-    "_46665_", "_46666_", "_46667_", "_46668_",
-    "_46669_", "_46670_", "_46671_", "_46672_",
-    "_46673_", "_46674_", "_46675_", "_46676_",
-    "_46677_", "_46678_", "_46679_", "_46680_",
-    "_46681_", "_46682_", "_46683_", "_46684_",
-    "_46685_", "_46687_", "_46688_", "_46689_",
-    "_46690_", "_46691_", "_46692_", "_46693_",
-    "_46694_", "_46695_", "_46696_", "_46697_",
-    "_46698_", "_46699_", "_46700_", "_46701_",
-    "_46702_", "_46703_", "_46704_", "_46706_",
-    "_46707_", "_46709_", "_46710_", "_46711_",
-    "_46712_", "_46713_", "_46714_", "_46715_",
-    "_48482_", "_48485_", "_48545_", "_48546_",
-    "_48549_", "_48551_", "_48553_", "_48554_",
-    "_48556_", "_48557_", "_48559_", "_48560_",
-    "_48562_", "_48563_", "_48565_", "_48566_",
-    "_48568_", "_48569_", "_48571_", "_48572_",
-    "_48574_", "_48575_", "_48577_", "_48578_",
-    "_48580_", "_48581_", "_48635_", "_48639_",
-    "_48640_", "_48641_", "_48642_", "_48643_",
-    "_48644_", "_48645_", "_48646_", "_48647_",
-    "_48648_", "_48649_", "_48650_", "_48651_",
-    "_48652_", "_48653_", "_48655_", "_48656_",
-    "_48657_", "_48663_", "_48664_", "_48941_",
-    "_48988_", "_48989_", "_48990_", "place4174",
-    "place4294", "place4368",
-    # unchanged cells that a repair sized up, moved to legal sites (20)
-    "_28532_", "_40165_", "_40183_", "_43415_",
-    "_43424_", "_43425_", "_43430_", "_43433_",
-    "_43448_", "_45064_", "_45096_", "_45133_",
-    "_45171_", "place4764", "place5817", "place5819",
-    "place5820", "place5821", "place5823", "place5826",
+    # gates of the replaced data cones, dead once the copies drive their flops (188)
+    "_45200_", "_45223_", "_45244_", "_45245_",
+    "_45273_", "_45299_", "_45300_", "_45325_",
+    "_45349_", "_45350_", "_45351_", "_45352_",
+    "_45376_", "_45397_", "_45398_", "_45419_",
+    "_45440_", "_45441_", "_45444_", "_45456_",
+    "_45477_", "_45478_", "_45479_", "_45499_",
+    "_45500_", "_45522_", "_45523_", "_45546_",
+    "_45567_", "_45568_", "_45569_", "_45570_",
+    "_45575_", "_45587_", "_45588_", "_45593_",
+    "_45603_", "_45604_", "_45609_", "_45619_",
+    "_45620_", "_45625_", "_45635_", "_45636_",
+    "_45641_", "_45651_", "_45652_", "_45656_",
+    "_45666_", "_45667_", "_45672_", "_45682_",
+    "_45683_", "_45687_", "_45697_", "_45698_",
+    "_45704_", "_45714_", "_45715_", "_45719_",
+    "_45729_", "_45730_", "_45736_", "_45746_",
+    "_45747_", "_45748_", "_45749_", "_45752_",
+    "_45762_", "_45763_", "_45765_", "_45766_",
+    "_45767_", "_45768_", "_45779_", "_45784_",
+    "_45794_", "_45795_", "_45796_", "_45797_",
+    "_45798_", "_45800_", "_45810_", "_45811_",
+    "_46247_", "_46249_", "_46250_", "_46252_",
+    "_46253_", "_46254_", "_46255_", "_46257_",
+    "_46258_", "_46259_", "_46260_", "_46261_",
+    "_46262_", "_46263_", "_46264_", "_46265_",
+    "_46266_", "_46267_", "_46268_", "_46269_",
+    "_46270_", "_46271_", "_46272_", "_46273_",
+    "_46274_", "_46275_", "_46276_", "_46277_",
+    "_46278_", "_46279_", "_46280_", "_46281_",
+    "_46282_", "_46283_", "_46284_", "_46285_",
+    "_46286_", "_46288_", "_46289_", "_46290_",
+    "_46291_", "_46292_", "_46293_", "_46294_",
+    "_46295_", "_46296_", "_48008_", "_48011_",
+    "_48071_", "_48072_", "_48075_", "_48077_",
+    "_48079_", "_48080_", "_48082_", "_48083_",
+    "_48085_", "_48086_", "_48088_", "_48089_",
+    "_48091_", "_48092_", "_48094_", "_48095_",
+    "_48097_", "_48098_", "_48100_", "_48101_",
+    "_48103_", "_48104_", "_48106_", "_48107_",
+    "_48165_", "_48169_", "_48170_", "_48171_",
+    "_48172_", "_48173_", "_48174_", "_48175_",
+    "_48176_", "_48177_", "_48178_", "_48179_",
+    "_48180_", "_48181_", "_48182_", "_48183_",
+    "_48187_", "_48188_", "_48194_", "_48195_",
+    "_48476_", "_48522_", "_48523_", "_48524_",
+    "place4234", "place4250", "place4251", "place4255",
+    "place4256", "place4281", "place4326", "wire13871",
+    # unchanged cells that a repair sized up, moved to legal sites (24)
+    "_40457_", "_40461_", "_40794_", "_43051_",
+    "_43073_", "_43092_", "_44242_", "_44471_",
+    "_44553_", "_44774_", "_44857_", "_44886_",
+    "_44942_", "_45229_", "_45339_", "_45354_",
+    "place4722", "place4858", "place5402", "place5956",
+    "place5957", "place5961", "place5963", "place5965",
 ]
 
 # ----------------------------------------------------------------------------
