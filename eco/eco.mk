@@ -326,7 +326,8 @@ $(ECO_SIZED_RESULTS)/5_4_routed.spef: $(ECO_SIZED_RESULTS)/5_4_routed.odb $(ECO_
 	test -s $@
 
 # The variant buffered starts from a copy of the second route, puts buffers
-# at the drivers of long nets on the worst paths, and routes their nets.
+# at the drivers of long nets on the worst paths and of nets over the slew
+# target, moves far new flops to nearer clock leaves, and routes the nets.
 $(ECO_FINAL_RESULTS)/eco_3_place.odb: $(ECO_SIZED_RESULTS)/5_4_routed.spef $(ECO_STAMPS)/buffer.key
 	rm -rf $(ECO_FINAL_RESULTS)
 	mkdir -p $(ECO_FINAL_RESULTS)
