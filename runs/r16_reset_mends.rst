@@ -173,19 +173,137 @@ Router and deck markers  0              0
 ===================
 
 The ECO started on the new closed database at 10:17 UTC, at 12 threads,
-beside the grade's sign-off. Its first route converged in its first
-attempt (6,234; 2,159; 1,967; 360; 202; 158; 127; 81; 12; 4; 4; 1; 1; 1;
-1; 0 markers). When this record was written the sizing round's route was
-at 16 markers in its eighth iteration. The ECO's sign-off, hand-off and
-checks had not run, so ``manaus_sf_eco`` is not signed off on the mended
-design, and release 1.1's ECO database still carries the four faults.
-The make resumes from its stamps (``make signoff-eco
-SIGNOFF_ARGS=--record JOBS=8``).
+beside the grade's sign-off, with the scripts of release 1.1. Each of its
+three routes converged in its first attempt:
 
-5 Not run
+.. code-block:: text
+
+   first route     6,234; 2,159; 1,967; 360; 202; 158; 127; 81; 12; 4; 4; 1; 1; 1; 1; 0
+   sizing round    3,109; 918; 840; 112; 105; 55; 40; 16; 16; 1 (x16); 0
+   buffering round (first make) converged, setup -58.7 ps before the post-route repair
+
+Its sign-off failed on three checks:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 92 s
+           fail slew/func/SS: 9 pins over; worst eco_gate_2/B 0.3463 ns (at most 0.32), eco_gate_394/B 0.3427 ns (at most 0.32)
+   FAIL  frozen       3 of 5 items passed, 106 s
+           fail placement: 207 changes: _40457_ (was 156.978 76.68 R0, is 156.978 75.87 MX), ...
+           fail listed: 209 frozen.except names that match no change: _45583_, _45613_, _45614_, _45615_, _45644_ and 204 more
+   FAIL  clocks       14 of 16 items passed, 220 s
+           fail slew/func/TT: 63.386 ps (at most 60), u_csr.capture_set[1]$_SDFFE_PN0P_/CLK; 9 of 7170 pins over
+   SIGNOFF FAIL manaus_sf_eco (not signed off): 26 passed; failed: frozen, clocks, electrical
+
+The frozen list of ``signoff/manaus_sf_eco.toml`` names the gates that the
+ECO removes, by the closed synthesis's names, and was still the list of
+release 1.1's closed database. Printed again by ``eco/frozen_except.py``
+from R16E's change record (188 removed, 24 moved), it passed sign-off's
+frozen check on the same database.
+
+The nine slew misses lay on three nets whose drivers are LVT SDFHx1 flops:
+``u_csr.capture_overflow`` (new) and ``u_err_iso.retire_refused[5]`` and
+``[11]`` (closed, with new loads), each driving about 50 um of wire to new
+gates. The flow's own timing of the sizing round's route gave the same
+figures (346.1 ps at ``eco_gate_2/B``). The post-route repair mends a
+slew only by swapping its driver to LVT, and these drivers were LVT
+already, so nothing repaired them after the route. The nine clock pins
+were the new flops ``u_csr.capture_set[0-3,5-7]`` and
+``u_csr.capture_way[0,1]``, 48 to 51 um from the buffer of
+``clknet_leaf_3_clk_regs`` at x = 30.6 um. The netlist stage hangs a new
+flop on the leaf of the nearest closed flop by the flop's estimated place
+(here ``u_err_iso.log_set``, on that leaf), and legalization set the flops
+near x = 78 um, where the leaves 7 to 13 of the same tree have their
+buffers.
+
+Commit c131951 adds two sections to the buffering round, the ECO's last
+stage before its last route, so that only that round and the stages after
+it run again. Each net that a new cell drives or loads, with a pin over
+256 ps at SS (80% of Liberty's limit), takes a buffer beside its driver,
+judged on the extraction like the round's other buffers. A new flop more
+than 20 um from its leaf buffer moves to a compact leaf of the same tree
+(every pin within 20 um of its buffer) whose buffer is within 20 um and
+whose mean arrival is within 25 ps of the flop's own. A trial of the
+second rule on the same extraction without the compactness bar took
+``clknet_leaf_4_clk_regs``, whose arrival is late for the same reason
+(15 pins, 46 um), so the bar was added before the run. The second make
+(``make signoff-eco SIGNOFF_ARGS=--record JOBS=8``, 15:55 to 17:28 UTC)
+ran the buffering round and every stage after it:
+
+.. code-block:: text
+
+   slew: _00606_ of u_err_iso.retire_refused\[5\]$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L, 345.1 ps) buffered with BUFx10_ASAP7_75t_L, 83.3 ps
+   slew: u_csr.capture_overflow__SDFF_PN0__q of u_csr.capture_overflow$_SDFF_PN0_ (SDFHx1_ASAP7_75t_L, 346.1 ps) buffered with BUFx6f_ASAP7_75t_L, 119.1 ps
+   [INFO FLW-0988] eco_buffer: 10 of 10 nets over 256.0 ps buffered
+   clock: u_csr.capture_set\[1\]$_SDFFE_PN0P_ from clknet_leaf_3_clk_regs (51.2 um) to clknet_leaf_11_clk_regs (5.6 um, arrival -9.2 ps)
+   clock: u_csr.capture_valid$_SDFF_PN0_ stays on clknet_leaf_4_clk_regs, 46.0 um from its buffer, with no compact leaf of clk_regs in reach
+   [INFO FLW-0989] eco_buffer: 9 new flops moved to a nearer clock leaf
+   [INFO FLW-0985] eco_buffer: 44 of 51 trials kept, 9 clock pins moved; 90 nets to route
+   route           1,546; 729; 679; 109; 86; 16; 16; 2; 2; 0 (91 nets listed, 642 others changed by the router)
+   Post-route before  setup WNS   -60.5 ps  TNS    -77.8 ps  hold WNS    7.7 ps
+   Post-route setup   setup WNS   -11.1 ps  TNS    -11.1 ps  hold WNS    7.7 ps
+   ECO SLVT after   setup WNS    17.2 ps  TNS      0.0 ps  hold WNS    7.7 ps
+   [INFO FLW-0993] eco_slvt: 61 cells swapped from LVT to SLVT
+   SIGNOFF PASS manaus_sf_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   handoff-eco-views: failed as expected      (abstract check, then SDC check on bad inputs)
+   check_abstract: manaus_sf: M1 to M7 free in the keep-out, x 130.3570 to 155.3570 um, y 45.9415 to 70.9415 um
+   PASS manaus_sf_func.sdc: read from /var/cache/manaus_sf/build_main/handoff_eco without a warning
+   PASS manaus_sf_shift.sdc: read from /var/cache/manaus_sf/build_main/handoff_eco without a warning
+   check-fails-eco-netlist: failed as expected
+   check-fails-eco-hazards: failed as expected
+   scan shift: 16 of 16 chains pass, 7130 flops, 67 s
+   reset simulation: pass (RTL and netlist)
+   PASS SLVT share 0.14% (limit 25%)
+
+Four capture flops (``capture_overflow``, ``capture_valid`` and
+``capture_way[2,3]``) stay 27 to 46 um from their leaf buffers, since no
+compact leaf lies within reach; the worst clock pin slew is now 45.5 ps at
+``u_csr.capture_valid``. The table compares R16E's two sign-offs with
+release 1.1's ECO (run R15).
+
+======================== ============== ============== ==============
+Figure                   Release 1.1    R16E, first    R16E
+======================== ============== ============== ==============
+Setup, func SS           +20.3 ps       +18.0 ps       +17.2 ps
+Hold, FF                 +8.6 ps        +7.6 ps        +7.5 ps
+Signal slew, worst SS    none over      346 ps (9      293 ps
+                                        over)
+Clock pin slew, TT       38.0 ps        63.4 ps (9     45.5 ps
+                                        over)
+Frozen                   pass           fail (list)    pass
+Cells added / removed    599 / 194      not counted    593 / 188
+Placed cells             43,493         43,431         43,441
+SLVT cells               37             59             61
+Nets routed again        3,126          not counted    3,107
+Power at TT              109.4 mW       109.5 mW       109.5 mW
+IR drop, worst rail      1.53%          1.53%          1.53%
+Router and deck markers  0              0              0
+======================== ============== ============== ==============
+
+The ECO's cells are marked in red below.
+
+.. image:: r16e_eco.png
+
+5 Release bars
+==============
+
+``signoff run --release`` ran on each level's build folder: the closed
+level and the grade side by side from 15:20 UTC, on commit 79fc241 (the
+flow of 64d3676), and the ECO after its second make.
+
+.. code-block:: text
+
+   SIGNOFF PASS manaus_sf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS manaus_sf_1g2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS manaus_sf_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+6 Not run
 =========
 
-``signoff run --release`` was not run on any level of R16. No ECO or
-metal-change script of release 1.1 became unused: the ECO scripts run
-unchanged on the new closed database. The late change's figures in
-``runs/signoff.csv`` are still release 1.1's.
+No single ``make signoff`` ran from an empty folder through the three
+levels: the levels ran as makes of their own, and the ECO in two. The ECO
+was built once, so its repeatability on this database was not checked.
+Sign-off's draws of mutants at seeds 2 and 3 and of the DRC deck's other
+windows were not made on R16. No ECO or metal-change script of release 1.1
+became unused: the ECO scripts run on the new closed database, with the
+buffering round's two new sections.

@@ -130,8 +130,9 @@ R16   64d3676   GDS,      +9.0    0.0     +2.5    0        0     6,372 cells
                 sign-off                  (shift)                (56.1%)
 R16G  64d3676   GDS,      +5.1    0.0     +5.5    0        0     6,436 cells
       (grade)   sign-off                  (shift)                (56.3%)
-R16E  64d3676   sizing    not     not     not     0        not   not read
-      (ECO)     route     read    read    read             run
+R16E  64d3676,  GDS,      +17.2   0.0     +7.5    0        0     6,429 cells
+      c131951   sign-off                                         (56.3%)
+      (ECO)
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and
@@ -193,8 +194,11 @@ R14 is ``make signoff-closed JOBS=8`` from an empty build folder on
 f03a85f on a new machine; its figures are sign-off's and equal R12's.
 
 R16 lays out the AXI reset mends from an empty folder on a new machine
-(record *R16, the AXI reset mends laid out on three levels*). Its ECO,
-R16E, was still in its sizing round's route when the record was written.
+(record *R16, the AXI reset mends laid out on three levels*); R16G is its
+grade. R16E, its ECO, failed its first sign-off on slew, clock pin slew
+and a stale frozen list; its buffering round and every stage after it ran
+again with the round's fix of c131951. Its figures are sign-off's second
+run, and the three levels of R16 are release 1.2.
 
 R15 is release 1.1's build folder: ``make signoff-record JOBS=8`` on
 61c4765 over R14's closed stages (copied with their stamps, so none ran

@@ -38,17 +38,17 @@ manaus_sf_eco,bench_lookup_latency_cycles,6
 manaus_sf_eco,bench_lookups_per_kcycle,1000
 manaus_sf_eco,bench_retire_walk_cycles,4116
 manaus_sf_eco,bench_ue_retire_cycles,4
-manaus_sf_eco,cell_area_um2,6426.91
+manaus_sf_eco,cell_area_um2,6428.89
 manaus_sf_eco,core_area_um2,32068
 manaus_sf_eco,die_area_um2,33732.4
 manaus_sf_eco,excepted_endpoints,76
 manaus_sf_eco,exceptions,8
-manaus_sf_eco,hold_slack_ns,0.007604
+manaus_sf_eco,hold_slack_ns,0.007504
 manaus_sf_eco,lookup_rate_glps,1.06724
 manaus_sf_eco,max_delays_ns,4.4
 manaus_sf_eco,period_ns,0.937
-manaus_sf_eco,power_mw,109.468
-manaus_sf_eco,setup_slack_ns,0.017985
+manaus_sf_eco,power_mw,109.465
+manaus_sf_eco,setup_slack_ns,0.017248
 manaus_sf_eco,synth_cells,32129
 manaus_sf_eco,timed_endpoints,31796
-manaus_sf_eco,wire_length_um,421890
+manaus_sf_eco,wire_length_um,421715
