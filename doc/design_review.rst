@@ -177,13 +177,13 @@ before the design closes. The other rows belong to the late change.
      - The ECO recipe has no timing repair, no provisions in the database, and no answer to DRT-1231 on incremental routing.
      - Provisions built into the closing flow; the ECO repairs in its own session on a separate extraction and reroutes the nets that the router names.
      - the ECO's sign-off run and its trial records
-     - closed: the ECO repairs sizes, buffers and hold in its own session on the closed extraction before the route, reroutes what DRT-1231 names, then sizes and buffers on the routed extraction with a route after each round and swaps the worst path's LVT cells to SLVT; run R11f gives SIGNOFF PASS for the ECO level (setup +16.9 ps at SS, from -134.1 ps in R11b, -23.6 ps in R11c, -15.0 ps in R11d and -10.4 ps in R11e); run R12 repeats the ECO from an empty build folder and gives SIGNOFF PASS on 60a138a (setup +15.4 ps, hold +8.7 ps)
+     - closed: the ECO repairs sizes, buffers and hold in its own session on the closed extraction before the route, reroutes what DRT-1231 names, then sizes and buffers on the routed extraction with a route after each round and swaps the worst path's LVT cells to SLVT; run R11f gives SIGNOFF PASS for the ECO level (setup +16.9 ps at SS, from -134.1 ps in R11b, -23.6 ps in R11c, -15.0 ps in R11d and -10.4 ps in R11e); run R12 repeats the ECO from an empty build folder and gives SIGNOFF PASS on 60a138a (setup +15.4 ps, hold +8.7 ps); run R16E, release 1.2's ECO, gives SIGNOFF PASS (setup +17.2 ps, hold +7.5 ps) after its buffering round also buffers nets over 256 ps of slew and moves far new flops to nearer clock leaves
    * - L4
      - serious
      - Copying the fan-in cones of changed registers moves and removes start cells that the frozen placement check reports, and loses their threshold-voltage swaps.
      - The ECO is additive where it can be, and the frozen check's exceptions come from the ECO's change record.
      - the ECO level's frozen check and change record
-     - closed: frozen passes on run R10's ECO database with the 96 removed gates of its change record listed (bf447f9), on run R11b's with its 194 removed gates and the 23 closed cells that its repair sized up and moved (479b4b9), on runs R11d's to R11f's with 194 removed gates and 20 moved cells (dd650e4, 6b8afa0, e9497fb), and on run R12's with 194 removed gates and 20 moved cells (60a138a)
+     - closed: frozen passes on run R10's ECO database with the 96 removed gates of its change record listed (bf447f9), on run R11b's with its 194 removed gates and the 23 closed cells that its repair sized up and moved (479b4b9), on runs R11d's to R11f's with 194 removed gates and 20 moved cells (dd650e4, 6b8afa0, e9497fb), and on run R12's with 194 removed gates and 20 moved cells (60a138a), and on run R16E's with 188 removed gates and 24 moved cells
    * - L5
      - serious
      - A trigger in the cycle that clears UE_CAPTURE bit 31 is lost, and a read-then-clear race clears a later overflow.

@@ -84,19 +84,20 @@ check the written LEF for any obstruction inside the box.
 1.2 Source of the views
 -----------------------
 
-Both levels' views were written in run R12 (record *R12, both levels
-from an empty build folder*) on commit 60a138a, from its databases and its
-sign-offs. R12 repeated the closed database of runs R9b and R10 exactly,
-and made the ECO on that database. Its timing views are the first written
-without the ports' driving cell, which earlier views counted into the arcs
-from each clock pin (11 to 17 ps of clock-to-output at SS on the closed
-database, record R12, section 2).
+Release 1.2's views were written by the hand-off targets in run R16
+(record *R16, the AXI reset mends laid out on three levels*), from each
+level's database and sign-off. The flow of every level is that of commit
+64d3676, with the ECO's buffering round of commit c131951. The commit
+named below is the checkout's at the time the set was written, which
+``NOTES.txt`` in each set also gives. The timing views are written one
+corner a session, without the ports' driving cell.
 
 =============== ========================= =====================
-Level           Run                       Commit
+Level           Run                       Set written on
 =============== ========================= =====================
-manaus_sf       R12, SIGNOFF PASS         60a138a
-manaus_sf_eco   R12, SIGNOFF PASS         60a138a
+manaus_sf       R16, SIGNOFF PASS         5f990ae
+manaus_sf_eco   R16E, SIGNOFF PASS        820effc
+manaus_sf_1g2   R16G, SIGNOFF PASS        5f990ae
 =============== ========================= =====================
 
 The kit has one set of extraction rules, so sign-off's SPEF files of the
@@ -455,29 +456,31 @@ routes of the sizing and buffering rounds add theirs. Each net carries one
 reason: ``eco`` for a net that the ECO changed, ``hazard`` for a kept net
 whose wire end the route's hazard scan listed, ``access`` for the net of a
 pin that DRT-1231 named, and ``router`` for a net that the router moved.
-The list of run R12 was written before the scan and has only ``eco`` and
-``router``. The ECO's figures in run R12 are below.
+The ECO's figures in run R16E, on release 1.2's closed database, are below.
 
 =============================== ==========================================
-Figure (ECO in run R12)         Value
+Figure (ECO in run R16E)        Value
 =============================== ==========================================
-Cells added                     593: 544 from the netlist (44 scan
-                                flops), 34 repair buffers and 15 buffers
-                                of the buffering round
-Cells removed                   194
-Closed cells resized            198 (sign-off's count), most of them
-                                threshold-voltage swaps; 20 cells of the
-                                worst path are SLVT
-Closed cells moved              20 (sign-off's count), moved to legal
+Cells added                     593: 528 from the netlist (44 scan
+                                flops), 21 of the repair and 44 buffers
+                                of the buffering round (10 of them for
+                                slew)
+Cells removed                   188
+Closed cells resized            112 (sign-off's count), most of them
+                                threshold-voltage swaps; 61 cells of the
+                                worst paths are SLVT
+Closed cells moved              24 (sign-off's count), moved to legal
                                 sites by the repair and the sizing round
 Flops with new data inputs      47
-Nets routed again               3,175 (sign-off's count)
-Placed cells                    43,487
+New flops on another leaf       9, moved by the buffering round to a
+                                clock leaf whose buffer is nearer
+Nets routed again               3,107 (sign-off's count)
+Placed cells                    43,441
 =============================== ==========================================
 
 Outline, pins, pin order and macro placement match the closed database,
 and every closed cell that moved is listed in the change record. The ECO
-database meets every sign-off check (setup +15.4 ps at SS, hold +8.7 ps at
+database meets every sign-off check (setup +17.2 ps at SS, hold +7.5 ps at
 FF).
 
 11 1.2 GHz grade

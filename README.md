@@ -179,8 +179,8 @@ lookup rate of 1.2 G/s. `signoff/manaus_sf_1g2.toml` includes the locked
 limits, reads the late change's patched RTL and bench, and holds outline,
 pins and pin order to manaus_sf's closed database in its `[frozen]` table.
 Its flow settings (`flow/config_1g2.mk`, read after `flow/config.mk`) and
-build folder (`build/flow_1g2`) are its own, and release 1.0's content
-stamps are unchanged by them.
+build folder (`build/flow_1g2`) are its own, and the closed level's
+content stamps are unchanged by them.
 
 The grade's floorplan is manaus_sf's without the late change region's
 fence, which in run G1 packed the error isolation cells into the west zone
