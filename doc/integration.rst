@@ -62,8 +62,8 @@ Change record (ECO)     eco_changes.csv,          instances added, removed,
 ======================= ========================= ==============================
 
 Both SRAM macros have a typical Liberty view only. The flow and sign-off
-read it at every corner with a 10% derate on top of the 5% of every cell,
-so each Liberty view and every timing figure in these notes is an estimate.
+read it at every corner with a 10% derate in place of the 5% of every
+other cell, so each Liberty view and every timing figure in these notes is an estimate.
 The timing views are written from the flow's final SDC with its
 ``set_driving_cell`` lines removed. The timing model generator otherwise
 counts the driving cell's delay into every arc from a clock pin, and the

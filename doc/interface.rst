@@ -69,7 +69,9 @@ on ``axi_clk``. The two clocks come from one source and are timed together.
 
 A request is transferred on a rising edge of ``clk`` at which ``req_valid``
 and ``req_ready`` are both 1. ``req_ready`` is a register output and does not
-depend on ``req_valid`` in the same cycle. The request has these fields.
+depend on ``req_valid`` in the same cycle. The home agent may drop
+``req_valid`` or change ``req_data`` before the request is transferred, since
+only the values at the transfer edge count. The request has these fields.
 
 ========= ======== =======================================================
 Bits      Field    Meaning
@@ -117,7 +119,10 @@ Bits      Field        Meaning
 ========= ============ ==================================================
 
 A back-invalidate is outstanding from the cycle its tracker entry is filled
-(section 5.4) until its completion is received.
+(section 5.4) until its completion is received. The ``pending`` flag and the
+presence OR of a request that issues at edge I take the back-invalidates of
+the line that are outstanding just after edge I+1, those filled at or before
+I+1 whose completion is sampled at I+2 or later.
 
 3.3 Back-invalidate
 -------------------
@@ -242,9 +247,11 @@ An allocate that misses and finds no candidate writes nothing, answers
 
 The request is accepted at edge E0. Without contention its response is
 sampled with ``resp_valid`` = 1 at edge E6, a latency of 6 cycles (at most
-7 is required). The queue holds REQ_QUEUE_DEPTH requests (section 9) and
-``req_ready`` is 1 while it has room and the block is out of reset and
-initialization.
+7 is required). The queue holds REQ_QUEUE_DEPTH requests (section 9). A
+request holds a queue entry from the edge at which it is transferred to the
+edge at which it issues. Out of reset and initialization, ``req_ready`` is 1
+at an edge exactly when fewer than REQ_QUEUE_DEPTH requests were held just
+after the edge before.
 
 The block issues at most one operation to the tag array a cycle, in this
 order of priority.
@@ -258,7 +265,10 @@ Lookups are answered at one a cycle. An allocate or release takes one more
 slot, for its write. Requests issue in order, and nothing stalls after
 issue. A request issues only when its set is free and, for an allocate, a
 tracker entry and a credit are reserved for it. An allocate that does not
-need them returns them when its response is formed.
+need them returns them when its response is formed. A credit or completion
+sampled at edge C can be reserved by an allocate that issues at edge C+2 or
+later. A tracker entry or credit that an allocate issued at edge I returns
+unused can be reserved by an allocate that issues at edge I+6 or later.
 
 An operation issues at the edge at which it takes the tag array slot, E1
 for a request without contention. For an operation that issues at edge I,
@@ -321,7 +331,9 @@ resource.
    * - Back-invalidates of one line
      - Each is sent; their completions can come in any order.
    * - AXI write and read pending together
-     - The write is done first.
+     - A write is pending once both its AW and its W are accepted, and is
+       then done first. Before that, the order of the write and a pending
+       read is free.
 
 6 Errors and way retirement
 ===========================
@@ -364,7 +376,7 @@ takes an uncorrectable error or not, the error triggers its way (section
 Each way has an 8-bit bucket that saturates at 255. A counted correctable
 error adds 1 and a counted uncorrectable error adds 8. Every DRAIN_INTERVAL
 cycles each bucket that is not zero loses 1. A DRAIN_INTERVAL of 0 stops the
-drain.
+drain. A write to DRAIN_INTERVAL restarts the interval count at the write.
 
 6.3 Retirement
 --------------
@@ -377,7 +389,9 @@ order, only while at least one way would stay neither retired nor retiring,
 so when every way in service asks in one cycle, the highest is refused. A
 refused way stays in service and its bit in RETIRE_REFUSED is set. An
 accepted way is retiring. It leaves victim choice at once and joins the
-walk.
+walk. A way whose bucket is at or above THRESHOLD after an edge is retiring,
+or refused, from the next edge. An error counted by a read issued at edge I
+reaches its bucket at edge I+4.
 
 One walk serves every retiring way. While a way is retiring, one walk read
 issues at most every 16 cycles, and one read a set reads the walk pointer's
@@ -477,11 +491,15 @@ its set or UE_CAPTURE.
 7 Registers
 ===========
 
-The AXI4-Lite port is a 32-bit slave with a 12-bit address. It handles one
-transfer at a time. AWVALID and WVALID may come in either order. Byte lanes
-with WSTRB 0 are not written. Writes to read-only bits are ignored. An
-address with bits 1:0 not zero answers SLVERR (2), an address that the map
-does not hold answers DECERR (3), and every other access OKAY (0). A read
+The AXI4-Lite port is a 32-bit slave with a 12-bit address. It carries out
+one transfer at a time. A transfer can be accepted while another is carried
+out, and it is carried out after that one's response. AWVALID and WVALID may
+come in either order. Byte lanes with WSTRB 0 are not written. Writes to
+read-only bits are ignored. Bits that the map does not list read 0 and
+ignore writes (THRESHOLD 31:8, STATUS 7:2 and 31:16, for example). An
+address with bits 1:0 not zero answers SLVERR (2), whether or not the map
+holds its word (0x101 answers SLVERR). An aligned address that the map does
+not hold answers DECERR (3), and every other access OKAY (0). A read
 answered SLVERR or DECERR returns 0. The
 registers have the following offsets and reset values.
 
@@ -509,7 +527,8 @@ registers have the following offsets and reset values.
      - STATUS
      - RO
      - 0x00000000
-     - 0 initialization done, 1 walk active, 15:8 walk pointer
+     - 0 initialization done, 1 walk active (1 while a way is retiring),
+       15:8 walk pointer
    * - 0x00C
      - THRESHOLD
      - RW
@@ -648,7 +667,9 @@ rst_n alone     The core domain returns to its reset state. Queued and
                 ``s_axi_arready`` are 0 at every ``axi_clk`` edge after the
                 third ``clk`` edge, until the domain leaves its reset, so a
                 transfer presented then waits and is carried out afterwards.
-                A transfer accepted before is answered SLVERR.
+                A transfer accepted before is answered SLVERR. A write of
+                which only AW or only W was accepted when the domain enters
+                reset is carried out after the reset.
 axi_rst_n alone The reset reaches the AXI domain on the third ``axi_clk``
                 edge after ``axi_rst_n`` falls. ``s_axi_bvalid`` and
                 ``s_axi_rvalid`` are 0 from the fall itself, and every other
@@ -661,8 +682,8 @@ axi_rst_n alone The reset reaches the AXI domain on the third ``axi_clk``
 After ``rst_n`` is released, an initialization writes the invalid codeword
 into all 256 sets of every way and zero into the whole replacement store.
 ``req_ready`` stays 0 until it ends, 260 cycles at most after release.
-STATUS bit 0 is then set. The registers can be accessed during
-initialization.
+STATUS bit 0 is set at the edge at which ``req_ready`` rises. The registers
+can be accessed during initialization.
 
 9 Parameters
 ============

@@ -73,12 +73,12 @@ memories are listed below.
      - 15-bit tree PLRU, four sets a word
 
 Both macros have only a typical Liberty view. Their timing carries a 10%
-derate on top of the 5% of every cell, and every SRAM timing figure in this
-document and in the run records is an estimate. All macro pins lie on the
-left edge on M4, and every macro's pin edge faces its channel. The south
-row is placed N and mirrored about the vertical axis (FN), and the north row
-is also mirrored about the horizontal axis (S and FS). No macro is turned by
-90 degrees.
+derate in place of the 5% of every other cell, and every SRAM timing figure
+in this document and in the run records is an estimate. All macro pins lie
+on the left edge on M4, and every macro's pin edge faces its channel. The
+south row is placed N and mirrored about the vertical axis (FN), and the
+north row is also mirrored about the horizontal axis (S and FS). No macro
+is turned by 90 degrees.
 
 4 Pipeline
 ==========
