@@ -10,7 +10,7 @@ JOBS    ?= 8
 
 .PHONY: all test test-model test-function test-place test-check-fails test-early test-sim picture \
         signoff signoff-record handoff project-checks picture-final picture-eco \
-        check-fails-keepout check-fails-spares check-fails-region check-fails-abstract
+        check-fails-keepout check-fails-spares check-fails-region check-fails-abstract check-drm-deck
 
 all: test
 
@@ -44,8 +44,27 @@ test-place: place check-floorplan
 # monitor keep-out lacks its M5 obstruction, one without its spare cells,
 # and one whose late change region holds every cell twice. The hand-off
 # abstract's check must fail on an abstract that still obstructs the
-# keep-out on M7.
-test-check-fails: check-fails-keepout check-fails-spares check-fails-region check-fails-abstract
+# keep-out on M7. The own design rule deck must find each of its rules
+# broken in a layout drawn to break them, and nothing in the same shapes
+# drawn at the rules' values; and the comparison of its report must fail on
+# the first layout's report when told to expect no marker.
+test-check-fails: check-fails-keepout check-fails-spares check-fails-region check-fails-abstract check-drm-deck
+
+DRM_DECK  = scripts/drm_full.drc
+DRM_CASES = build/drm_cases
+
+check-drm-deck:
+	mkdir -p $(DRM_CASES)
+	$(PYTHON) scripts/drm_cases.py bad $(DRM_CASES)/bad.gds > $(DRM_CASES)/bad_rules.txt
+	$(PYTHON) scripts/drm_cases.py good $(DRM_CASES)/good.gds
+	for kind in bad good; do \
+	    klayout -b -r $(DRM_DECK) -rd input=$(abspath $(DRM_CASES))/$$kind.gds -rd top_cell=TOP \
+	        -rd report=$(abspath $(DRM_CASES))/$$kind.lyrdb -rd threads=1 > $(DRM_CASES)/$$kind.log 2>&1 \
+	        || { tail -n 5 $(DRM_CASES)/$$kind.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/drm_expect.py $(DRM_CASES)/bad.lyrdb --rules $(DRM_CASES)/bad_rules.txt
+	$(PYTHON) scripts/drm_expect.py $(DRM_CASES)/good.lyrdb --none
+	$(call expect_failure,$(PYTHON) scripts/drm_expect.py $(DRM_CASES)/bad.lyrdb --none)
 
 check-fails-keepout: place
 	sed 's/- LAYER M5 RECT/- LAYER M8 RECT/' $(PLACED_DEF) > build/bad_keepout.def

@@ -365,9 +365,13 @@ its M9 straps. The drop limit is 2% per rail.
 
 The straps are 1.6 um wide, a VDD strap every 6.48 um (24 rows) and a VSS
 strap 3.2 um after each. The rails and the ways' M4 supply pins reach them
-by stacks two cuts wide, and the PLRU store's pins by stacks five cuts wide,
-whose M7 pads stay under the 640 nm limit on M7 width. Every stack has a cut
-pitch of 0.114 um, which the V6 and V8 spacing rules need. The PLRU store
+by stacks two cuts wide, and the PLRU store's pins by stacks four cuts wide.
+Every stack has a cut pitch of 0.114 um, which the V6 and V8 spacing rules
+need, so a stack n cuts wide has an M5 pad (n - 1) x 114 + 24 nm wide: 138 nm
+for two cuts and 366 nm for four. The kit's design rule manual forbids an M5
+width that is an even multiple of its 24 nm minimum (M4-M5 design rules,
+M5.W.3), which five cuts (480 nm) would be, and caps M5 at 480 nm and M7 at
+640 nm; the four-cut stack's M7 pad is 374 nm wide. The PLRU store
 draws several mW on an 8.36 um wide footprint, so the floorplan puts it
 under two VDD straps and the VSS strap between them. Run record *R4, a
 denser grid, stopped at global route* compares the grids that were tried.

@@ -248,7 +248,8 @@ $(ECO_RESULTS)/eco_3_place.odb: $(ECO_RESULTS)/eco_3_parasitics.spef $(ECO_STAMP
 # that cannot run, or a listing that is not understood, stops the stage.
 ECO_HAZARD_SCAN    ?= $(abspath scripts/drt1231/scan_hazards.py)
 ECO_HAZARD_VARIANT ?= base
-ECO_ROUTE_SCRIPTS   = eco/eco_route.tcl eco/eco_route_setup.tcl eco/eco_hazards.tcl scripts/drt1231/scan_hazards.py
+ECO_ROUTE_SCRIPTS   = eco/eco_route.tcl eco/eco_route_setup.tcl eco/eco_hazards.tcl scripts/drt1231/scan_hazards.py \
+                      flow/route_pre.tcl flow/route_post.tcl
 
 # Arguments: variant, scan script
 eco_hazard_scan = rm -f $(ECO_FLOW)/results/asap7/manaus_sf/$(1)/eco_hazard_nets.txt && \

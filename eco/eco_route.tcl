@@ -83,10 +83,17 @@ utl::info FLW 951 "eco_route: $count nets to route, $hazard_count of them from t
 # against it with every rule and may move it. Held as special wiring in run
 # R10, the closed wires met the new ones at 366 corner spacing markers, which
 # the router does not judge against special wiring.
+#
+# The router gets the kit's tip rules of M2 and M3 and the obstructions around
+# the supply grid's M3 pads, as in the closed level's route, and the
+# obstructions are taken out again after it.
+set project_flow [file join [file dirname [file dirname [file normalize [info script]]]] flow]
+source [file join $project_flow route_pre.tcl]
 set drc_report $::env(REPORTS_DIR)/eco_4_route_drc.rpt
 detailed_route -output_drc $drc_report \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+source [file join $project_flow route_post.tcl]
 
 set markers 0
 set stream [open $drc_report r]

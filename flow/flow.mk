@@ -98,7 +98,7 @@ CHECK_INPUTS     = $(SHIFT_SDC) flow/check_place.tcl
 CTS_INPUTS       = $(STAMPS)/place.key flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl \
                    $(LEVEL_CTS_INPUTS)
 GRT_INPUTS       = $(STAMPS)/cts.key flow/grt_pre.tcl
-ROUTE_INPUTS     = $(STAMPS)/grt.key
+ROUTE_INPUTS     = $(STAMPS)/grt.key flow/route_pre.tcl flow/route_post.tcl
 REPAIR_INPUTS    = $(STAMPS)/route.key flow/postroute_extract.tcl flow/postroute_repair.tcl \
                    flow/postroute_apply.tcl
 FINAL_INPUTS     = $(STAMPS)/repair.key flow/final_pre.tcl
@@ -160,8 +160,15 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key | $(RESULTS)/4_cts.odb
 # extracted in a session of their own, the repair lists threshold-voltage
 # swaps against them, and the swaps are made on the routed database to give
 # the 5_route.odb that the final stage reads.
+#
+# The detailed router gets the kit's tip rules of M2 and M3, with routing
+# obstructions around the supply grid's M3 pads during the route alone
+# (flow/route_pre.tcl and flow/route_post.tcl).
+ROUTE_HOOKS = PRE_DETAIL_ROUTE_TCL=$(abspath flow/route_pre.tcl) \
+              POST_DETAIL_ROUTE_TCL=$(abspath flow/route_post.tcl)
+
 $(RESULTS)/5_4_routed.odb: $(STAMPS)/route.key | $(RESULTS)/5_1_grt.odb
-	$(ROUTE_ORFS) do-5_2_route
+	$(ROUTE_ORFS) $(ROUTE_HOOKS) do-5_2_route
 	$(LATE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	mv $(RESULTS)/5_route.odb $@
 

@@ -63,12 +63,14 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 
 # Every macro takes its M4 supply pins straight from the M9 straps that
 # cross it. The PLRU store draws 7.4 mW on 18 pins of each net, so its
-# stacks are five cuts wide. Their M7 pad (488 nm) stays under the deck's
-# 640 nm limit on M7 width, which stacks as wide as the strap broke 18 times
-# in run R6 (scratch analysis on R3's placement: 1.47% on VDD, 1.53% on VSS,
-# against 1.28% and 1.27% with stacks as wide as the strap). A way draws
-# 5.5 mW on 56 pins of each net, and stacks two cuts wide leave the same
-# drop as wide ones; with stacks as wide as the strap, run R5's
+# stacks are four cuts wide. At the cut pitch of 0.114 um a stack n cuts
+# wide has an M5 pad (n - 1) x 114 + 24 nm wide, and the kit's design rule
+# manual (M4-M5 design rules, M5.W.3) forbids an M5 width that is an even
+# multiple of the 24 nm minimum: five cuts give 480 nm (20 x 24), four give
+# 366 nm and two 138 nm, neither a multiple. Four cuts also keep the pad
+# under the manual's 480 nm maximum (M5.W.2) and the M7 pad at 374 nm. A
+# way draws 5.5 mW on 56 pins of each net, and stacks two cuts wide leave
+# the same drop as wide ones; with stacks as wide as the strap, run R5's
 # router kept shorts against VDD on M6 and M7 above way 3, next to the
 # keep-out.
 define_pdn_grid -name ways -macro -voltage_domains CORE \
@@ -77,4 +79,4 @@ add_pdn_connect -grid ways -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
 
 define_pdn_grid -name plru -macro -voltage_domains CORE \
     -cells {fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid plru -layers {M4 M9} -max_columns 5 -cut_pitch 0.114
+add_pdn_connect -grid plru -layers {M4 M9} -max_columns 4 -cut_pitch 0.114

@@ -28,3 +28,6 @@ fi
 if ! python3 -c "import pytest" >/dev/null 2>&1; then
     python3 -m pip install --quiet pytest
 fi
+if ! python3 -c "import klayout.db" >/dev/null 2>&1; then
+    python3 -m pip install --quiet klayout
+fi

@@ -122,6 +122,16 @@ name  = "fakeregfile_64x64"
 model = ["build/eco/tb/models/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Design rules over the whole die
+# ----------------------------------------------------------------------------
+# The kit's deck runs on sampled windows and codes some rules of the kit's
+# design rule manual too narrowly: the width rule W.3 of M4 to M7 only on
+# short shapes, the gaps of M2 and M3 that depend on edge lengths hardly at
+# all. scripts/drm_full.drc measures those over the whole GDS.
+[decks]
+own = ["scripts/drm_full.drc"]
+
+# ----------------------------------------------------------------------------
 # Scan, added after synthesis
 # ----------------------------------------------------------------------------
 [[inserted]]
