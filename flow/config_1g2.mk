@@ -48,3 +48,11 @@ ECO_REGION_GROUP             = 0
 # before the tree.
 LATE_VT            = LVT RVT SLVT
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/grade_cts_pre.tcl
+
+# ------------------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------------------
+
+# Registers that the builder leaves on trunk nets join a leaf before the
+# closed level's hook runs.
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/grade_cts_post.tcl

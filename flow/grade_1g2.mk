@@ -17,7 +17,7 @@ G12_SETTINGS = FLOW_BUILD=$(G12_FLOW) \
                FLOW_SDC=constraints/manaus_sf_1g2_flow.sdc \
                FUNC_SDC=constraints/manaus_sf_1g2_func.sdc \
                LEVEL_PLACE_INPUTS="flow/grade_place.tcl flow/grade_spares.tcl $(G12_CLOSED_PINS)" \
-               LEVEL_CTS_INPUTS=flow/grade_cts_pre.tcl \
+               LEVEL_CTS_INPUTS="flow/grade_cts_pre.tcl flow/grade_cts_post.tcl" \
                RTL_FILES="$(G12_RTL)"
 G12_MAKE     = $(MAKE) --no-print-directory -f flow/flow.mk $(G12_SETTINGS)
 
