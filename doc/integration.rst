@@ -84,21 +84,25 @@ check the written LEF for any obstruction inside the box.
 1.2 Source of the views
 -----------------------
 
-Release 1.2's views were written by the hand-off targets in run R16
-(record *R16, the AXI reset mends laid out on three levels*), from each
-level's database and sign-off. The flow of every level is that of commit
-64d3676, with the ECO's buffering round of commit c131951. The commit
-named below is the checkout's at the time the set was written, which
+The views of ``manaus_sf`` and ``manaus_sf_1g2`` were written by the
+hand-off targets in run R17 (record *R17, design rules measured over the
+whole die*), from each level's database and sign-off, with the flow of
+commit 0fd3180 and for the grade the clock tree hook of commit acdaed7.
+The late change's views are still release 1.2's, from run R16E (record
+*R16, the AXI reset mends laid out on three levels*). Its GDS, like every
+release 1.2 GDS, breaks M5.W.3 of the kit's manual at the PLRU store's 55
+supply via stacks, so it must not be taken for tape-out. The commit named
+below is the checkout's at the time the set was written, which
 ``NOTES.txt`` in each set also gives. The timing views are written one
 corner a session, without the ports' driving cell.
 
-=============== ========================= =====================
-Level           Run                       Set written on
-=============== ========================= =====================
-manaus_sf       R16, SIGNOFF PASS         5f990ae
-manaus_sf_eco   R16E, SIGNOFF PASS        820effc
-manaus_sf_1g2   R16G, SIGNOFF PASS        5f990ae
-=============== ========================= =====================
+=============== ========================================= =====================
+Level           Run                                       Set written on
+=============== ========================================= =====================
+manaus_sf       R17, SIGNOFF PASS                         0fd3180
+manaus_sf_eco   R16E, SIGNOFF PASS, M5.W.3 broken         820effc
+manaus_sf_1g2   R17Gb, SIGNOFF PASS                       acdaed7
+=============== ========================================= =====================
 
 The kit has one set of extraction rules, so sign-off's SPEF files of the
 three corners are alike, and the corners differ in their Liberty views

@@ -133,6 +133,13 @@ R16G  64d3676   GDS,      +5.1    0.0     +5.5    0        0     6,436 cells
 R16E  64d3676,  GDS,      +17.2   0.0     +7.5    0        0     6,429 cells
       c131951   sign-off                                         (56.3%)
       (ECO)
+R17   0fd3180   GDS,      +6.1    0.0     +7.6    0        0     6,367 cells
+                sign-off                                         (56.1%)
+R17G  0fd3180   GDS,      +6.2    0.0     +1.3    0        0     6,433 cells
+      (grade)   sign-off                  (shift)                (56.3%)
+                failed
+R17Gb acdaed7   GDS,      +5.3    0.0     +2.9    0        0     6,428 cells
+      (grade)   sign-off                  (shift)                (56.3%)
 ===== ========= ========= ======= ======= ======= ======== ===== ============
 
 For P1 to P4 the area is that of the placed standard cells, taps and
@@ -200,6 +207,13 @@ and a stale frozen list; its buffering round and every stage after it ran
 again with the round's fix of c131951. Its figures are sign-off's second
 run, and the three levels of R16 are release 1.2.
 
+R17 builds the closed level and the grade again from an empty folder on a
+new machine with the design rule mends of 0fd3180 (record *R17, design
+rules measured over the whole die*). R17G, the grade on that commit,
+failed sign-off on the clock pin slew of two registers on trunk nets.
+R17Gb is the grade rebuilt from synthesis on acdaed7. R17's ECO was not
+built. The figures are sign-off's.
+
 R15 is release 1.1's build folder: ``make signoff-record JOBS=8`` on
 61c4765 over R14's closed stages (copied with their stamps, so none ran
 again), with ``make grt-1g2`` beside it. R15's closed figures are
@@ -257,3 +271,5 @@ The runs that decided something have a record each.
 - *R14, the closed level rebuilt and the ECO route's input* (``r14_rebuild.rst``)
 - *G4 and G5, the 1.2 GHz grade to sign-off* (``g4_full_pass.rst``)
 - *R15, release 1.1: three levels in one build folder* (``r15_release.rst``)
+- *R16, the AXI reset mends laid out on three levels* (``r16_reset_mends.rst``)
+- *R17, design rules measured over the whole die* (``r17_design_rules.rst``)

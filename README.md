@@ -11,23 +11,31 @@ error rate crosses a programmed threshold after back-invalidating every line
 in it. It is written in SystemVerilog and implemented flat in ASAP7 at
 1.067 GHz with 17 SRAM macros, using OpenROAD-flow-scripts.
 
-![Layout of run R16, the closed level: cells (blue stipple), macros (grey), the monitor keep-out (red) and the wires on M2 to M7](runs/r16_final.png)
+![Layout of run R17, the closed level: cells (blue stipple), macros (grey), the monitor keep-out (red) and the wires on M2 to M7](runs/r17_final.png)
+
+Run R17 (record *R17, design rules measured over the whole die*) built
+the closed design `manaus_sf` and the 1.2 GHz grade `manaus_sf_1g2` again
+from an empty build folder, with the supply grid, router rules and own
+design rule deck of commit 0fd3180, and for the grade the clock tree hook
+of commit acdaed7 (run R17Gb). Both give SIGNOFF PASS with `--record`
+(28 checks on `manaus_sf`, 29 on `manaus_sf_1g2`), the own deck's 20
+design rules measured over the whole die included, and the project's
+scan shift, reset, clock and Vt checks and both hand-off sets' checks
+pass on both databases. Neither was run with `--release`. The late change's level
+`manaus_sf_eco` has not been built again with these mends. Its last
+layout, R16E, keeps the PLRU store's 55 M5 via pads of 480 nm, an even
+multiple of the 24 nm minimum (M5.W.3 of the kit's manual), so that level
+has no layout on this commit that meets the kit's rules, and it is not
+signed off here.
 
 Release 1.2 is the commit that records run R16E, the late change's ECO of
 run R16 (record *R16, the AXI reset mends laid out on three levels*). Run
-R16 built the three levels from an empty build folder on a new machine, on
-commit 64d3676, whose RTL, constraints and closed flow are release 1.2's:
-the closed design `manaus_sf`, the late change's level `manaus_sf_eco` as
-an ECO on that closed database, and the 1.2 GHz grade `manaus_sf_1g2`.
-The ECO's buffering round and every stage after it ran again on commit
-c131951, which repairs slew and moves new flops to nearer clock
-leaves in that round (section *Late change*). **All three levels give
-SIGNOFF PASS**, each with `--record` and with `signoff run --release`
-(29 checks on `manaus_sf`, 30 on `manaus_sf_eco` and on `manaus_sf_1g2`),
-the locked limits and the recorded figures compared. The project's scan
-shift, reset, clock and Vt checks pass on all three databases, and each
-level's hand-off set passes its abstract and SDC checks. R16 ran as one
-make for each level and two for the ECO, not as one `make signoff`.
+R16 built the three levels from an empty build folder on commit 64d3676,
+and the ECO's buffering round and every stage after it ran again on
+commit c131951. All three levels gave SIGNOFF PASS with `--record` and
+with `--release`. All three layouts break M5.W.3 at the PLRU store's 55
+supply via stacks, which sign-off's DRC, reading a sample of the die's
+windows, did not draw (section *Design rules*).
 
 Release 1.2 mends four faults of release 1.1 (commit c58d2a0, run R15):
 AXI readies still 1 at the first `axi_clk` edge after the core domain
@@ -41,32 +49,34 @@ the earlier releases became unused, so none was set aside.
 ## Targets and results
 
 The table gives each target of the specification and the figure measured
-on the closed design in run R16. SRAM timing rests on typical-only views
+on the closed design in run R17. SRAM timing rests on typical-only views
 with a 10% derate, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 0.937 ns (1.067 GHz) at SS | setup +9.0 ps at SS (TNS 0), +188.9 ps at TT, +269.9 ps at FF | sign-off |
-| Hold | SS and FF, 8 ps uncertainty | func: FF +7.9 ps, SS +32.0 ps; shift: FF +2.5 ps | sign-off |
+| Core clock | 0.937 ns (1.067 GHz) at SS | setup +6.1 ps at SS (TNS 0), +193.5 ps at TT, +275.5 ps at FF | sign-off |
+| Hold | SS and FF, 8 ps uncertainty | func: FF +7.6 ps, SS +28.1 ps; shift: FF +7.6 ps | sign-off |
 | Shift mode | 10 ns on both clocks | +287.6 ps at SS, on the bound from `axi_rst_n` to BVALID and RVALID | sign-off |
 | Lookup rate | 1.067 G lookups/s | 1.0672 (1000 lookups per 1000 cycles) | sign-off goals, bench `workload` |
 | Lookup latency | at most 7 cycles | 6 cycles | sign-off goals, bench `workload` |
 | Retirement walk | at most 5,000 cycles | 4,116 cycles for two ways together (`workload`); 4,116 for 9 ways and 4,884 for 15 ways (`retire`, commit 2c4547e) | sign-off goals, bench |
 | Port budgets | 375 / 420 / 470 / 900 ps | met in every mode and corner | sign-off |
-| Port registers | within 30 ps of the mean | func 18.0 ps at SS; shift 36.9 ps at SS, listed without a limit (the budgets are the functional interfaces') | sign-off, `scripts/clock_report.tcl` |
-| axi_clk balance | at clk's mean insertion | 5.1 ps after clk at SS, 1.9 ps at TT | `scripts/clock_report.tcl` |
-| Clock pin slew | at most 60 ps | 40.0 ps at TT, none over | sign-off |
-| Signal slew | 320 ps (Liberty) | 293 ps at SS, none over | sign-off |
+| Port registers | within 30 ps of the mean | func 18.9 ps at SS; shift 44.0 ps at SS, listed without a limit (the budgets are the functional interfaces') | sign-off, `scripts/clock_report.tcl` |
+| axi_clk balance | at clk's mean insertion | 3.2 ps after clk at SS, 0.1 ps at TT | `scripts/clock_report.tcl` |
+| Clock pin slew | at most 60 ps | 35.4 ps at TT, none over | sign-off |
+| Signal slew | 320 ps (Liberty) | 304 ps at SS, none over | sign-off |
 | Outline | 2:1, 52% starting utilization | 259.74 x 129.87 um (33,732 um2), fixed at RTL freeze | sign-off goals |
 | Keep-out | 25 x 25 um, M1 to M7 blocked | placed and checked; the hand-off abstract leaves M1 to M7 free over it | floorplan check, `scripts/check_abstract.py` |
 | Layers | signals M1 to M7, supply M8 and M9 | met | sign-off routing |
-| SLVT share | at most 25% of cells | 0 of 43,036 | `scripts/vt_share.py` |
-| Static IR drop | at most 2% per rail | VDD 1.47%, VSS 1.53% | sign-off |
-| DRC and LVS | no error beyond a stock block's | no router marker; no deck marker on sign-off's draw; LVS clean | sign-off |
-| Size | about 48,000 cells | 32,093 synthesized, 43,036 placed, 6,372 um2 (56.1% with macros and taps); 112.1 mW at TT | sign-off |
+| SLVT share | at most 25% of cells | 0 of 42,992 | `scripts/vt_share.py` |
+| Static IR drop | at most 2% per rail | VDD 1.53%, VSS 1.64% | sign-off |
+| DRC and LVS | no error beyond a stock block's | no router marker; no marker of the own deck's 20 rules over the whole die; no judged marker of the flow's deck on sign-off's draws of 68 windows (default seed and seed 6); LVS clean | sign-off |
+| Size | about 48,000 cells | 32,093 synthesized, 42,992 placed, 6,367 um2 (56.1% with macros and taps); 112.0 mW at TT | sign-off |
 
 The late change's level is held to the same targets. The second table
-gives what was measured on it in run R16E.
+gives what was measured on it in run R16E, on release 1.2's closed
+database. That layout has not been built again with R17's mends, and it
+breaks M5.W.3.
 
 | Target | Specification | Late change level (`manaus_sf_eco`) | Source |
 |---|---|---|---|
@@ -80,25 +90,25 @@ gives what was measured on it in run R16E.
 | SLVT share | at most 25% of cells | 61 of 43,441 (0.14%) | `scripts/vt_share.py` |
 | Static IR drop | at most 2% per rail | VDD 1.47%, VSS 1.53% | sign-off |
 | Outline, pins, placement | unchanged from the closed database | held; frozen passes with the 188 removed and 24 moved cells of the change record listed | sign-off |
-| DRC and LVS | no error beyond a stock block's | no router or deck marker; no open or short | sign-off |
+| DRC and LVS | no error beyond a stock block's | **not met**: 55 M5 pads of 480 nm over the PLRU store break M5.W.3, which sign-off's draw of windows missed; no router marker, no open or short | sign-off, record R17 |
 | Equivalence | patched RTL | pass, and the RTL comparison passes | sign-off |
 
 ## Verification
 
-The table gives the function checks of release 1.2. The sign-off figures
-are R16's on the closed level, and R16E's on the late change's level where
-named.
+The table gives the function checks. The sign-off figures are R17's on
+the closed level, R17Gb's on the grade and R16E's on the late change's
+level where named.
 
 | Check | Result | Source |
 |---|---|---|
-| Testbench, 12 runs, RTL and netlists | all pass on every level, the late change's 12 cases included | sign-off bench and gatesim, R16, R16G, R16E |
-| Line and branch coverage | 100% of lines and branches (681 and 253 closed, 714 and 264 with the late change) | sign-off coverage, R16, R16E |
-| Mutants | 30 of 30, 20 of 20 in control logic, on every level | sign-off mutants, R16, R16G, R16E |
-| Equivalence, RTL to netlists | pass | sign-off equiv, R16 |
-| Clock-domain crossings | pass, with the reset crossings listed | sign-off crossings, R16 |
-| Scan shift, 16 chains | all pass, 7,086 flops | R16, `scripts/scan_shift_sim.py` |
-| Four-state reset simulation | no unknown control output | R16, RTL and netlist |
-| Hand-off abstract and SDCs | the keep-out free on M1 to M7; each mode SDC read from the hand-off folder; both checks fail on a bad input | R16, `scripts/check_abstract.py`, `scripts/check_handoff_sdc.tcl` |
+| Testbench, 12 runs, RTL and netlists | all pass on every level, the late change's 12 cases included | sign-off bench and gatesim, R17, R17Gb, R16E |
+| Line and branch coverage | 100% of lines and branches (681 and 253 closed, 714 and 264 with the late change) | sign-off coverage, R17, R16E |
+| Mutants | 30 of 30, 20 of 20 in control logic, on every level | sign-off mutants, R17, R17Gb, R16E |
+| Equivalence, RTL to netlists | pass | sign-off equiv, R17 |
+| Clock-domain crossings | pass, with the reset crossings listed | sign-off crossings, R17 |
+| Scan shift, 16 chains | all pass, 7,086 flops | R17, `scripts/scan_shift_sim.py` |
+| Four-state reset simulation | no unknown control output | R17, RTL and netlist |
+| Hand-off abstract and SDCs | the keep-out free on M1 to M7; each mode SDC read from the hand-off folder; both checks fail on a bad input | R17, `scripts/check_abstract.py`, `scripts/check_handoff_sdc.tcl` |
 | Reference model tests | 58 pass, the late change's option included | `python3 -m pytest model` |
 | Message protocol model | no error in 1,394,823 states, 61 s | `make model`, 2 threads |
 | Pipeline model | no error in 1,719,467 states, 153 s, at a cut-down size | `make model`, 2 threads |
@@ -114,6 +124,47 @@ listed under open items.
 | default seed | 30 of 30 | 20 of 20 |
 | `--seed 2` | 30 of 30 | 20 of 20 |
 | `--seed 3` | 29 of 30 | 20 of 20 |
+
+## Design rules
+
+Sign-off's DRC runs the flow's deck on a draw of 10 um windows, 68 of this
+die's 338, and judges the rules that stock blocks keep. That deck codes
+some rules of the kit's manual too narrowly. It checks W.3 of M4 to M7
+only on shapes shorter than 481 nm along the track, and it drops every gap
+of M2 and M3 that touches an edge of another length class, so that a tip
+facing a side is never reported. The own deck `scripts/drm_full.drc`
+measures these rules over the whole die. Sign-off runs it on each level's
+GDS (`[decks] own`), as the item `own/drm_full` of its `drc` check. The
+table gives its rules, from the manual's M1-M3, M4-M5 and M6-M7 design
+rules. A tip is an edge of 36 nm or less, a side a longer one.
+
+| Rule | Layers | Requirement |
+|---|---|---|
+| W.3 | M4 to M7 | no width across the track that is an even multiple of the minimum (24 nm on M4 and M5, 32 nm on M6 and M7), at any length |
+| S.1 | M2, M3 | 18 nm side to side |
+| S.2 | M2, M3 | 25 nm tip to side |
+| S.3 | M2, M3 | 27 nm between tips of 24 to 36 nm |
+| S.4 | M2, M3 | 31 nm between tips under 24 nm |
+| S.5 | M2, M3 | 31 nm between a tip of 24 to 36 nm and one under 24 nm |
+| S.6 | M2, M3 | 20 nm corner to corner |
+| S.2 | M4 to M7 | 40 nm along the track between facing edges |
+
+CI runs the deck on a layout drawn to break each of its 20 rules once,
+where each rule must report and no other, and on the same shapes drawn at
+the rules' values, where none may (`make check-drm-deck`).
+
+The layout keeps these rules by construction. The PLRU store's supply
+stacks are four cuts wide (M5 pads of 366 nm), and their 96 nm M4 pads are
+trimmed to 72 nm before the route. During the detailed route the router
+gets the manual's tip rule on M2 and M3 (25 nm from edges up to 36 nm,
+where the technology LEF gives 18 nm from edges under 25 nm), and every
+supply via pad on M3 to M7 gets a routing obstruction beyond its edges,
+because the router does not judge its end-of-line rules against the
+supply grid (`flow/route_pre.tcl`, taken out by `flow/route_post.tcl`).
+
+The own deck does not measure M1, M8, M9, the vias, W.4, or S.3 to S.5 of
+M4 to M7 between adjacent tracks. The flow's deck reports the last on
+stock blocks too, and sign-off does not judge them.
 
 ## Late change
 
@@ -188,69 +239,84 @@ and overflowed the global route at its edge, and with a ring of partial
 blockage around the keep-out for global placement. Its pins are replayed
 from manaus_sf's pin placement. Synthesis and placement use LVT and RVT
 cells, and the repairs from the clock tree on may also swap cells on
-failing paths to SLVT. No logic was changed and no stage added. The grade
+failing paths to SLVT. After the clock tree is built, each register that
+the builder left on a trunk net, one that also drives leaf buffers, joins
+the leaf of the nearest buffer on that net (`flow/grade_cts_post.tcl`),
+so that no clock pin sits at the end of a trunk wire. No logic was
+changed. The grade
 was first taken to sign-off in run G5 (records *G1 to G3, the 1.2 GHz
 grade to global routing* and *G4 and G5, the 1.2 GHz grade to sign-off*).
-Release 1.2's grade is run R16G, built from nothing with the closed level
-of R16, and **`manaus_sf_1g2` gives SIGNOFF PASS** on it (29 checks with
-`--record`, 30 with `--release`). The table gives R16G's figures.
+The grade of this commit is run R17Gb, built from nothing beside R17's
+closed level, and **`manaus_sf_1g2` gives SIGNOFF PASS** on it (29 checks
+with `--record`). The table gives R17Gb's figures.
 
 | Target | Specification | Measured on the grade | Source |
 |---|---|---|---|
-| Core clock | 0.833 ns at SS | setup +5.1 ps at SS (TNS 0), +162.3 ps at TT, +230.0 ps at FF | sign-off |
-| Hold | SS and FF, 8 ps uncertainty | func +6.0 ps at FF, +29.4 ps at SS; shift +5.5 ps at FF | sign-off |
-| Shift mode | 10 ns on both clocks | +286.9 ps at SS, on the bound from `axi_rst_n` to BVALID and RVALID | sign-off |
+| Core clock | 0.833 ns at SS | setup +5.3 ps at SS (TNS 0), +158.9 ps at TT, +228.2 ps at FF | sign-off |
+| Hold | SS and FF, 8 ps uncertainty | func +9.1 ps at FF, +27.6 ps at SS; shift +2.9 ps at FF | sign-off |
+| Shift mode | 10 ns on both clocks | +287.5 ps at SS, on the bound from `axi_rst_n` to BVALID and RVALID | sign-off |
 | Lookup rate | 1.2 G lookups/s | 1.2005 (1000 lookups per 1000 cycles) | sign-off goals |
 | Lookup latency, UE to retiring | at most 7; goal at most 4 | 6 cycles; 4 cycles | sign-off bench and goals |
 | Retirement walk | at most 5,000 cycles | 4,116 for two ways (`workload`); 4,116 for 9 ways and 4,884 for 15 ways (`retire`, commit 436e63c) | sign-off goals, bench |
 | Port budgets | at least 40.1%, 44.9%, 50.2%, 48.1% of the period | 334.1, 374.1, 418.2 and 801.4 ps, met in every mode and corner | sign-off |
-| Port registers | within 30 ps of the mean | 22.3 ps at SS | sign-off, `scripts/clock_report.tcl` |
-| axi_clk balance | at clk's mean insertion | 5.9 ps after clk at SS | `scripts/clock_report.tcl` |
-| Clock pin slew | at most 60 ps | 30.0 ps at TT | sign-off |
-| SLVT share | at most 25% of cells | 1,004 of 43,504 (2.31%) | `scripts/vt_share.py` |
-| Static IR drop | at most 2% per rail, 2.82 and 1.69 mW macros | VDD 1.65%, VSS 1.72% | sign-off |
-| Outline, pins, pin order | manaus_sf's | 0 changes against R16's closed database | sign-off frozen |
-| DRC and LVS | no error beyond a stock block's | no router or deck marker; LVS clean | sign-off |
+| Port registers | within 30 ps of the mean | 21.9 ps at SS | sign-off, `scripts/clock_report.tcl` |
+| axi_clk balance | at clk's mean insertion | 1.5 ps after clk at SS | `scripts/clock_report.tcl` |
+| Clock pin slew | at most 60 ps | 29.1 ps at TT | sign-off |
+| SLVT share | at most 25% of cells | 866 of 43,397 (2.00%) | `scripts/vt_share.py` |
+| Static IR drop | at most 2% per rail, 2.82 and 1.69 mW macros | VDD 1.72%, VSS 1.84% | sign-off |
+| Outline, pins, pin order | manaus_sf's | 0 changes against R17's closed database | sign-off frozen |
+| DRC and LVS | no error beyond a stock block's | no router marker; no marker of the own deck's 20 rules over the whole die; no judged marker of the flow's deck on sign-off's draw; LVS clean | sign-off |
 | Function | bench unchanged, mutants and coverage as the closed level | bench and gate simulation pass; lines and branches 100%; mutants 100%, control 100% | sign-off |
-| Size | about 48,000 cells | 32,129 synthesized, 43,504 placed, 6,436 um2 (56.3%); 122.6 mW at TT | sign-off |
+| Size | about 48,000 cells | 32,129 synthesized, 43,397 placed, 6,428 um2 (56.3%); 122.5 mW at TT | sign-off |
 
-The scan shift simulation passes all 16 chains of R16G's database (7,130
+The scan shift simulation passes all 16 chains of R17Gb's database (7,130
 flops), and so do the reset simulations.
 
-![Layout of run R16G, the 1.2 GHz grade: cells, macros, the keep-out and the wires on M2 to M7](runs/r16g_final.png)
+![Layout of run R17Gb, the 1.2 GHz grade: cells, macros, the keep-out and the wires on M2 to M7](runs/r17gb_final.png)
 
-Wall times of each level in run R16, at the thread counts that its stages
-pin, on this machine (15 cores, 47 GB), with other stages beside them as
-the record gives:
+Wall times of the closed level in run R17 and of the grade in run R17Gb,
+and of the ECO in run R16 (before R17's route rules), at the thread counts
+that their stages pin, on this machine (15 cores, 47 GB), with other
+stages beside them as the records give:
 
-| Level | Stages | Threads | Wall time |
-|---|---|---|---|
-| manaus_sf | synthesis to global route | 8 | 26 min |
-| manaus_sf | detailed route | 14 | 1 h 16 min |
-| manaus_sf | repair, GDS, views, sign-off, hand-off, checks | 8 | 28 min |
-| manaus_sf_eco | netlist stage, placement, repair | 12 | 3 min |
-| manaus_sf_eco | first route (hazard scan, global and detailed route) | 12 | 1 h 4 min |
-| manaus_sf_eco | sizing round and its route | 12 | 1 h 14 min |
-| manaus_sf_eco | buffering round and its route | 12 | 1 h 8 min |
-| manaus_sf_eco | post-route repair, SLVT round, GDS, views | 12 | 7 min |
-| manaus_sf_eco | sign-off, hand-off and checks | 8 (`JOBS`) | 19 min |
-| manaus_sf_1g2 | synthesis to global route | 7 | 31 min |
-| manaus_sf_1g2 | detailed route | 14 | 59 min |
-| manaus_sf_1g2 | repair, GDS, views, sign-off, hand-off, checks | 7, `JOBS` 7 | 27 min |
+| Level | Run | Stages | Threads | Wall time |
+|---|---|---|---|---|
+| manaus_sf | R17 | synthesis to global route | 8 | 56 min |
+| manaus_sf | R17 | detailed route | 14 | 2 h 53 min |
+| manaus_sf | R17 | repair, GDS, views, sign-off, hand-off, checks | 8 | 58 min |
+| manaus_sf_eco | R16E | netlist stage, placement, repair | 12 | 3 min |
+| manaus_sf_eco | R16E | first route (hazard scan, global and detailed route) | 12 | 1 h 4 min |
+| manaus_sf_eco | R16E | sizing round and its route | 12 | 1 h 14 min |
+| manaus_sf_eco | R16E | buffering round and its route | 12 | 1 h 8 min |
+| manaus_sf_eco | R16E | post-route repair, SLVT round, GDS, views | 12 | 7 min |
+| manaus_sf_eco | R16E | sign-off, hand-off and checks | 8 (`JOBS`) | 19 min |
+| manaus_sf_1g2 | R17Gb | synthesis to global route | 7 | 52 min |
+| manaus_sf_1g2 | R17Gb | detailed route | 14 | 2 h 14 min |
+| manaus_sf_1g2 | R17Gb | repair, GDS, views, sign-off, hand-off, checks | 7, `JOBS` 8 | 47 min |
 
-Each detailed route takes 21 to 25 GB, so no two run side by side, and a
-whole `make signoff` from an empty folder takes about 7 hours 30 minutes: the
-closed level, then the ECO, then the grade's route, with the grade's
-stages to global routing beside the others. That is more than a session on
-this machine, and a make that is stopped resumes from the stamps.
+Each detailed route takes 26 to 28 GB, so no two run side by side. The
+three levels' detailed routes alone, with the ECO's at twice R16E's times
+(an estimate, not a run), come to about 12 hours, so a whole `make
+signoff` from an empty folder is longer than a session on this machine. A
+make that is stopped resumes from the stamps.
 
 ## Open items
 
+- The late change's level has not been built on this commit. Its last
+  layout, R16E, breaks M5.W.3 at the PLRU store's 55 M5 pads of 480 nm,
+  and its `[frozen]` except list names release 1.2's change record. The
+  ECO's three routes took about an hour each in R16E, and each detailed
+  route of R17 took about twice as long as R16's.
+- Each detailed route of R17 took about twice R16's time at much the same
+  marker counts (closed level 2 h 53 min against 1 h 16 min). Whether the
+  138,835 routing obstructions around the supply via pads or the wider
+  tip rule of M2 and M3 costs the time was not measured.
 - No single `make signoff` has yet gone from an empty build folder
-  through all three levels to exit status 0. R16 ran one make for each
-  level, and the ECO in two: the first stopped in sign-off on the slew of
-  three nets, the clock slew of one leaf and a frozen list printed for
-  release 1.1's closed database (record *R16, the AXI reset mends laid out on three levels*, section 4).
+  through all three levels to exit status 0. R16 and R17 ran one make for
+  each level, R16's ECO in two. The first make of R16E stopped in sign-off
+  on the slew of three nets, the clock slew of one leaf and a frozen list
+  printed for release 1.1's closed database (record *R16, the AXI reset
+  mends laid out on three levels*, section 4).
 - The ECO's netlist stage still hangs each new flop on the leaf of the
   nearest closed flop by the flop's estimated place, and the buffering
   round moves it to a nearer leaf after two routes. Choosing the leaf by
@@ -316,7 +382,7 @@ this machine, and a make that is stopped resumes from the stamps.
 The project needs the machine's `signoff` command, which is its sign-off,
 and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys
 (with `read_slang`), OpenROAD, Icarus Verilog, Verilator, KLayout and
-Python 3 with pytest. `make model` also needs the Debian package rumur.
+Python 3 with pytest and the `klayout` module. `make model` also needs the Debian package rumur.
 `scripts/install_tools.sh` installs what can be installed and fails on what
 is missing.
 
@@ -330,8 +396,9 @@ It runs the model tests, `signoff run signoff/manaus_sf.toml --only
 lock,design,bench,coverage,mutants`, synthesis, floorplan and placement with
 their checks, a run of the floorplan check on bad inputs that must fail,
 `signoff run --early` on the placed database, the scan shift simulation of
-the placed design, the four-state reset simulation, and both simulations on
-bad inputs that must fail. For the late change it builds the patched RTL
+the placed design, the four-state reset simulation, both simulations on
+bad inputs that must fail, and the own design rule deck on its two drawn
+layouts (`make check-drm-deck`). For the late change it builds the patched RTL
 and bench under `build/eco`, runs `signoff run signoff/manaus_sf_eco.toml
 --only lock,design,bench,coverage,mutants` on them, synthesizes the patched
 RTL and runs `signoff run signoff/manaus_sf_eco.toml --early` on its
