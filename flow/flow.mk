@@ -162,7 +162,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.key | $(RESULTS)/4_cts.odb
 # the 5_route.odb that the final stage reads.
 #
 # The detailed router gets the kit's tip rules of M2 and M3, with routing
-# obstructions around the supply grid's M3 pads during the route alone
+# obstructions around the supply grid's via pads on M3 to M7 during the route alone
 # (flow/route_pre.tcl and flow/route_post.tcl).
 ROUTE_HOOKS = PRE_DETAIL_ROUTE_TCL=$(abspath flow/route_pre.tcl) \
               POST_DETAIL_ROUTE_TCL=$(abspath flow/route_post.tcl)
