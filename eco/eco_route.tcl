@@ -88,7 +88,44 @@ utl::info FLW 951 "eco_route: $count nets to route, $hazard_count of them from t
 # the supply grid's M3 pads, as in the closed level's route, and the
 # obstructions are taken out again after it.
 set project_flow [file join [file dirname [file dirname [file normalize [info script]]]] flow]
-source [file join $project_flow route_pre.tcl]
+
+# The closed database already holds the trimmed supply vias, and beside them
+# the originals, now unused. route_pre.tcl's trim step would copy an original
+# again under a name that exists, and dbBox::create then crashes on the null
+# via. Its rules and obstructions are taken without that step, which is
+# replaced by a check that no placed supply via still needs a trim.
+set stream [open [file join $project_flow route_pre.tcl] r]
+set hook [read $stream]
+close $stream
+if {![regsub {\nroute_pre::run\s*$} $hook "\n" hook]} {
+    utl::error FLW 997 "eco_route: route_pre.tcl does not end with its call route_pre::run"
+}
+eval $hook
+proc route_pre::trim_pads {block} {
+    set minimum {M4 24 M6 32}
+    set scale [expr {[$block getDbUnitsPerMicron] / 1000.0}]
+    set placed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { continue }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [$box getBlockVia] eq "NULL"} { continue }
+                foreach shape [[$box getBlockVia] getBoxes] {
+                    set layer [$shape getTechLayer]
+                    if {$layer eq "NULL" || ![dict exists $minimum [$layer getName]]} { continue }
+                    set unit [expr {round([dict get $minimum [$layer getName]] * $scale)}]
+                    set height [expr {[$shape yMax] - [$shape yMin]}]
+                    if {$height >= 4 * $unit && $height % (2 * $unit) == 0} {
+                        utl::error FLW 998 "eco_route: supply via [[$box getBlockVia] getName] keeps a [$layer getName] pad of $height dbu"
+                    }
+                }
+                if {[string match *_trimmed [[$box getBlockVia] getName]]} { incr placed }
+            }
+        }
+    }
+    puts "route_pre: trim step left out, $placed trimmed supply vias placed in the closed database"
+}
+route_pre::run
 set drc_report $::env(REPORTS_DIR)/eco_4_route_drc.rpt
 detailed_route -output_drc $drc_report \
     -output_maze $::env(RESULTS_DIR)/eco_maze.log \
