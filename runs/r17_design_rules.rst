@@ -244,11 +244,33 @@ Sign-off                 PASS           FAIL (clocks)  PASS
 ===================
 
 The ECO was not built on R17's closed database before this record was
-written. Its build (``make eco``) started after R17Gb's detailed route,
-and its first route was still running. Until it is built and signed off,
-the level's last layout is R16E's, on release 1.2's closed database, which
-has the 55 M5 pads of 480 nm. The level's ``[frozen]`` except list still
-names R16E's change record, and must be printed again from the new one
+written. Its first build (``make eco``) started after R17Gb's detailed
+route, and its netlist stage, placement, repair and hazard scan ran. The
+route then stopped in the router's hook:
+
+.. code-block:: text
+
+   route_pre: M3 end-of-line rule: edges under 37 dbu keep 25 dbu, end to end 31 dbu
+   Signal 11 received
+    2# odb::dbBox::create(odb::dbVia*, odb::dbTechLayer*, int, int, int, int) in /usr/local/bin/openroad.bin
+
+The closed database already holds ``VIA45_1_4_114_114_trimmed``, and
+beside it the original, unused, whose 96 nm M4 pad matches the trim step
+again; the copy's name exists, so ``dbVia_create`` returned no via.
+Commit 5cddaee has ``eco/eco_route.tcl`` take the hook's rules and
+obstructions without its trim step, and check instead that no placed
+supply via keeps an M4 or M6 pad of an even multiple of four or more
+minimum widths. Run in a scratch session, the hook so read gave 55 placed
+trimmed vias and the closed route's 138,835 obstructions on R17's final
+database, and the check failed on the same level's global route database
+(``FLW-0998``, the 96 nm pad). The closed level's and the grade's stamps
+do not hold ``eco/eco_route.tcl``, so neither is built again.
+
+The ECO's second build started at once and was in its first route when
+this record was written. Until it is built and signed off, the level's
+last layout is R16E's, on release 1.2's closed database, which has the 55
+M5 pads of 480 nm. The level's ``[frozen]`` except list still names
+R16E's change record, and must be printed again from the new one
 (``eco/frozen_except.py``).
 
 6 Not run
